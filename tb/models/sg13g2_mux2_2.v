@@ -1,0 +1,9 @@
+// Simulation model of the kit's two-input multiplexer, for the project's own runs
+module sg13g2_mux2_2 (X, A0, A1, S);
+    output X;
+    input A0;
+    input A1;
+    input S;
+
+    assign X = S ? A1 : A0;
+endmodule
