@@ -1,0 +1,363 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its flow settings to the floorplan and scan targets.
+
+Usage: check_floorplan.py LEVEL PLACED.def
+Exits 1 and names every rule that fails.
+"""
+
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [
+    os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+]
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+PARTITION = "pdc_quad"
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TARGET_UTILIZATION = 0.52
+MAX_CHANNEL = 30.0
+SOUTH_STRIP = 15.0
+
+
+def read_settings(level):
+    settings = {}
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{level}.settings.tcl")
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lef(path, masters):
+    name = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "outputs": set()}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                masters[name]["outputs"].add(pin)
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(\w+) (\d+) ;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = [item.strip() for item in match.group(3).split(";") if item.strip()]
+    return found
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    design = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    unit = design["units"]
+    die = [float(value) / unit for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y = float(match.group(2)) / unit, float(match.group(3)) / unit
+        count = int(match.group(4))
+        step = float(match.group(6)) / unit
+        design["rows"].append((x, y, x + count * step))
+    parts = sections(text)
+    design["components"] = {}
+    for item in parts.get("COMPONENTS", []):
+        match = re.match(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", item, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            design["components"][name] = (master, float(x) / unit, float(y) / unit, orient)
+    design["pins"] = {}
+    for item in parts.get("PINS", []):
+        name = item.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
+        net = re.search(r"\+ NET (\S+)", item).group(1)
+        use = re.search(r"\+ USE (\S+)", item)
+        design["pins"][name] = {
+            "net": net,
+            "layer": layer.group(1) if layer else None,
+            "at": (float(place.group(1)) / unit, float(place.group(2)) / unit) if place else None,
+            "supply": bool(use and use.group(1) in ("POWER", "GROUND")),
+        }
+    design["nets"] = {}
+    design["wire_layers"] = set()
+    for item in parts.get("NETS", []):
+        name = item.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
+    return design
+
+
+class Check:
+    def __init__(self):
+        self.faults = []
+
+    def expect(self, condition, rule):
+        if not condition:
+            self.faults.append(rule)
+        return condition
+
+
+def area_of(design, masters, include):
+    total = 0.0
+    for master, _, _, _ in design["components"].values():
+        if master in masters and include(master):
+            width, height = masters[master]["size"]
+            total += width * height
+    return total
+
+
+def box_of(design, masters, name):
+    master, x, y, orient = design["components"][name]
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def connectivity(design, masters):
+    loads, drivers = {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            master = design["components"].get(inst, ("",))[0]
+            if pin in masters.get(master, {"outputs": set()})["outputs"]:
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    pin_nets = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_nets[(inst, pin)] = net
+    return loads, drivers, pin_nets
+
+
+def clock_root(design, drivers, pin_nets, net):
+    ports = {pin["net"]: name for name, pin in design["pins"].items()}
+    for _ in range(64):
+        if net in ports:
+            return ports[net]
+        if net not in drivers:
+            return None
+        inst, _ = drivers[net]
+        master = design["components"][inst][0]
+        through = {"sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK", "sg13g2_mux2": "A0"}
+        pin = next((pin for prefix, pin in through.items() if master.startswith(prefix)), "A")
+        net = pin_nets.get((inst, pin))
+    return None
+
+
+def reach(design, loads, pin_nets, net, end):
+    """The next scan flop, or the scan output, behind buffers and pairs of inverters on a net"""
+    waiting, seen = [(net, 0)], set()
+    while waiting:
+        net, inverted = waiting.pop()
+        if net == end and not inverted:
+            return end
+        if (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        for inst, pin in loads.get(net, []):
+            master = design["components"][inst][0]
+            if pin == "SCD" and not inverted:
+                return inst
+            if pin == "A" and master.startswith("sg13g2_buf"):
+                waiting.append((pin_nets.get((inst, "X")), inverted))
+            elif pin == "A" and master.startswith("sg13g2_inv"):
+                waiting.append((pin_nets.get((inst, "Y")), 1 - inverted))
+    return None
+
+
+def check_chains(check, design, masters, chains):
+    loads, drivers, pin_nets = connectivity(design, masters)
+    ports = {name: pin["net"] for name, pin in design["pins"].items()}
+    scan_flops = {name for name, (master, *_) in design["components"].items() if master.startswith("sg13g2_sdfrbp")}
+    domain = {flop: clock_root(design, drivers, pin_nets, pin_nets.get((flop, "CLK"))) for flop in scan_flops}
+    stitched = set()
+    for clock, numbers in chains.items():
+        for number in numbers:
+            net = ports.get(f"scan_in[{number}]")
+            if not check.expect(net is not None, f"chain {number}: no scan_in port"):
+                continue
+            members, end = [], ports.get(f"scan_out[{number}]")
+            while net is not None and net != end:
+                found = reach(design, loads, pin_nets, net, end)
+                if found is None:
+                    break
+                if found == end:
+                    net = end
+                    break
+                members.append(found)
+                net = pin_nets.get((found, "Q"))
+            check.expect(net == end, f"chain {number}: scan_in[{number}] does not reach scan_out[{number}]")
+            check.expect(len(members) > 0, f"chain {number}: no flops")
+            wrong = [flop for flop in members if domain.get(flop) != clock]
+            check.expect(not wrong, f"chain {number}: {len(wrong)} flops outside {clock}, such as {wrong[:1]}")
+            stitched.update(members)
+    missing = scan_flops - stitched
+    check.expect(not missing, f"{len(missing)} scan flops in no chain, such as {sorted(missing)[:1]}")
+
+
+def check_common(check, level, design, masters, settings):
+    llx, lly, urx, ury = design["die"]
+    core_rows = design["rows"]
+    core_area = sum((end - x) for x, _, end in core_rows) * 3.78
+    placed = area_of(design, masters, lambda master: not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+    print(f"{level}: die {urx - llx:.2f} x {ury - lly:.2f} um, {len(design['components'])} instances")
+    top_layer = settings["routing_layers"].split("-")[1]
+    allowed = LAYERS[: LAYERS.index(top_layer) + 1]
+    signal_layers = {pin["layer"] for pin in design["pins"].values() if not pin["supply"]}
+    check.expect(signal_layers <= set(allowed), f"signal pins on {sorted(signal_layers - set(allowed))}")
+    check.expect(design["wire_layers"] <= set(allowed), f"signal wires on {sorted(design['wire_layers'] - set(allowed))}")
+    _, drivers, pin_nets = connectivity(design, masters)
+    for name, (master, *_) in design["components"].items():
+        if master != SRAM:
+            continue
+        for pin in ("A_DLY", "B_DLY"):
+            driver = drivers.get(pin_nets.get((name, pin)))
+            tied = driver and design["components"][driver[0]][0].startswith("sg13g2_tiehi")
+            check.expect(tied, f"{name}/{pin} is not tied high")
+    return placed, core_area
+
+
+def check_partition(check, design, masters, settings):
+    llx, lly, urx, ury = design["die"]
+    placed, _ = check_common(check, "pdc_quad", design, masters, settings)
+    check.expect(settings["routing_layers"].endswith("Metal5"), "partition routing must stop at Metal5")
+    check.expect(float(settings["utilization"]) == TARGET_UTILIZATION, f"utilization setting {settings['utilization']}")
+    check.expect(abs((urx - llx) - (ury - lly)) < 3.78, "outline is not square")
+    macros = area_of(design, masters, lambda master: master == SRAM)
+    synthesized = placed - macros
+    utilization = placed / ((urx - llx) * (ury - lly))
+    print(f"  utilization {100 * utilization:.1f}% ({synthesized:.0f} um2 cells, {macros:.0f} um2 SRAMs)")
+    check.expect(0.45 <= utilization <= 0.65, f"utilization {100 * utilization:.1f}% outside 45-65%")
+
+    rings = {name: value for name, value in design["components"].items() if value[0] == SRAM}
+    check.expect(len(rings) == 2, f"{len(rings)} SRAMs, two expected")
+    east = 0.0
+    for name, (master, x, y, orient) in rings.items():
+        box = box_of(design, masters, name)
+        east = max(east, box[2])
+        print(f"  {name}: {orient} at ({x:.2f}, {y:.2f})")
+        check.expect(abs(box[0] - llx) < 0.01, f"{name} is not flush with the west edge")
+        if "u_ring0" in name:
+            check.expect(orient == "N", f"{name} must be R0 (pins south), is {orient}")
+            check.expect(box[3] > ury - 10, f"{name} is not in the north-west corner")
+        elif "u_ring1" in name:
+            check.expect(orient == "FS", f"{name} must be MX (pins north), is {orient}")
+            check.expect(box[1] < lly + 10, f"{name} is not in the south-west corner")
+        else:
+            check.fault(f"unexpected SRAM {name}")
+        check_keepout(check, design, masters, name, float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
+
+    north = re.compile(r"^(pkt_|cfg_|evt_|scan_|test_mode|core_clk|rst_n)")
+    south = re.compile(r"^(adc_)")
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["at"] is None:
+            continue
+        x, y = pin["at"]
+        if north.match(name):
+            check.expect(y > ury - 1 and x >= east, f"pin {name} not on the east part of the north edge")
+        elif south.match(name):
+            check.expect(y < lly + 1 and x >= east, f"pin {name} not on the east part of the south edge")
+        else:
+            check.expect(False, f"pin {name} has no side")
+    check_chains(check, design, masters, {"core_clk": [0, 1, 2], "adc_clk": [3]})
+
+
+def check_keepout(check, design, masters, name, halo_x, halo_y):
+    x0, y0, x1, y1 = box_of(design, masters, name)
+    x0, y0, x1, y1 = x0 - halo_x + 0.01, y0 - halo_y + 0.01, x1 + halo_x - 0.01, y1 + halo_y - 0.01
+    intruders = 0
+    for other, (master, x, y, orient) in design["components"].items():
+        if master in (SRAM, PARTITION) or master not in masters:
+            continue
+        width, height = masters[master]["size"]
+        if x < x1 and x + width > x0 and y < y1 and y + height > y0:
+            intruders += 1
+    check.expect(intruders == 0, f"{intruders} cells inside the keep-out of {name}")
+
+
+def check_top(check, design, masters, settings):
+    llx, lly, urx, ury = design["die"]
+    check_common(check, "pdc_top", design, masters, settings)
+    partitions = sorted((int(re.search(r"(\d+)", name).group(1)), name) for name, value in design["components"].items() if value[0] == PARTITION)
+    buffers = {int(re.search(r"(\d+)", name).group(1)): name for name, value in design["components"].items() if value[0] == SRAM}
+    check.expect(len(partitions) == 4, f"{len(partitions)} partitions, four expected")
+    previous = None
+    spans = {}
+    for index, name in partitions:
+        master, x, y, orient = design["components"][name]
+        box = box_of(design, masters, name)
+        spans[index] = (box[0], box[2])
+        print(f"  {name}: {orient} at ({x:.2f}, {y:.2f})")
+        check.expect(orient == "N", f"{name} must be R0, is {orient}")
+        check.expect(abs(y - lly - SOUTH_STRIP) < 1.0, f"{name} is not {SOUTH_STRIP} um above the south edge")
+        if previous:
+            check.expect(0 <= box[0] - previous[2] <= MAX_CHANNEL, f"channel before {name} is {box[0] - previous[2]:.1f} um")
+        previous = box
+        buffer = buffers.get(index)
+        if check.expect(buffer is not None, f"no VC buffer for {name}"):
+            bx0, by0, bx1, by1 = box_of(design, masters, buffer)
+            border = design["components"][buffer][3]
+            print(f"  {buffer}: {border} at ({bx0:.2f}, {by0:.2f})")
+            check.expect(border == "N", f"{buffer} must be R0 (pins south), is {border}")
+            check.expect(abs(bx0 - box[0]) < 0.01 and by0 >= box[3], f"{buffer} is not left-aligned above {name}")
+            check_keepout(check, design, masters, buffer, float(settings["sram_halo"]), float(settings["sram_halo"]))
+    check.expect(settings["routing_layers"].endswith("TopMetal1"), "top routing must stop at TopMetal1")
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["at"] is None:
+            continue
+        x, y = pin["at"]
+        quad = re.match(r"^adc_?clk(\d)$|^adc(\d)_", name)
+        if name.startswith("link_"):
+            check.expect(x > urx - 1, f"pin {name} not on the east edge")
+        elif quad:
+            index = int(quad.group(1) or quad.group(2))
+            start, end = spans.get(index, (0, 0))
+            check.expect(y < lly + 1 and start <= x <= end, f"pin {name} not on the south edge under its partition")
+        else:
+            check.expect(y > ury - 1, f"pin {name} not on the north edge")
+    check_chains(check, design, masters, {"core_clk": [16, 17, 18], "pclk": [19]})
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    level, def_path = sys.argv[1:]
+    masters = {}
+    for lef in LEFS + [os.path.join("build", "pdc_quad", "views", "pdc_quad.lef")]:
+        if os.path.exists(lef):
+            read_lef(lef, masters)
+    design = read_def(def_path)
+    settings = read_settings(level)
+    check = Check()
+    check.fault = lambda rule: check.faults.append(rule)
+    if level == "pdc_quad":
+        check_partition(check, design, masters, settings)
+    else:
+        check_top(check, design, masters, settings)
+    for fault in check.faults:
+        print(f"FAIL: {fault}")
+    print(f"{level}: {'passed' if not check.faults else f'{len(check.faults)} rules failed'}")
+    sys.exit(1 if check.faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,101 @@
+# Procedures that every stage of the layout flow shares
+
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+# The standard cells come from the platform, as sign-off reads them, and the SRAM from the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set_thread_count 4
+
+source [file dirname [info script]]/$level.settings.tcl
+
+proc read_views {{corner slow_1p08V_125C}} {
+    global platform sram_views sram_master
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $sram_views/lef/$sram_master.lef
+    foreach lef $::block_lefs { read_lef $lef }
+    read_timing_views $corner
+}
+
+proc read_timing_views {corner} {
+    global platform sram_views sram_master
+    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+    read_liberty $sram_views/lib/${sram_master}_$sram_corner.lib
+    foreach lib [dict get $::block_libs $corner] { read_liberty $lib }
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} { return $site }
+    }
+    error "no site $name"
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+}
+
+# Cells that repair and buffering must leave alone
+proc set_flow_dont_use {} {
+    set_dont_use {
+        sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+        sg13g2_dlygate* sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+    }
+}
+
+proc load_stage {stage} {
+    read_views
+    read_db $::results/$stage.odb
+    read_constraints
+    set_flow_dont_use
+}
+
+proc save_stage {stage} {
+    write_db $::results/$stage.odb
+    write_def $::results/$stage.def
+    write_verilog $::results/$stage.v
+}
+
+# The worst setup paths over all groups: start, end, slack and the cells between the registers
+proc report_worst_paths {file count} {
+    set out [open $file a]
+    puts $out [format "%-8s %-6s  %-50s %s" slack depth startpoint endpoint]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+        if {[incr shown] > $count} break
+        set cells {}
+        foreach point [get_property $path points] {
+            set instance [[get_property $point pin] instance]
+            if {$instance ne "NULL"} { lappend cells [get_full_name $instance] }
+        }
+        set start [get_property $path startpoint]
+        set ends [expr {[$start is_top_level_port] ? 1 : 2}]
+        puts $out [format "%-8.3f %-6d  %-50s %s" [get_property $path slack] \
+            [expr {[llength [lsort -unique $cells]] - $ends}] [get_full_name $start] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    close $out
+}
+
+# Sizes, cell counts and timing of one stage, into its report
+proc report_stage {stage} {
+    set file $::reports/$stage.rpt
+    estimate_parasitics -placement
+    tee -file $file -quiet {report_design_area}
+    tee -file $file -append -quiet {report_cell_usage}
+    tee -file $file -append -quiet {report_tns -digits 3}
+    tee -file $file -append -quiet {report_wns -digits 3}
+    tee -file $file -append -quiet {report_worst_slack -max -digits 3}
+    tee -file $file -append -quiet {report_worst_slack -min -digits 3}
+    report_worst_paths $file 5
+    tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3}
+    tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -file $file -append -quiet {report_logic_depth_histogram -exclude_buffers -exclude_inverters}
+}

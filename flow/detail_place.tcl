@@ -1,0 +1,14 @@
+# Detailed placement, with a setup repair on the placed wires
+source [file dirname [info script]]/common.tcl
+
+load_stage 6_scan_stitch
+
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+report_stage 7_detail_place
+save_stage 7_detail_place

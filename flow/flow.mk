@@ -1,0 +1,109 @@
+# Layout flow: one stage a script, each stage rerun only when the content of its inputs changes
+
+QUAD_RTL ?= rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+            $(sort $(wildcard rtl/quad/*.sv))
+TOP_RTL ?= $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+QUAD_VIEWS := build/pdc_quad/views/pdc_quad.lef $(CORNERS:%=build/pdc_quad/views/pdc_quad_%.lib)
+
+pdc_quad_RTL = $(QUAD_RTL)
+pdc_quad_BOXES :=
+pdc_quad_CLOCKS := core_clk adc_clk scan_clk
+pdc_quad_RESETS := rst_n
+pdc_quad_VIEWS :=
+pdc_top_RTL = $(TOP_RTL)
+pdc_top_BOXES := pdc_quad
+pdc_top_CLOCKS := core_clk pclk adc_clk0 adc_clk1 adc_clk2 adc_clk3 scan_clk
+pdc_top_RESETS := rst_n presetn
+pdc_top_VIEWS := $(QUAD_VIEWS)
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk constraints/pdc_common.sdc /opt/signoff/sdc.tcl
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so
+# that make follows content rather than dates.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+$(1)_ENV := LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).func.sdc
+$(1)_FLOW := $$(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc
+
+build/$(1)/1_synth.f: FORCE
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $$($(1)_RTL) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/stamps/1_synth.sum: build/$(1)/1_synth.f $$($(1)_RTL) constraints/$(1).func.sdc \
+        constraints/pdc_common.sdc $$(SYNTHESIS_FILES) FORCE
+	$$(write_stamp)
+
+build/$(1)/1_synth.v: build/$(1)/stamps/1_synth.sum
+	$$(call run_synthesis,$(1),build/$(1)/1_synth.f,constraints/$(1).func.sdc,$$@,build/$(1)/synth_stages,$$($(1)_BOXES),$$($(1)_RESETS),build/$(1)/1_synth.log)
+
+build/$(1)/stamps/2_floorplan.sum: build/$(1)/1_synth.v flow/$(1).floorplan.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+	$$(write_stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/2_floorplan.sum
+	$$($(1)_ENV) NETLIST=build/$(1)/1_synth.v $$(call run_layout,flow/$(1).floorplan.tcl,build/$(1)/2_floorplan.log)
+
+build/flow/$(1).%.png: build/$(1)/%.odb flow/picture.tcl
+	@mkdir -p $$(dir $$@)
+	DEF=build/$(1)/$$*.def PNG=$$@ BLOCK_LEFS="$$(filter %.lef,$$($(1)_VIEWS))" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > build/$(1)/$$*.picture.log 2>&1
+
+build/$(1)/equivalence/report.json: build/$(1)/1_synth.v $$(EQUIVALENCE_FILES)
+	$$(call run_equivalence,build/$(1)/1_synth.ref.v,build/$(1)/1_synth.v,$(1),build/$(1)/equivalence,build/$(1)/synth_stages,$$($(1)_CLOCKS),$$($(1)_RESETS))
+
+build/$(1)/equivalence_placed/report.json: build/$(1)/7_detail_place.odb build/$(1)/1_synth.f $$(EQUIVALENCE_FILES)
+	$$(call run_equivalence,build/$(1)/1_synth.ref.v,build/$(1)/7_detail_place.v,$(1),build/$(1)/equivalence_placed,build/$(1)/synth_stages,$$($(1)_CLOCKS),$$($(1)_RESETS),build/$(1)/1_synth.f,$$($(1)_BOXES))
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/4_power_grid.odb
+$(1)-place: build/$(1)/7_detail_place.odb
+$(1)-pictures: build/flow/$(1).5_global_place.png build/flow/$(1).7_detail_place.png
+$(1)-check: build/$(1)/7_detail_place.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py $(1) build/$(1)/7_detail_place.def
+$(1)-equivalence: build/$(1)/equivalence/report.json build/$(1)/equivalence_placed/report.json
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-pictures $(1)-check $(1)-equivalence
+endef
+
+# One layout stage $(2) of level $(1), run by script $(3) on the database of stage $(4)
+define stage_rules
+build/$(1)/stamps/$(2).sum: build/$(1)/$(4).odb $(3) $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+	$$(write_stamp)
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
+	$$($(1)_ENV) $$(call run_layout,$(3),build/$(1)/$(2).log)
+endef
+
+$(foreach level,pdc_quad pdc_top,\
+    $(eval $(call level_rules,$(level)))\
+    $(eval $(call stage_rules,$(level),3_scan_swap,flow/scan_swap.tcl,2_floorplan))\
+    $(eval $(call stage_rules,$(level),4_power_grid,flow/$(level).power_grid.tcl,3_scan_swap))\
+    $(eval $(call stage_rules,$(level),5_global_place,flow/global_place.tcl,4_power_grid))\
+    $(eval $(call stage_rules,$(level),6_scan_stitch,flow/scan_stitch.tcl,5_global_place))\
+    $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch)))
+
+# Partition views for the top: LEF abstract, and one timing view per corner, each in a session
+# of its own
+build/pdc_quad/stamps/8_abstract.sum: build/pdc_quad/7_detail_place.odb flow/pdc_quad.abstract.tcl $(pdc_quad_FLOW) FORCE
+	$(write_stamp)
+
+build/pdc_quad/views/pdc_quad.lef: build/pdc_quad/stamps/8_abstract.sum
+	$(pdc_quad_ENV) $(call run_layout,flow/pdc_quad.abstract.tcl,build/pdc_quad/8_abstract.log)
+
+build/pdc_quad/stamps/8_timing_view.sum: build/pdc_quad/7_detail_place.odb flow/pdc_quad.timing_view.tcl $(pdc_quad_FLOW) FORCE
+	$(write_stamp)
+
+build/pdc_quad/views/pdc_quad_%.lib: build/pdc_quad/stamps/8_timing_view.sum
+	$(pdc_quad_ENV) CORNER=$* $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_$*.log)
+
+pdc_quad-views: $(QUAD_VIEWS)
+.PHONY: pdc_quad-views

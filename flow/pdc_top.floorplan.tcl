@@ -1,0 +1,97 @@
+# Top floorplan: partitions in a row along the south edge, a VC buffer above each, pins
+source [file dirname [info script]]/common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+set block [ord::get_db_block]
+
+# Partitions and VC buffers, paired by their index
+set partitions {}
+set buffers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    regexp {(\d+)} [$inst getName] -> index
+    if {[$master getName] eq $partition_master} {
+        dict set partitions $index $inst
+    } elseif {[$master getName] eq $sram_master} {
+        dict set buffers $index $inst
+    }
+}
+set partitions [lsort -integer -stride 2 -index 0 $partitions]
+set any_partition [lindex $partitions 1]
+set partition_width [expr {[[$any_partition getMaster] getWidth] / 1000.0}]
+set partition_height [expr {[[$any_partition getMaster] getHeight] / 1000.0}]
+set buffer_height [expr {[[[lindex $buffers 1] getMaster] getHeight] / 1000.0}]
+
+# Outline from the partition row and the band above it
+set count [dict size $partitions]
+set row_height [expr {[[find_site $site] getHeight] / 1000.0}]
+set site_width [expr {[[find_site $site] getWidth] / 1000.0}]
+set width [expr {2 * $edge_margin + $count * $partition_width + ($count - 1) * $partition_channel}]
+set height [expr {$south_strip + $partition_height + $sram_gap + $buffer_height + $logic_band + $core_margin}]
+set width [expr {ceil($width / $site_width) * $site_width + 2 * $core_margin}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set rows [expr {int(($height - 2 * $core_margin) / $row_height)}]
+set core_bottom [expr {($height - $rows * $row_height) / 2}]
+puts [format "Floorplan: %d partitions of %.2f x %.2f um, outline %.2f x %.2f um" \
+    $count $partition_width $partition_height $width $height]
+initialize_floorplan -site $site -die_area "0 0 $width $height" \
+    -core_area "$core_margin $core_bottom [expr {$width - $core_margin}] [expr {$core_bottom + $rows * $row_height}]"
+
+make_tracks Metal1 -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+make_tracks Metal2 -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+make_tracks Metal3 -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+make_tracks Metal4 -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+make_tracks Metal5 -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $routing_layers
+
+# Partitions along the south edge, each above its own ADC pins, and its VC buffer above it
+# The buffer's pins lie on its south edge in R0, facing the partition's packet pins.
+foreach {index partition} $partitions {
+    set x [expr {$edge_margin + $index * ($partition_width + $partition_channel)}]
+    place_macro -macro_name [$partition getName] -location "$x $south_strip" -orientation R0 -exact
+    $partition setPlacementStatus FIRM
+    set buffer [dict get $buffers $index]
+    set y [expr {$south_strip + $partition_height + $sram_gap}]
+    place_macro -macro_name [$buffer getName] -location "$x $y" -orientation R0 -exact
+    $buffer setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Keep-outs round the VC buffers, wider than the partitions' halo
+foreach {index buffer} $buffers {
+    set box [$buffer getBBox]
+    set x0 [expr {[$box xMin] / 1000.0 - $sram_halo}]
+    set y0 [expr {[$box yMin] / 1000.0 - $sram_halo}]
+    set x1 [expr {[$box xMax] / 1000.0 + $sram_halo}]
+    set y1 [expr {[$box yMax] / 1000.0 + $sram_halo}]
+    create_blockage -region "$x0 $y0 $x1 $y1"
+}
+
+# Pins
+# The link lies on the east edge, the host side on the north edge, and the ADC buses of each
+# quadrant on the south edge under its partition's own ADC pins.
+set_io_pin_constraint -pin_names [get_ports {link_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {core_clk rst_n pclk presetn apb_* scan_* test_mode}] -region top:*
+set partition_adc_pins {}
+foreach mterm [[$any_partition getMaster] getMTerms] {
+    if {[string match adc_* [$mterm getName]]} {
+        lappend partition_adc_pins [expr {[[$mterm getBBox] xMin] / 1000.0}]
+    }
+}
+set adc_start [tcl::mathfunc::min {*}$partition_adc_pins]
+set adc_end [tcl::mathfunc::max {*}$partition_adc_pins]
+foreach {index partition} $partitions {
+    set x [expr {[[$partition getBBox] xMin] / 1000.0}]
+    set_io_pin_constraint -pin_names [get_ports "adc_clk$index adc${index}_*"] \
+        -region bottom:[expr {$x + $adc_start - 10}]-[expr {$x + $adc_end + 10}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_stage 2_floorplan
+save_stage 2_floorplan

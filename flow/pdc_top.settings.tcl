@@ -1,0 +1,44 @@
+# pdc_top layout settings, by stage
+
+# Views of the partition
+set block_lefs {build/pdc_quad/views/pdc_quad.lef}
+set block_libs {}
+foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+    dict set block_libs $corner build/pdc_quad/views/pdc_quad_$corner.lib
+}
+set partition_master pdc_quad
+
+# Floorplan
+set site CoreSite
+set core_margin 4.0
+set south_strip 15.0
+set partition_channel 20.0
+set edge_margin 20.0
+set sram_gap 30.0
+set logic_band 80.0
+set partition_halo 4.0
+set sram_halo 10.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set routing_layers Metal2-TopMetal1
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_chains {core_clk {16 17 18} pclk {19}}
+
+# Power grid
+set rail_width 0.44
+set supply_strap_width 2.2
+set supply_strap_pitch 75.6
+set supply_strap_offset 13.6
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 30.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_spacing 2.0
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
