@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests.mk
 
 .DEFAULT_GOAL := place
 

@@ -48,7 +48,7 @@ set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[3]}]
 
 # scan_clk is idle in this mode and reaches no register; its delay only keeps every input
 # constrained.
-set_input_delay {*}$core -max 0.0 [get_ports scan_clk]
+set_input_delay {*}$core -max 4.35 [get_ports scan_clk]
 set_input_delay {*}$core -min 0.0 [get_ports scan_clk]
 
 # Clock crossings

@@ -26,7 +26,7 @@ set_output_delay {*}$scan -min 0.0 [all_outputs]
 
 # The functional clock inputs are idle in this mode and reach no register; their delay only keeps
 # every input constrained.
-set_input_delay {*}$scan -max 0.0 [get_ports {core_clk adc_clk}]
+set_input_delay {*}$scan -max 20.0 [get_ports {core_clk adc_clk}]
 set_input_delay {*}$scan -min 0.0 [get_ports {core_clk adc_clk}]
 
 # Reset

@@ -70,7 +70,7 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 
 # scan_clk is idle in this mode and reaches no register; its delay only keeps every input
 # constrained.
-set_input_delay {*}$core -max 0.0 [get_ports scan_clk]
+set_input_delay {*}$core -max 4.35 [get_ports scan_clk]
 set_input_delay {*}$core -min 0.0 [get_ports scan_clk]
 
 # Clock crossings
@@ -97,8 +97,9 @@ set_false_path -hold -from [get_ports rst_n]
 # Each partition's reset leaves a core register and enters the partition's reset synchronizers on
 # core_clk and on its own adc_clk, so it is bound to one core period like rst_n.
 set_max_delay 8.695 -ignore_clock_latency -to [get_pins {u_quad0/rst_n u_quad1/rst_n u_quad2/rst_n u_quad3/rst_n}]
-# The partition resets assert asynchronously, so they have no hold relation to either clock.
-set_false_path -hold -to [get_pins {u_quad0/rst_n u_quad1/rst_n u_quad2/rst_n u_quad3/rst_n}]
+# On the adc side the partition resets assert asynchronously, so they have no hold relation to
+# the ADC clocks. Removal against core_clk stays timed.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adc_clk0 adc_clk1 adc_clk2 adc_clk3}]
 
 # presetn asserts asynchronously into the APB reset synchronizer, bound to one pclk period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]

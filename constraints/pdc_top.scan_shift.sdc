@@ -28,7 +28,7 @@ set_output_delay {*}$scan -min 0.0 [all_outputs]
 # The functional clock inputs are idle in this mode and reach no register; their delay only keeps
 # every input constrained.
 set idle_clocks [get_ports {core_clk pclk adc_clk0 adc_clk1 adc_clk2 adc_clk3}]
-set_input_delay {*}$scan -max 0.0 $idle_clocks
+set_input_delay {*}$scan -max 20.0 $idle_clocks
 set_input_delay {*}$scan -min 0.0 $idle_clocks
 
 # Resets

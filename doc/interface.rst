@@ -186,7 +186,10 @@ Channel choice
 Among the channels with at least one complete block waiting, the partition
 codes next a block of a channel whose waiting count is at or above
 ``cfg_watermark``, if there is one, and among those the one with the most
-blocks waiting. Ties go round-robin. A channel's blocks may be coded by
+blocks waiting. While no channel has reached the watermark, the channels with
+a block waiting are served round-robin. Ties go round-robin as well, so a
+watermark of 0 always serves the fullest channel first and a watermark of 17
+or more never does. A channel's blocks may be coded by
 several lanes at once; their packets still leave in order.
 
 Frame format
@@ -224,9 +227,9 @@ A word is transferred at every ``core_clk`` edge at which ``link_valid`` and
 ``link_valid`` is 1 and ``link_ready`` is 0, and loads the next word, or
 ``link_valid`` = 0, at every edge at which ``link_ready`` is 1 or
 ``link_valid`` is 0. So ``link_ready`` may wait for ``link_valid``. Words of one
-frame are contiguous: once a frame's header has been presented, only its own
-words follow until its last. A low ``link_ready`` is a retry stall and holds
-the presented word for as long as it lasts.
+frame are contiguous: from a frame's header to its last word ``link_valid``
+stays 1 and only that frame's words are presented. A low ``link_ready`` is a
+retry stall and holds the presented word for as long as it lasts.
 
 Every link output comes straight from a register and every link input goes
 straight into one. Input and output delays are 5.65 ns against the link

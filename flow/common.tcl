@@ -58,7 +58,9 @@ proc load_stage {stage} {
     set_flow_dont_use
 }
 
+# Cells added by a stage (port, repair and scan buffers) join the supplies before the save
 proc save_stage {stage} {
+    global_connect
     write_db $::results/$stage.odb
     write_def $::results/$stage.def
     write_verilog $::results/$stage.v

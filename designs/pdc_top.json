@@ -1,0 +1,124 @@
+{
+ "inc": [],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/pdc_model.sv",
+ "macros": [
+  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ },
+ "top": "pdc_top",
+ "files": [
+  "rtl/common/pdc_pkg.sv",
+  "rtl/common/pdc_clock_gate.sv",
+  "rtl/common/pdc_clock_mux.sv",
+  "rtl/common/pdc_reset_sync.sv",
+  "rtl/common/pdc_sram_2p.sv",
+  "rtl/common/pdc_sync.sv",
+  "rtl/quad/pdc_quad.sv",
+  "rtl/quad/quad_adc_capture.sv",
+  "rtl/quad/quad_channel_arbiter.sv",
+  "rtl/quad/quad_clock.sv",
+  "rtl/quad/quad_coder_lane.sv",
+  "rtl/quad/quad_packer.sv",
+  "rtl/quad/quad_pointer_sync.sv",
+  "rtl/quad/quad_reset.sv",
+  "rtl/quad/quad_ring.sv",
+  "rtl/top/pdc_top.sv",
+  "rtl/top/top_apb_handshake.sv",
+  "rtl/top/top_apb_regs.sv",
+  "rtl/top/top_clock.sv",
+  "rtl/top/top_frame_builder.sv",
+  "rtl/top/top_link_port.sv",
+  "rtl/top/top_quad_control.sv",
+  "rtl/top/top_reset.sv",
+  "rtl/top/top_vc_arbiter.sv",
+  "rtl/top/top_vc_buffer.sv",
+  "rtl/top/top_vc_fetch.sv"
+ ],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 8.695,
+   "target_ns": 8.695
+  },
+  {
+   "port": "adc_clk0",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  },
+  {
+   "port": "adc_clk1",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  },
+  {
+   "port": "adc_clk2",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  },
+  {
+   "port": "adc_clk3",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  },
+  {
+   "port": "pclk",
+   "period_ns": 40.0,
+   "target_ns": 40.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 40.0
+  }
+ ],
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "pdc_tb",
+  "files": [
+   "tb/pdc_model.sv",
+   "tb/pdc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=restart +seed=2",
+   "+test=disable +seed=3",
+   "+test=chip_reset +seed=4",
+   "+test=apb_reset +seed=5",
+   "+test=quad_reset +seed=6",
+   "+test=overflow +seed=7",
+   "+test=latency +seed=8",
+   "+test=stalls +seed=9",
+   "+test=apb +seed=10"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/pdc_top.func.sdc"
+  ]
+ }
+}

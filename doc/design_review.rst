@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written. The reviewers had no part in the plan and worked concrete cases
+through it. Each finding below was fixed in the plan or the specification
+(Rosebud-PDC interface specification) before the units were written. The last
+column names the testbench run (``+test=NAME``) or flow step that covers it.
+
+First review
+------------
+
+==== ================================================ ======== ============================================ ================================
+Case Failing case                                     Severity Fix                                          Covered by
+==== ================================================ ======== ============================================ ================================
+R1   With ``test_mode`` = 1 the partition's reset     high     The test-mode multiplexer sits after the     scan shift simulation through
+     bypass passed the top's ``quad_rst_n[q]``                 release flops at each tree root, and the     every chain with the reset pin
+     flop, and the release flops sat before the                top drives each partition's ``rst_n`` from   inactive
+     bypass. A 0 shifting through them reset whole             the ``rst_n`` pin in test mode.
+     partitions and broke every chain.
+R2   A quadrant reset flushed all VC state while a    high     Link-side VC state is on the chip reset      ``disable``, ``restart``
+     frame of that VC was on the link, so the frame            alone. A started frame completes from the
+     never ended or was cut on a spent credit.                 buffer, and the rest of the VC is dropped
+                                                               at the frame boundary.
+R3   Credits were cleared by a quadrant reset, and a  high     Credit counters are on the chip reset alone. ``reset_chip``, ``restart``
+     strobe just after ``rst_n`` rose was lost, so             The release latency of each reset is given
+     the VC stalled for good.                                  in cycles and the first credit that counts
+                                                               is stated.
+R4   Single-word drops on a full ring shifted later   high     Whole blocks are admitted or dropped at      ``overflow``
+     blocks against their numbers.                             their first word, and the block number,
+                                                               which counts dropped blocks, travels in the
+                                                               ring word's spare bits.
+R5   The adc scan multiplexer in the top could not    high     Scan clock multiplexers for both partition   sign-off of ``pdc_quad`` in
+     reach the partition's south-edge clock pin, and           domains sit in ``quad_clock``, fed by the    ``scan_shift``; top ADC budgets
+     its delay came off ADC hold.                              partition's own ``scan_clk`` pin.            in ``func``
+R6   A restarted quadrant waited behind round-robin   medium   A restarted VC's first frame is ready with   ``restart``
+     and watermark priority for more than 400                  one packet and is granted first at the next
+     cycles.                                                   frame boundary.
+R7   The ADC supplies only 0.696 samples per cycle,   medium   Coder capacity is measured in a backlogged   ``workload``
+     so a whole-run average could never show two               window, with credits withheld until the
+     samples per cycle.                                        rings are full.
+R8   Three lanes on one ring would need 1.5 words     medium   At most two lanes read one ring, and the     ``workload`` at the built
+     per cycle from a one-word port.                           rate scales only for data that codes to at   ``CODER_LANES``
+                                                               most 32 / ``CODER_LANES`` bits per sample.
+R9   The link budget left out the late derate on the  low      The budget is stated as about 2.35 ns.       port budgets and port-register
+     launch clock and the port-register window.                                                             skew at both corners
+R10  The transport distance from ``u_vcbuf0`` to the  low      Figure corrected to 4.6 mm, covered by the   placed timing of the fetch
+     link port was understated.                                fetch pipeline's register stages.            pipeline at the slow corner
+R11  Hold on SRAM data and mask inputs (1.03 ns) was  low      Counted in the area estimate (about          hold at both corners into
+     left out of the area estimate.                            15,000 um2 of delay cells).                  every SRAM pin
+==== ================================================ ======== ============================================ ================================
+
+Second review
+-------------
+
+==== ================================================ ======== ============================================ ================================
+Case Failing case                                     Severity Fix                                          Covered by
+==== ================================================ ======== ============================================ ================================
+S1   An asynchronous quadrant reset cleared           high     The top masks partition ``q``'s ``pkt_`` and ``disable``, ``reset_quad``
+     write-side flops of VC buffer ``q`` in mid-cycle,         ``evt_`` inputs at the write of
+     on paths that static timing does not cover,               ``QUAD_ENABLE``, with load-enabled boundary
+     while the shared arbiter and the SRAM pins stayed         registers, and asserts ``quad_rst_n[q]`` two
+     live.                                                     cycles later. No top flop is on the
+                                                               quadrant reset.
+S2   An APB reset during a write's handshake could    high     Request address and data sit in flops        ``reset_apb``
+     load address 0 or data 0 into a core register,            without reset until acknowledged, the
+     and a chip reset alone could lose a write that            handshake is four-phase and returns to idle
+     the slave had completed.                                  after either reset, and ``apb_pready`` stays
+                                                               low while the core domain is in reset.
+S3   Old whole packets in VC buffer ``q`` delayed the high     On a quadrant reset only a frame already     ``restart``
+     restarted quadrant's fresh frame far beyond 400           started on the link completes. Every other
+     cycles.                                                   word of the VC, prefetched words included,
+                                                               is discarded at that frame's end.
+S4   Two coder lanes with blocks of one channel could medium   Packets of one channel leave in block-number ``workload``, ``overflow``
+     send them out of order, which looks like a drop.          order. The packer takes lanes in the order
+                                                               in which the arbiter assigned their blocks.
+S5   An empty link output register could not load     high     The output register loads when               ``stalls`` (ready waits for
+     while ``link_ready`` was low, so a link layer             ``link_ready`` is 1 or ``link_valid`` is 0.  valid)
+     whose ready waits for valid would hang.
+==== ================================================ ======== ============================================ ================================

@@ -1,0 +1,71 @@
+include = "signoff/pdc_top.limits.toml"
+design = "designs/pdc_top.json"
+
+[files]
+synth = "build/pdc_top/synth.v"
+def = "build/pdc_top/final.def"
+gds = "build/pdc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdc_top.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pdc_top.scan_shift.sdc"]
+
+# Scan ports in functional mode, half a period of their chain's clock
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[4]", "scan_in[5]", "scan_in[6]",
+        "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[12]", "scan_in[13]", "scan_in[14]",
+        "scan_in[16]", "scan_in[17]", "scan_in[18]",
+        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[4]", "scan_out[5]", "scan_out[6]",
+        "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[12]", "scan_out[13]", "scan_out[14]",
+        "scan_out[16]", "scan_out[17]", "scan_out[18]"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]",
+        "scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = ["scan_in[19]", "scan_out[19]"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Shift mode: half the scan_clk period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The rest, among them the idle scan_clk: half a core period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "pdc_quad"
+lef = "build/pdc_quad/views/pdc_quad.lef"
+lib = { slow = "build/pdc_quad/views/pdc_quad_slow_1p08V_125C.lib", typical = "build/pdc_quad/views/pdc_quad_typ_1p20V_25C.lib", fast = "build/pdc_quad/views/pdc_quad_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after the floorplan"

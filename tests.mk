@@ -1,0 +1,47 @@
+# Continuous-integration checks: the bench and mutants through sign-off, the partition's flow
+# through global placement and scan stitching, its equivalence with the RTL, the floorplan and
+# scan targets, and the early sign-off of both levels
+
+SIGNOFF_JOBS ?= 8
+CI_OUT := build/ci
+
+.PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan \
+        test-early-quad test-early-top
+CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan \
+             test-early-quad test-early-top
+
+# Every check runs, and the closing line counts them
+test:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(CI_OUT)/$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$check (log: $(CI_OUT)/$$check.log)"; tail -25 $(CI_OUT)/$$check.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-function-top:
+	signoff run signoff/pdc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top
+
+test-function-quad:
+	signoff run signoff/pdc_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
+
+test-gate: build/pdc_quad/6_scan_stitch.odb flow/placement_gate.tcl
+	$(pdc_quad_ENV) $(call run_layout,flow/placement_gate.tcl,build/pdc_quad/gate.log) || { tail -20 build/pdc_quad/gate.log; exit 1; }
+	grep '^GATE' build/pdc_quad/gate.log
+
+test-equivalence: build/pdc_quad/7_detail_place.odb build/pdc_quad/1_synth.f $(EQUIVALENCE_FILES)
+	$(call run_equivalence,build/pdc_quad/1_synth.ref.v,build/pdc_quad/7_detail_place.v,pdc_quad,build/pdc_quad/equivalence_placed,build/pdc_quad/synth_stages,$(pdc_quad_CLOCKS),$(pdc_quad_RESETS),build/pdc_quad/1_synth.f,)
+
+test-floorplan: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py pdc_quad build/pdc_quad/7_detail_place.def
+
+test-early-quad: build/pdc_quad/6_scan_stitch.odb
+	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad
+
+test-early-top: build/pdc_top/1_synth.v
+	signoff run signoff/pdc_top.toml --early build/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top
