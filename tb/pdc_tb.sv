@@ -1,0 +1,2130 @@
+// Self-checking testbench of pdc_top
+module pdc_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import pdc_model::*;
+
+    localparam int QUADS      = 4;
+    localparam int CHANNELS   = 8;
+    localparam int MAX_EPOCHS = 40;
+    localparam int ADC_HALF_PS = 12500;
+    localparam int PCLK_HALF_PS = 20000;
+    localparam realtime ADC_PERIOD = 25.0ns;
+    localparam realtime DROP_MARGIN = 250.0ns;
+    localparam int RESTART_BOUND = 400;
+    localparam int LATENCY_BOUND = 6;
+
+    // Register map
+    localparam bit [11:0] REG_ID             = 12'h000;
+    localparam bit [11:0] REG_QUAD_ENABLE    = 12'h004;
+    localparam bit [11:0] REG_CHAN_WATERMARK = 12'h008;
+    localparam bit [11:0] REG_VC_WATERMARK   = 12'h00C;
+    localparam bit [11:0] REG_FRAME_TIMEOUT  = 12'h010;
+    localparam bit [11:0] REG_QUAD_STATUS    = 12'h014;
+    localparam bit [11:0] REG_PACKETS        = 12'h020;
+    localparam bit [11:0] REG_GAPS           = 12'h030;
+    localparam bit [11:0] REG_FRAMES         = 12'h040;
+    localparam bit [11:0] REG_CREDITS        = 12'h050;
+    localparam bit [31:0] ID_VALUE           = 32'h5044_4302;
+
+    // ADC data and channel order
+    localparam int ADC_IDLE   = 0;
+    localparam int ADC_NOISE  = 1;
+    localparam int ADC_SMOOTH = 2;
+    localparam int ADC_VARIED = 3;
+    localparam int ORDER_ROUND_ROBIN = 0;
+    localparam int ORDER_RANDOM      = 1;
+    localparam int ORDER_SKEWED      = 2;
+    localparam int ORDER_FIXED       = 3;
+
+    // Link layer behaviour
+    localparam int READY_ALWAYS       = 0;
+    localparam int READY_RANDOM       = 1;
+    localparam int READY_AFTER_VALID  = 2;
+    localparam int READY_AFTER_RANDOM = 3;
+
+    // Ports of the design
+    logic        core_clk;
+    logic        rst_n;
+    logic [31:0] link_data;
+    logic [1:0]  link_vc;
+    logic        link_sof;
+    logic        link_eof;
+    logic        link_valid;
+    logic        link_ready;
+    logic [3:0]  link_credit;
+    logic [1:0]  link_lanes;
+    logic        adc_clk [QUADS];
+    logic [13:0] adc_sample0 [QUADS];
+    logic [13:0] adc_sample1 [QUADS];
+    logic [2:0]  adc_channel [QUADS];
+    logic        adc_valid [QUADS];
+    logic        pclk;
+    logic        presetn;
+    logic [11:0] apb_paddr;
+    logic        apb_psel;
+    logic        apb_penable;
+    logic        apb_pwrite;
+    logic [31:0] apb_pwdata;
+    logic [31:0] apb_prdata;
+    logic        apb_pready;
+    logic        apb_pslverr;
+    logic        scan_clk;
+    logic        test_mode;
+    logic        scan_en;
+    logic [19:0] scan_in;
+    logic [19:0] scan_out;
+
+    pdc_top dut (
+        .core_clk     (core_clk),
+        .rst_n        (rst_n),
+        .link_data    (link_data),
+        .link_vc      (link_vc),
+        .link_sof     (link_sof),
+        .link_eof     (link_eof),
+        .link_valid   (link_valid),
+        .link_ready   (link_ready),
+        .link_credit  (link_credit),
+        .link_lanes   (link_lanes),
+        .adc_clk0     (adc_clk[0]),
+        .adc0_sample0 (adc_sample0[0]),
+        .adc0_sample1 (adc_sample1[0]),
+        .adc0_channel (adc_channel[0]),
+        .adc0_valid   (adc_valid[0]),
+        .adc_clk1     (adc_clk[1]),
+        .adc1_sample0 (adc_sample0[1]),
+        .adc1_sample1 (adc_sample1[1]),
+        .adc1_channel (adc_channel[1]),
+        .adc1_valid   (adc_valid[1]),
+        .adc_clk2     (adc_clk[2]),
+        .adc2_sample0 (adc_sample0[2]),
+        .adc2_sample1 (adc_sample1[2]),
+        .adc2_channel (adc_channel[2]),
+        .adc2_valid   (adc_valid[2]),
+        .adc_clk3     (adc_clk[3]),
+        .adc3_sample0 (adc_sample0[3]),
+        .adc3_sample1 (adc_sample1[3]),
+        .adc3_channel (adc_channel[3]),
+        .adc3_valid   (adc_valid[3]),
+        .pclk         (pclk),
+        .presetn      (presetn),
+        .apb_paddr    (apb_paddr),
+        .apb_psel     (apb_psel),
+        .apb_penable  (apb_penable),
+        .apb_pwrite   (apb_pwrite),
+        .apb_pwdata   (apb_pwdata),
+        .apb_prdata   (apb_prdata),
+        .apb_pready   (apb_pready),
+        .apb_pslverr  (apb_pslverr),
+        .scan_clk     (scan_clk),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // Run control
+    string       test_name;
+    int unsigned seed;
+    real         period_ns;
+    int          core_period_ps;
+    int          core_high_ps;
+    bit          clocks_go;
+    int          errors;
+    longint      core_cycles;
+    realtime     core_period;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 40)
+            $display("[%0t] CHECK FAIL %s", $realtime, message);
+        if (errors == 40) begin
+            $display("too many check failures, run stopped");
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string message);
+        $display("[%0t] %s", $realtime, message);
+    endfunction
+
+    // Clocks
+    initial begin
+        core_clk = 1'b0;
+        wait (clocks_go);
+        #(core_period_ps * 1ps);
+        forever begin
+            core_clk = 1'b1;
+            #(core_high_ps * 1ps);
+            core_clk = 1'b0;
+            #((core_period_ps - core_high_ps) * 1ps);
+        end
+    end
+
+    initial begin
+        pclk = 1'b0;
+        wait (clocks_go);
+        #1002ps;
+        forever begin
+            pclk = 1'b1;
+            #(PCLK_HALF_PS * 1ps);
+            pclk = 1'b0;
+            #(PCLK_HALF_PS * 1ps);
+        end
+    end
+
+    // ADC clocks stop on request at the requested level
+    bit adc_hold [QUADS];
+    bit adc_hold_level [QUADS];
+    bit adc_stopped [QUADS];
+    int adc_phase_ps [QUADS];
+
+    for (genvar g = 0; g < QUADS; g++) begin : g_adc_clock
+        initial begin
+            adc_clk[g] = 1'b0;
+            wait (clocks_go);
+            #(adc_phase_ps[g] * 1ps);
+            forever begin
+                if (adc_hold[g] && adc_clk[g] == adc_hold_level[g]) begin
+                    adc_stopped[g] = 1'b1;
+                    while (adc_hold[g])
+                        @(posedge core_clk);
+                    // Restart on a new phase that no core edge shares
+                    #((2001 + 5 * $urandom_range(0, 1200)) * 1ps);
+                    adc_stopped[g] = 1'b0;
+                end
+                adc_clk[g] = ~adc_clk[g];
+                #(ADC_HALF_PS * 1ps);
+            end
+        end
+    end
+
+    always @(posedge core_clk)
+        core_cycles++;
+
+    // Reset release edges
+    int      release_edge;
+    int      reset_edges;
+    int      pclk_release_edge;
+    realtime chip_release_time;
+    bit      adc_arm [QUADS];
+    int      adc_arm_edges [QUADS];
+
+    always @(posedge core_clk) begin
+        if (rst_n === 1'b1) begin
+            release_edge++;
+            if (release_edge == 4)
+                for (int q = 0; q < QUADS; q++) begin
+                    adc_arm[q] = 1'b1;
+                    adc_arm_edges[q] = 0;
+                end
+        end else begin
+            reset_edges++;
+        end
+    end
+
+    always @(posedge pclk)
+        if (presetn === 1'b1)
+            pclk_release_edge++;
+
+    // ADC stimulus and log of every word taken at an edge
+    int adc_mode [QUADS];
+    int adc_order [QUADS];
+    int adc_rate [QUADS];
+    int adc_fixed_channel [QUADS];
+    int adc_burst [QUADS];
+    int adc_next_channel [QUADS];
+    int adc_level [QUADS][CHANNELS];
+    int adc_amplitude [QUADS][CHANNELS];
+    int adc_pattern [QUADS][CHANNELS];
+    int adc_count [QUADS][CHANNELS];
+
+    realtime log_time [QUADS][$];
+    int      log_sample0 [QUADS][$];
+    int      log_sample1 [QUADS][$];
+    int      chan_log [QUADS][CHANNELS][$];
+
+    function automatic int clamp_sample(int value);
+        if (value < 0)
+            return 0;
+        if (value > SAMPLE_MAX)
+            return SAMPLE_MAX;
+        return value;
+    endfunction
+
+    function automatic int next_sample(int q, int c);
+        int value;
+        case (adc_mode[q])
+            ADC_NOISE:
+                value = $urandom_range(0, SAMPLE_MAX);
+            ADC_SMOOTH: begin
+                adc_level[q][c] = clamp_sample(adc_level[q][c] + int'($urandom_range(0, 4)) - 2);
+                value = adc_level[q][c];
+            end
+            default: begin
+                // A new pattern at every block boundary of the channel
+                if (adc_count[q][c] % BLOCK_SAMPLES == 0) begin
+                    adc_pattern[q][c] = $urandom_range(0, 8);
+                    adc_amplitude[q][c] = 1 << $urandom_range(0, 13);
+                    adc_level[q][c] = $urandom_range(0, SAMPLE_MAX);
+                end
+                case (adc_pattern[q][c])
+                    0: value = adc_level[q][c];
+                    1, 2: value = clamp_sample(adc_level[q][c] + int'($urandom_range(0, 2 * adc_amplitude[q][c])) - adc_amplitude[q][c]);
+                    3: value = $urandom_range(0, SAMPLE_MAX);
+                    4: value = (adc_count[q][c] % 2 == 0) ? 0 : SAMPLE_MAX;
+                    5: value = $urandom_range(0, 3);
+                    6: value = SAMPLE_MAX - int'($urandom_range(0, 3));
+                    7: begin
+                        adc_level[q][c] = (adc_level[q][c] + adc_amplitude[q][c] / 64 + 1) % (SAMPLE_MAX + 1);
+                        value = adc_level[q][c];
+                    end
+                    default: value = (adc_count[q][c] % 7 == 3) ? $urandom_range(0, SAMPLE_MAX) : adc_level[q][c];
+                endcase
+            end
+        endcase
+        adc_count[q][c]++;
+        return value;
+    endfunction
+
+    function automatic int next_channel(int q);
+        int c;
+        case (adc_order[q])
+            ORDER_ROUND_ROBIN: begin
+                c = adc_next_channel[q];
+                adc_next_channel[q] = (c + 1) % CHANNELS;
+            end
+            ORDER_SKEWED:
+                c = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(0, CHANNELS - 1);
+            ORDER_FIXED:
+                c = adc_fixed_channel[q];
+            default:
+                c = $urandom_range(0, CHANNELS - 1);
+        endcase
+        return c;
+    endfunction
+
+    function automatic void adc_edge(int q);
+        if (adc_arm[q]) begin
+            adc_arm_edges[q]++;
+            if (adc_arm_edges[q] == 4) begin
+                ep_start_log[q][epoch_count[q]] = log_time[q].size();
+                adc_arm[q] = 1'b0;
+            end
+        end
+        if (adc_valid[q] === 1'b1) begin
+            chan_log[q][adc_channel[q]].push_back(log_time[q].size());
+            log_time[q].push_back($realtime);
+            log_sample0[q].push_back(int'(adc_sample0[q]));
+            log_sample1[q].push_back(int'(adc_sample1[q]));
+        end
+    endfunction
+
+    function automatic void adc_drive(int q);
+        int c;
+        bit send;
+        send = adc_mode[q] != ADC_IDLE && $urandom_range(0, 99) < adc_rate[q];
+        if (adc_burst[q] >= 0) begin
+            send = send && adc_burst[q] > 0;
+            if (send)
+                adc_burst[q]--;
+        end
+        if (send) begin
+            c = next_channel(q);
+            adc_channel[q] = c[2:0];
+            adc_sample0[q] = next_sample(q, c);
+            adc_sample1[q] = next_sample(q, c);
+            adc_valid[q] = 1'b1;
+        end else begin
+            adc_valid[q] = 1'b0;
+        end
+    endfunction
+
+    // The bus changes 5 ns after the edge, inside the input delay of 2 to 11 ns
+    for (genvar g = 0; g < QUADS; g++) begin : g_adc_bus
+        always @(posedge adc_clk[g]) begin
+            adc_edge(g);
+            #5ns;
+            adc_drive(g);
+        end
+    end
+
+    function automatic void set_adc(int q, int mode, int order, int rate);
+        adc_mode[q] = mode;
+        adc_order[q] = order;
+        adc_rate[q] = rate;
+        adc_burst[q] = -1;
+    endfunction
+
+    function automatic void adc_all(int mode, int order, int rate);
+        for (int q = 0; q < QUADS; q++)
+            set_adc(q, mode, order, rate);
+    endfunction
+
+    // Scoreboard of the partitions: one epoch per partition reset
+    int      epoch_count [QUADS];
+    bit      ep_exact [QUADS][MAX_EPOCHS];
+    int      ep_start_log [QUADS][MAX_EPOCHS];
+    int      ep_min_log [QUADS][MAX_EPOCHS];
+    realtime ep_lo_time [QUADS][MAX_EPOCHS];
+    realtime ep_hi_time [QUADS][MAX_EPOCHS];
+    int      ep_chan_pos [QUADS][MAX_EPOCHS][CHANNELS];
+    int      ep_last_block [QUADS][MAX_EPOCHS][CHANNELS];
+    int      rx_epoch [QUADS];
+    realtime rx_time [QUADS][CHANNELS][$];
+    bit      quad_on [QUADS];
+    realtime disable_start [QUADS];
+    realtime disable_end [QUADS];
+    bit      disable_window [QUADS];
+    bit      flush_wait [QUADS];
+    realtime flush_done [QUADS];
+    bit      flushed_since_reset [QUADS];
+    longint  packets_rx [QUADS];
+    longint  gaps_rx [QUADS];
+    longint  packets_total;
+    longint  gaps_total;
+
+    function automatic void new_epoch(int q, bit exact);
+        int e;
+        epoch_count[q]++;
+        if (epoch_count[q] >= MAX_EPOCHS) begin
+            fail("bench epoch table full");
+            epoch_count[q] = MAX_EPOCHS - 1;
+        end
+        e = epoch_count[q];
+        ep_exact[q][e] = exact;
+        ep_start_log[q][e] = -1;
+        ep_min_log[q][e] = log_time[q].size();
+        ep_lo_time[q][e] = 0;
+        ep_hi_time[q][e] = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            ep_chan_pos[q][e][c] = -1;
+            ep_last_block[q][e][c] = -1;
+        end
+    endfunction
+
+    function automatic realtime word_time(int q, int c, int position);
+        return log_time[q][chan_log[q][c][position]];
+    endfunction
+
+    function automatic void block_samples(int q, int c, int position, int block,
+                                          output int samples[BLOCK_SAMPLES]);
+        int index;
+        for (int w = 0; w < 8; w++) begin
+            index = chan_log[q][c][position + 8 * block + w];
+            samples[2*w] = log_sample0[q][index];
+            samples[2*w+1] = log_sample1[q][index];
+        end
+    endfunction
+
+    function automatic int first_position_from(int q, int c, int log_index);
+        for (int p = 0; p < chan_log[q][c].size(); p++)
+            if (chan_log[q][c][p] >= log_index)
+                return p;
+        return chan_log[q][c].size();
+    endfunction
+
+    // First accepted word of an epoch whose start was inferred, -1 while unknown
+    function automatic int inferred_start(int q, int e);
+        int start;
+        start = -1;
+        for (int c = 0; c < CHANNELS; c++)
+            if (ep_chan_pos[q][e][c] >= 0 && ep_chan_pos[q][e][c] < chan_log[q][c].size())
+                if (start < 0 || chan_log[q][c][ep_chan_pos[q][e][c]] < start)
+                    start = chan_log[q][c][ep_chan_pos[q][e][c]];
+        return start;
+    endfunction
+
+    // Position of the channel's first accepted word in its log, -1 while unknown
+    function automatic int known_position(int q, int e, int c);
+        int start;
+        if (ep_chan_pos[q][e][c] >= 0)
+            return ep_chan_pos[q][e][c];
+        start = ep_exact[q][e] ? ep_start_log[q][e] : inferred_start(q, e);
+        if (start < 0)
+            return -1;
+        return first_position_from(q, c, start);
+    endfunction
+
+    function automatic bit packets_equal(word_queue_t got, word_queue_t expected);
+        if (got.size() != expected.size())
+            return 1'b0;
+        for (int i = 0; i < got.size(); i++)
+            if (got[i] != expected[i])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic string packet_text(word_queue_t packet);
+        string text;
+        text = "";
+        foreach (packet[i])
+            text = {text, $sformatf(" %08h", packet[i])};
+        return text;
+    endfunction
+
+    // Latest time at which a restarted partition must take ADC words
+    function automatic realtime release_limit(int q, int e);
+        realtime limit;
+        limit = ep_hi_time[q][e];
+        if (flush_done[q] + 4 * core_period + 4 * ADC_PERIOD + 1ns > limit)
+            limit = flush_done[q] + 4 * core_period + 4 * ADC_PERIOD + 1ns;
+        return limit;
+    endfunction
+
+    function automatic int first_position_after(int q, int c, realtime t);
+        for (int p = 0; p < chan_log[q][c].size(); p++)
+            if (word_time(q, c, p) > t)
+                return p;
+        return chan_log[q][c].size();
+    endfunction
+
+    // Find where a new epoch's channel started from its block 0
+    function automatic int infer_position(int q, int e, int c, word_queue_t packet);
+        int samples[BLOCK_SAMPLES];
+        word_queue_t expected;
+        int found;
+        int start;
+        int first;
+        realtime t;
+
+        if (packet_block(packet[0]) != 0) begin
+            fail($sformatf("VC%0d channel %0d: first packet after the quadrant restart is block %0d, not 0",
+                           q, c, packet_block(packet[0])));
+            return -1;
+        end
+        found = -1;
+        first = first_position_from(q, c, ep_min_log[q][e] - 64);
+        for (int p = first; p + 8 <= chan_log[q][c].size() && found < 0; p++) begin
+            block_samples(q, c, p, 0, samples);
+            expected = code_block(c, 0, samples);
+            if (packets_equal(packet, expected))
+                found = p;
+        end
+        if (found < 0) begin
+            fail($sformatf("VC%0d channel %0d: block 0 after the quadrant restart matches no ADC words:%s",
+                           q, c, packet_text(packet)));
+            return -1;
+        end
+
+        // The first word taken comes after the release, the last one ignored before it
+        t = word_time(q, c, found);
+        if (t < ep_lo_time[q][e])
+            fail($sformatf("quadrant %0d channel %0d: first word taken at %0t, before the partition can leave reset (%0t)",
+                           q, c, t, ep_lo_time[q][e]));
+        if (found > 0 && chan_log[q][c][found - 1] >= ep_min_log[q][e] &&
+            word_time(q, c, found - 1) > release_limit(q, e))
+            fail($sformatf("quadrant %0d channel %0d: word at %0t ignored, the partition must be out of reset by %0t",
+                           q, c, word_time(q, c, found - 1), release_limit(q, e)));
+        ep_chan_pos[q][e][c] = found;
+
+        // Every channel must start at the same ADC edge
+        start = inferred_start(q, e);
+        for (int other = 0; other < CHANNELS; other++)
+            if (ep_chan_pos[q][e][other] >= 0 &&
+                ep_chan_pos[q][e][other] != first_position_from(q, other, start))
+                fail($sformatf("quadrant %0d: channel %0d started at word %0d, the partition left reset at word %0d",
+                               q, other, chan_log[q][other][ep_chan_pos[q][e][other]], start));
+        return found;
+    endfunction
+
+    // A dropped block is legal only while 16 earlier blocks of the channel are still held
+    function automatic void check_drop(int q, int e, int c, int position, int block);
+        realtime t;
+        int held;
+        t = word_time(q, c, position + 8 * block);
+        held = 0;
+        for (int i = rx_time[q][c].size() - 1; i >= 0 && held < 16; i--) begin
+            if (rx_time[q][c][i] > t - DROP_MARGIN)
+                held++;
+            else
+                break;
+        end
+        if (held < 16)
+            fail($sformatf("VC%0d channel %0d: block %0d is missing, but only %0d earlier blocks were held when it started at %0t",
+                           q, c, block, held, t));
+    endfunction
+
+    function automatic void receive_packet(int q, int e, word_queue_t packet, realtime t);
+        int c;
+        int number;
+        int position;
+        int last;
+        int full;
+        int step;
+        int available;
+        int samples[BLOCK_SAMPLES];
+        word_queue_t expected;
+
+        c = packet_channel(packet[0]);
+        number = packet_block(packet[0]);
+        packets_total++;
+        packets_rx[q]++;
+
+        position = ep_chan_pos[q][e][c];
+        if (position < 0) begin
+            if (ep_exact[q][e]) begin
+                if (ep_start_log[q][e] < 0) begin
+                    fail($sformatf("VC%0d: packet before the partition took any word:%s", q, packet_text(packet)));
+                    return;
+                end
+                position = first_position_from(q, c, ep_start_log[q][e]);
+                ep_chan_pos[q][e][c] = position;
+            end else begin
+                position = infer_position(q, e, c, packet);
+                if (position < 0)
+                    return;
+            end
+        end
+
+        last = ep_last_block[q][e][c];
+        if (last < 0) begin
+            full = number;
+        end else begin
+            step = (number - last) & 4095;
+            if (step == 0) begin
+                fail($sformatf("VC%0d channel %0d: block %0d repeated", q, c, number));
+                return;
+            end
+            if (step > 2048) begin
+                fail($sformatf("VC%0d channel %0d: block %0d after block %0d, out of order",
+                               q, c, number, last & 4095));
+                return;
+            end
+            full = last + step;
+        end
+
+        available = (chan_log[q][c].size() - position) / 8;
+        if (full >= available) begin
+            fail($sformatf("VC%0d channel %0d: block %0d received, only %0d blocks were sent",
+                           q, c, number, available));
+            return;
+        end
+
+        if (full != last + 1) begin
+            gaps_rx[q]++;
+            gaps_total++;
+            for (int j = last + 1; j < full; j++)
+                check_drop(q, e, c, position, j);
+        end
+
+        block_samples(q, c, position, full, samples);
+        expected = code_block(c, number, samples);
+        if (!packets_equal(packet, expected))
+            fail($sformatf("VC%0d channel %0d block %0d differs from the model\n    got     %s\n    expected%s",
+                           q, c, number, packet_text(packet), packet_text(expected)));
+
+        ep_last_block[q][e][c] = full;
+        rx_time[q][c].push_back(t);
+        if (rx_time[q][c].size() > 64)
+            void'(rx_time[q][c].pop_front());
+    endfunction
+
+    // Blocks of an epoch not received yet and not legally droppable
+    function automatic int blocks_missing(int q, int e, bit report);
+        int position;
+        int available;
+        int last;
+        int missing;
+        int held;
+        realtime t;
+        missing = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            position = known_position(q, e, c);
+            if (position < 0) begin
+                // Nothing placed yet: count the blocks sent once the partition surely ran
+                if (ep_exact[q][e])
+                    continue;
+                available = (chan_log[q][c].size() - first_position_after(q, c, release_limit(q, e))) / 8;
+                if (available > 0) begin
+                    missing += available;
+                    if (report)
+                        fail($sformatf("VC%0d channel %0d: no packet since the quadrant restart, %0d blocks sent",
+                                       q, c, available));
+                end
+                continue;
+            end
+            available = (chan_log[q][c].size() - position) / 8;
+            last = ep_last_block[q][e][c];
+            for (int j = last + 1; j < available; j++) begin
+                t = word_time(q, c, position + 8 * j);
+                held = 0;
+                for (int i = rx_time[q][c].size() - 1; i >= 0 && held < 16; i--)
+                    if (rx_time[q][c][i] > t - DROP_MARGIN)
+                        held++;
+                    else
+                        break;
+                if (held < 16) begin
+                    missing++;
+                    if (report && missing <= 4)
+                        fail($sformatf("VC%0d channel %0d: block %0d never arrived (last received %0d, %0d sent)",
+                                       q, c, j, last, available));
+                end
+            end
+        end
+        return missing;
+    endfunction
+
+    // Link layer model and frame checks
+    int      ready_mode;
+    int      ready_low_percent;
+    bit      stall_force;
+    bit      lanes_random;
+    int      lanes_value;
+    int      lanes_left;
+    int      lanes_history [5];
+    int      credit_target [QUADS];
+    int      credit_extra [QUADS];
+    int      credit_at_edge [QUADS];
+    int      credit_percent;
+    int      credit_model [QUADS];
+    bit      credit_saturated [QUADS];
+    bit      credit_stop_on_header [QUADS];
+    int      credit_probe_edge [QUADS];
+    int      latency_max;
+    int      latency_count;
+
+    bit          monitor_on;
+    bit          power_up_done;
+    logic        prev_valid;
+    logic        prev_ready;
+    logic [31:0] prev_data;
+    logic [1:0]  prev_vc;
+    logic        prev_sof;
+    logic        prev_eof;
+    bit          in_frame;
+    int          frame_vc_now;
+    int          frame_epoch_now;
+    int          presented_epoch;
+    word_queue_t frame_words;
+    bit          vc_frame_open [QUADS];
+    bit          need_restart [QUADS];
+    int          expected_sequence [QUADS];
+    int          frames_model [QUADS];
+    longint      words_total;
+    longint      frames_total;
+    longint      words_measured;
+    longint      idle_in_frame;
+    bit          measure_on;
+    int          grant_log [$];
+    longint      last_eof_cycle;
+
+    bit          restart_probe [QUADS];
+    realtime     restart_probe_start [QUADS];
+    bit          restart_bound_check;
+    int          restart_max;
+
+    int          record_vc;
+    longint      record_start [$];
+    longint      record_end [$];
+    int          record_samples [$];
+
+
+    function automatic void header_presented(bit [31:0] header, int vc);
+        string problem;
+        int cycles;
+
+        frames_model[vc]++;
+        frames_total++;
+        grant_log.push_back(vc);
+        vc_frame_open[vc] = 1'b1;
+        if (vc == record_vc)
+            record_start.push_back(core_cycles);
+
+        credit_model[vc]--;
+        if (credit_model[vc] < 0) begin
+            fail($sformatf("frame started on VC%0d without a credit", vc));
+            credit_model[vc] = 0;
+        end
+        if (credit_stop_on_header[vc]) begin
+            credit_target[vc] = 0;
+            credit_stop_on_header[vc] = 1'b0;
+        end
+
+        if (credit_probe_edge[vc] >= 0) begin
+            cycles = release_edge - credit_probe_edge[vc];
+            credit_probe_edge[vc] = -1;
+            latency_count++;
+            if (cycles > latency_max)
+                latency_max = cycles;
+            if (cycles > LATENCY_BOUND)
+                fail($sformatf("VC%0d header %0d cycles after its credit, bound %0d", vc, cycles, LATENCY_BOUND));
+        end
+
+        if (lanes_history[1] == 0 && lanes_history[2] == 0 && lanes_history[3] == 0 && lanes_history[4] == 0)
+            fail($sformatf("frame started on VC%0d with link_lanes at 0", vc));
+
+        problem = check_frame_header(header);
+        if (problem != "")
+            fail($sformatf("VC%0d: %s (header %08h)", vc, problem, header));
+        if (frame_vc(header) != vc)
+            fail($sformatf("frame header VC field %0d on link_vc %0d", frame_vc(header), vc));
+        if (frame_sequence(header) != expected_sequence[vc])
+            fail($sformatf("VC%0d frame sequence %0d, expected %0d", vc, frame_sequence(header), expected_sequence[vc]));
+        expected_sequence[vc] = (frame_sequence(header) + 1) & 16'hFFFF;
+
+        if (need_restart[vc]) begin
+            if (!frame_restart(header))
+                fail($sformatf("VC%0d: first frame after a reset has restart = 0", vc));
+            if (!quad_on[vc] && !disable_window[vc])
+                fail($sformatf("VC%0d: frame while its quadrant is disabled", vc));
+            need_restart[vc] = 1'b0;
+            rx_epoch[vc] = epoch_count[vc];
+            for (int c = 0; c < CHANNELS; c++)
+                rx_time[vc][c].delete();
+            if (restart_probe[vc]) begin
+                restart_probe[vc] = 1'b0;
+                cycles = int'(($realtime - restart_probe_start[vc]) / core_period);
+                if (cycles > restart_max)
+                    restart_max = cycles;
+                note($sformatf("VC%0d restarted: first frame %0d cycles after the enabling write", vc, cycles));
+                if (restart_bound_check && cycles > RESTART_BOUND)
+                    fail($sformatf("VC%0d restart took %0d cycles, bound %0d", vc, cycles, RESTART_BOUND));
+            end
+        end else if (frame_restart(header)) begin
+            fail($sformatf("VC%0d: restart = 1 on a frame that is not the first after a reset", vc));
+        end
+        presented_epoch = rx_epoch[vc];
+    endfunction
+
+    function automatic void frame_complete();
+        string problem;
+        int starts[$];
+        word_queue_t packet;
+        int words;
+        realtime t;
+
+        t = $realtime;
+        vc_frame_open[frame_vc_now] = 1'b0;
+        if (flush_wait[frame_vc_now]) begin
+            flush_wait[frame_vc_now] = 1'b0;
+            flush_done[frame_vc_now] = t;
+        end
+        last_eof_cycle = core_cycles;
+
+        problem = split_frame(frame_words, starts);
+        if (problem != "") begin
+            fail($sformatf("VC%0d frame: %s", frame_vc_now, problem));
+            return;
+        end
+        if (frame_vc_now == record_vc) begin
+            record_end.push_back(core_cycles);
+            record_samples.push_back(BLOCK_SAMPLES * starts.size());
+        end
+        foreach (starts[i]) begin
+            words = packet_words(frame_words[starts[i]]);
+            packet.delete();
+            for (int w = 0; w < words; w++)
+                packet.push_back(frame_words[starts[i] + w]);
+            receive_packet(frame_vc_now, frame_epoch_now, packet, t);
+        end
+    endfunction
+
+    function automatic void word_transferred(bit [31:0] data, int vc, bit sof, bit eof);
+        words_total++;
+        if (measure_on)
+            words_measured++;
+        if (sof) begin
+            if (in_frame)
+                fail($sformatf("header on VC%0d inside an unfinished frame of VC%0d", vc, frame_vc_now));
+            in_frame = 1'b1;
+            frame_vc_now = vc;
+            frame_epoch_now = presented_epoch;
+            frame_words.delete();
+            frame_words.push_back(data);
+        end else begin
+            if (!in_frame) begin
+                fail($sformatf("word %08h on VC%0d outside a frame", data, vc));
+                return;
+            end
+            if (vc != frame_vc_now)
+                fail($sformatf("word of VC%0d inside a frame of VC%0d", vc, frame_vc_now));
+            frame_words.push_back(data);
+        end
+        if (sof && eof)
+            fail("link_sof and link_eof on one word");
+        if (!eof && frame_words.size() >= frame_length(frame_words[0]) && frame_length(frame_words[0]) >= 3)
+            fail($sformatf("VC%0d frame reached its length of %0d words without link_eof",
+                           vc, frame_length(frame_words[0])));
+        if (frame_words.size() > FRAME_MAX) begin
+            fail($sformatf("VC%0d frame longer than %0d words", vc, FRAME_MAX));
+            in_frame = 1'b0;
+            return;
+        end
+        if (eof) begin
+            in_frame = 1'b0;
+            frame_complete();
+        end
+    endfunction
+
+    function automatic bit choose_ready(logic valid_now);
+        bit ready;
+        case (ready_mode)
+            READY_RANDOM:       ready = $urandom_range(0, 99) >= ready_low_percent;
+            READY_AFTER_VALID:  ready = prev_valid === 1'b1;
+            READY_AFTER_RANDOM: ready = prev_valid === 1'b1 && $urandom_range(0, 99) >= ready_low_percent;
+            default:            ready = 1'b1;
+        endcase
+        if (stall_force)
+            ready = 1'b0;
+        return ready;
+    endfunction
+
+    function automatic bit [3:0] choose_credits(int next_edge);
+        bit [3:0] strobes;
+        strobes = 4'b0000;
+        for (int v = 0; v < QUADS; v++) begin
+            if (credit_at_edge[v] >= 0) begin
+                if (credit_at_edge[v] == next_edge) begin
+                    strobes[v] = 1'b1;
+                    credit_at_edge[v] = -1;
+                end
+            end else if (credit_extra[v] > 0) begin
+                strobes[v] = 1'b1;
+                credit_extra[v]--;
+                if (credit_probe_edge[v] == -2)
+                    credit_probe_edge[v] = next_edge;
+            end else if (credit_model[v] < credit_target[v] && $urandom_range(0, 99) < credit_percent) begin
+                strobes[v] = 1'b1;
+            end
+            // Strobes before edge 4 after the release are ignored by the design
+            if (strobes[v] && next_edge >= 3) begin
+                if (credit_model[v] == 255)
+                    credit_saturated[v] = 1'b1;
+                else
+                    credit_model[v]++;
+            end
+        end
+        return strobes;
+    endfunction
+
+    function automatic int choose_lanes();
+        if (lanes_random) begin
+            if (lanes_left <= 0) begin
+                lanes_left = $urandom_range(20, 300);
+                lanes_value = ($urandom_range(0, 4) == 0) ? 0 : $urandom_range(1, 3);
+            end
+            lanes_left--;
+        end
+        return lanes_value;
+    endfunction
+
+    function automatic void link_cycle();
+        bit new_word;
+        bit ready;
+        int lanes;
+
+        if (rst_n !== 1'b1) begin
+            if (reset_edges >= 1 && link_valid !== 1'b0 && monitor_on)
+                fail($sformatf("link_valid is %b while rst_n is low", link_valid));
+            link_credit = choose_credits(0);
+            link_ready = choose_ready(1'b0);
+            prev_valid = 1'b0;
+            prev_ready = 1'b0;
+            in_frame = 1'b0;
+            return;
+        end
+
+        if (monitor_on) begin
+            if ($isunknown(link_valid))
+                fail("link_valid is unknown");
+            else if (link_valid && $isunknown({link_data, link_vc, link_sof, link_eof}))
+                fail("link word has unknown bits");
+
+            if (prev_valid === 1'b1 && prev_ready === 1'b0) begin
+                if (link_valid !== 1'b1)
+                    fail("link_valid fell during a retry stall");
+                else if (link_data !== prev_data || link_vc !== prev_vc || link_sof !== prev_sof ||
+                         link_eof !== prev_eof)
+                    fail("link word changed during a retry stall");
+            end
+
+            new_word = link_valid === 1'b1 && !(prev_valid === 1'b1 && prev_ready === 1'b0);
+            if (new_word && link_sof === 1'b1)
+                header_presented(link_data, int'(link_vc));
+        end
+
+        ready = choose_ready(link_valid);
+        link_ready = ready;
+        link_credit = choose_credits(release_edge + 1);
+        lanes = choose_lanes();
+        link_lanes = lanes[1:0];
+        for (int i = 4; i > 0; i--)
+            lanes_history[i] = lanes_history[i-1];
+        lanes_history[0] = (lanes == 0) ? 0 : 1;
+
+        if (monitor_on) begin
+            if (link_valid === 1'b1 && ready)
+                word_transferred(link_data, int'(link_vc), link_sof, link_eof);
+            else if (link_valid === 1'b0 && in_frame)
+                idle_in_frame++;
+        end
+
+        prev_valid = link_valid;
+        prev_ready = ready;
+        prev_data = link_data;
+        prev_vc = link_vc;
+        prev_sof = link_sof;
+        prev_eof = link_eof;
+    endfunction
+
+    always @(negedge core_clk)
+        link_cycle();
+
+    // APB master: every signal changes at a falling pclk edge
+    realtime apb_start_time;
+    realtime apb_end_time;
+    bit [31:0] reg_chan_watermark;
+    bit [31:0] reg_vc_watermark;
+    bit [31:0] reg_frame_timeout;
+    bit [3:0]  reg_quad_enable;
+
+    task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit slverr, output bit done,
+                                input int setup_edge = -1);
+        int waited;
+        done = 1'b0;
+        rdata = 32'd0;
+        slverr = 1'b0;
+        if (setup_edge >= 0) begin
+            while (pclk_release_edge != setup_edge - 1)
+                @(negedge pclk);
+        end else begin
+            @(negedge pclk);
+        end
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = wdata;
+        apb_start_time = $realtime;
+        @(negedge pclk);
+        if (presetn !== 1'b1) begin
+            apb_psel = 1'b0;
+            return;
+        end
+        apb_penable = 1'b1;
+        waited = 0;
+        while (apb_pready !== 1'b1) begin
+            @(negedge pclk);
+            if (presetn !== 1'b1) begin
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+                return;
+            end
+            waited++;
+            if (waited > 400) begin
+                fail($sformatf("APB transfer to %03h never completed", address));
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+                return;
+            end
+        end
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        if ($isunknown({apb_prdata, apb_pslverr}) && !write)
+            fail($sformatf("APB read of %03h returned unknown bits", address));
+        @(posedge pclk);
+        apb_end_time = $realtime;
+        done = 1'b1;
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+    endtask
+
+    task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+        bit [31:0] rdata;
+        bit slverr;
+        bit done;
+        apb_transfer(1'b1, address, data, rdata, slverr, done);
+        if (!done)
+            fail($sformatf("write to %03h did not complete", address));
+        else if (slverr)
+            fail($sformatf("write to %03h returned pslverr", address));
+        case (address & 12'hFFC)
+            REG_CHAN_WATERMARK: reg_chan_watermark = data & 32'h1F;
+            REG_VC_WATERMARK:   reg_vc_watermark = data & 32'h1FF;
+            REG_FRAME_TIMEOUT:  reg_frame_timeout = data & 32'hFFFF;
+            default: ;
+        endcase
+    endtask
+
+    task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+        bit slverr;
+        bit done;
+        apb_transfer(1'b0, address, 32'd0, data, slverr, done);
+        if (!done)
+            fail($sformatf("read of %03h did not complete", address));
+        else if (slverr)
+            fail($sformatf("read of %03h returned pslverr", address));
+    endtask
+
+    task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string name);
+        bit [31:0] data;
+        reg_read(address, data);
+        if (data !== expected)
+            fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+    endtask
+
+    // QUAD_ENABLE write with the bookkeeping of the partition resets it causes
+    task automatic quad_enable_write(input bit [31:0] value);
+        bit [3:0] old_value;
+        bit [3:0] new_value;
+        realtime start;
+        int min_log [QUADS];
+        old_value = reg_quad_enable;
+        new_value = value[3:0];
+        start = $realtime;
+        for (int q = 0; q < QUADS; q++) begin
+            min_log[q] = log_time[q].size();
+            if (old_value[q] && !new_value[q]) begin
+                disable_window[q] = 1'b1;
+                disable_start[q] = start;
+                quad_on[q] = 1'b0;
+            end
+        end
+
+        reg_write(REG_QUAD_ENABLE, value);
+        reg_quad_enable = new_value;
+
+        for (int q = 0; q < QUADS; q++) begin
+            if (old_value[q] && !new_value[q]) begin
+                disable_window[q] = 1'b0;
+                disable_end[q] = apb_end_time;
+                need_restart[q] = 1'b1;
+                flushed_since_reset[q] = 1'b1;
+                if (vc_frame_open[q]) begin
+                    flush_wait[q] = 1'b1;
+                    flush_done[q] = apb_end_time + 1s;
+                end else begin
+                    flush_wait[q] = 1'b0;
+                    flush_done[q] = apb_end_time;
+                end
+            end
+            if (!old_value[q] && new_value[q]) begin
+                int e;
+                new_epoch(q, 1'b0);
+                e = epoch_count[q];
+                ep_min_log[q][e] = min_log[q];
+                ep_lo_time[q][e] = ((start > disable_start[q] + 10 * core_period) ? start
+                                    : disable_start[q] + 10 * core_period) + 3 * ADC_PERIOD - 1ns;
+                ep_hi_time[q][e] = ((apb_end_time > disable_end[q] + 8 * core_period) ? apb_end_time
+                                    : disable_end[q] + 8 * core_period) + 4 * core_period + 4 * ADC_PERIOD + 1ns;
+                quad_on[q] = 1'b1;
+                restart_probe[q] = 1'b1;
+                restart_probe_start[q] = apb_start_time;
+            end
+        end
+    endtask
+
+    // Resets
+    task automatic chip_reset_assert();
+        rst_n = 1'b0;
+        reset_edges = 0;
+        release_edge = 0;
+        in_frame = 1'b0;
+        frame_words.delete();
+        reg_chan_watermark = 8;
+        reg_vc_watermark = 128;
+        reg_frame_timeout = 512;
+        reg_quad_enable = 4'hF;
+        for (int q = 0; q < QUADS; q++) begin
+            adc_arm[q] = 1'b0;
+            new_epoch(q, 1'b1);
+            rx_epoch[q] = epoch_count[q];
+            for (int c = 0; c < CHANNELS; c++)
+                rx_time[q][c].delete();
+            quad_on[q] = 1'b1;
+            need_restart[q] = 1'b1;
+            expected_sequence[q] = 0;
+            credit_model[q] = 0;
+            credit_saturated[q] = 1'b0;
+            credit_probe_edge[q] = -1;
+            frames_model[q] = 0;
+            packets_rx[q] = 0;
+            gaps_rx[q] = 0;
+            flushed_since_reset[q] = 1'b0;
+            vc_frame_open[q] = 1'b0;
+            disable_window[q] = 1'b0;
+            disable_start[q] = 0;
+            disable_end[q] = 0;
+            flush_wait[q] = 1'b0;
+            flush_done[q] = 0;
+            restart_probe[q] = 1'b0;
+        end
+    endtask
+
+    // Release between core edges, so the next rising edge is edge 1
+    task automatic chip_reset_release();
+        @(negedge core_clk);
+        #1ns;
+        rst_n = 1'b1;
+        chip_release_time = $realtime;
+        monitor_on = power_up_done;
+        power_up_done = 1'b1;
+    endtask
+
+    task automatic chip_reset(input int cycles);
+        chip_reset_assert();
+        repeat (cycles) @(posedge core_clk);
+        chip_reset_release();
+    endtask
+
+    task automatic apb_reset(input int cycles);
+        presetn = 1'b0;
+        pclk_release_edge = 0;
+        repeat (cycles) @(posedge pclk);
+        @(negedge pclk);
+        #1ns;
+        presetn = 1'b1;
+    endtask
+
+    // Helpers of the tests
+    task automatic wait_cycles(input int cycles);
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    task automatic wait_adc_words(input int q, input int words);
+        int target;
+        target = log_time[q].size() + words;
+        while (log_time[q].size() < target)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_header(input int vc, input int timeout, output bit seen);
+        longint frames_before;
+        frames_before = frames_model[vc];
+        seen = 1'b0;
+        for (int i = 0; i < timeout; i++) begin
+            @(negedge core_clk);
+            #1ns;
+            if (frames_model[vc] != frames_before) begin
+                seen = 1'b1;
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_restart_frame(input int vc, input int timeout);
+        for (int i = 0; i < timeout && need_restart[vc]; i++)
+            @(posedge core_clk);
+        if (need_restart[vc])
+            fail($sformatf("VC%0d sent no restart frame within %0d cycles", vc, timeout));
+    endtask
+
+    task automatic wait_link_idle(input int cycles);
+        int idle;
+        idle = 0;
+        for (int i = 0; i < 20000 && idle < cycles; i++) begin
+            @(negedge core_clk);
+            if (link_valid === 1'b0 && !in_frame)
+                idle++;
+            else
+                idle = 0;
+        end
+    endtask
+
+    function automatic void credits_all(int target);
+        for (int v = 0; v < QUADS; v++)
+            credit_target[v] = target;
+    endfunction
+
+    task automatic link_normal();
+        ready_mode = READY_ALWAYS;
+        stall_force = 1'b0;
+        lanes_random = 1'b0;
+        lanes_value = 2;
+    endtask
+
+    // Stop the ADCs and wait until every complete block has arrived or was legally dropped
+    task automatic drain(input int timeout);
+        int missing;
+        int waited;
+        for (int q = 0; q < QUADS; q++)
+            adc_mode[q] = ADC_IDLE;
+        link_normal();
+        for (int v = 0; v < QUADS; v++) begin
+            credit_target[v] = 4;
+            credit_percent = 100;
+        end
+        wait_cycles(20);
+        waited = 0;
+        missing = 1;
+        while (missing > 0 && waited < timeout) begin
+            wait_cycles(64);
+            waited += 64;
+            missing = 0;
+            for (int q = 0; q < QUADS; q++)
+                if (quad_on[q])
+                    missing += blocks_missing(q, epoch_count[q], 1'b0);
+        end
+        wait_link_idle(reg_frame_timeout + 64);
+        for (int q = 0; q < QUADS; q++)
+            if (quad_on[q])
+                void'(blocks_missing(q, epoch_count[q], 1'b1));
+    endtask
+
+    // Counters and registers once the link is quiet
+    task automatic final_checks();
+        bit [31:0] data;
+        for (int v = 0; v < QUADS; v++) begin
+            reg_expect(REG_FRAMES + 4 * v, frames_model[v], $sformatf("FRAMES_VC%0d", v));
+            reg_expect(REG_CREDITS + 4 * v, credit_model[v], $sformatf("CREDITS_VC%0d", v));
+            reg_read(REG_PACKETS + 4 * v, data);
+            if (flushed_since_reset[v] ? data < packets_rx[v] : data != packets_rx[v])
+                fail($sformatf("PACKETS_Q%0d reads %0d, %0d packets arrived%s", v, data, packets_rx[v],
+                               flushed_since_reset[v] ? " (flushes allowed more)" : ""));
+            reg_read(REG_GAPS + 4 * v, data);
+            if (flushed_since_reset[v] ? data < gaps_rx[v] : data != gaps_rx[v])
+                fail($sformatf("GAPS_Q%0d reads %0d, %0d packets with a gap arrived", v, data, gaps_rx[v]));
+        end
+        reg_expect(REG_QUAD_ENABLE, {28'd0, reg_quad_enable}, "QUAD_ENABLE");
+        reg_expect(REG_QUAD_STATUS, {28'd0, reg_quad_enable}, "QUAD_STATUS");
+        reg_expect(REG_CHAN_WATERMARK, reg_chan_watermark, "CHAN_WATERMARK");
+        reg_expect(REG_VC_WATERMARK, reg_vc_watermark, "VC_WATERMARK");
+        reg_expect(REG_FRAME_TIMEOUT, reg_frame_timeout, "FRAME_TIMEOUT");
+    endtask
+
+    // FRAMES_VCv read during traffic lies between the frames seen before and shortly after the read
+    task automatic frames_read_check(input int vc, inout longint previous);
+        bit [31:0] data;
+        int low;
+        int high;
+        low = frames_model[vc];
+        reg_read(REG_FRAMES + 4 * vc, data);
+        wait_cycles(4);
+        high = frames_model[vc];
+        if (data < low || data > high)
+            fail($sformatf("FRAMES_VC%0d read %0d during traffic, frames seen %0d..%0d", vc, data, low, high));
+        if (data < previous)
+            fail($sformatf("FRAMES_VC%0d went back from %0d to %0d", vc, previous, data));
+        previous = data;
+    endtask
+
+    task automatic packets_read_check(input int q, inout longint previous);
+        bit [31:0] data;
+        longint low;
+        longint high;
+        low = packets_rx[q];
+        reg_read(REG_PACKETS + 4 * q, data);
+        high = 0;
+        for (int c = 0; c < CHANNELS; c++)
+            high += chan_log[q][c].size() / 8;
+        if (data < low || data > high)
+            fail($sformatf("PACKETS_Q%0d read %0d during traffic, outside %0d..%0d", q, data, low, high));
+        if (data < previous)
+            fail($sformatf("PACKETS_Q%0d went back from %0d to %0d", q, previous, data));
+        previous = data;
+    endtask
+
+    // Tests
+    task automatic test_workload();
+        bit [31:0] id;
+        longint window;
+        realtime from_time;
+        int first;
+        int last;
+        longint samples;
+        longint span;
+
+        reg_read(REG_ID, id);
+        if (id !== ID_VALUE)
+            fail($sformatf("ID reads %08h", id));
+        $display("FIGURE coder_lanes %0d", id[3:0]);
+
+        // Saturated link: four quadrants of noise
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        credits_all(4);
+        wait_cycles(1200);
+        window = 6000;
+        from_time = $realtime;
+        words_measured = 0;
+        measure_on = 1'b1;
+        wait_cycles(window);
+        measure_on = 1'b0;
+        $display("FIGURE link_words_per_kcycle %0d", words_measured * 1000 / window);
+        $display("FIGURE power_from_ns %0d", longint'(from_time / 1ns));
+        $display("FIGURE power_to_ns %0d", longint'($realtime / 1ns));
+        drain(20000);
+
+        // Backlogged quadrant 0 with compressible data, credits withheld until its rings are full
+        credits_all(0);
+        set_adc(0, ADC_SMOOTH, ORDER_ROUND_ROBIN, 100);
+        wait_adc_words(0, 3000);
+        adc_mode[0] = ADC_IDLE;
+        wait_cycles(40);
+        record_vc = 0;
+        record_start.delete();
+        record_end.delete();
+        record_samples.delete();
+        credit_target[0] = 4;
+        drain(20000);
+        record_vc = -1;
+
+        // Back-to-back frames drain the buffer at link speed; once the link idles before a header,
+        // frame starts keep a fixed offset from the coder's output
+        first = -1;
+        for (int i = 1; i < record_start.size(); i++)
+            if (first < 0 && record_start[i] > record_end[i-1] + 1)
+                first = i;
+        last = record_start.size() - 2;
+        samples = 0;
+        for (int i = first + 1; i <= last; i++)
+            samples += record_samples[i];
+        span = (first >= 0 && last > first) ? record_start[last] - record_start[first] : 0;
+        if (span <= 0) begin
+            fail($sformatf("backlog window too short to measure the coder (%0d frames)", record_start.size()));
+            $display("FIGURE coded_samples_per_kcycle 0");
+        end else begin
+            note($sformatf("coder window: frames %0d..%0d of %0d, %0d samples in %0d cycles",
+                           first + 1, last, record_start.size(), samples, span));
+            $display("FIGURE coded_samples_per_kcycle %0d", samples * 1000 / span);
+        end
+    endtask
+
+    task automatic test_restart();
+        bit seen;
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        credits_all(4);
+        wait_cycles(1200);
+        restart_bound_check = 1'b1;
+        for (int q = 0; q < QUADS; q++) begin
+            // Catch a frame of VC q on the link with its last credit
+            credit_target[q] = 0;
+            while (credit_model[q] != 0)
+                @(posedge core_clk);
+            credit_target[q] = 1;
+            credit_stop_on_header[q] = 1'b1;
+            wait_header(q, 4000, seen);
+            if (!seen)
+                fail($sformatf("no frame of VC%0d to restart in", q));
+            wait_cycles($urandom_range(2, 20));
+            quad_enable_write(4'hF & ~(4'b1 << q));
+            adc_hold_level[q] = $urandom_range(0, 1);
+            adc_hold[q] = 1'b1;
+            while (!adc_stopped[q])
+                @(posedge core_clk);
+            wait_cycles($urandom_range(40, 120));
+            adc_hold[q] = 1'b0;
+            while (adc_stopped[q])
+                @(posedge core_clk);
+            wait_cycles(8);
+            credit_target[q] = 4;
+            quad_enable_write(4'hF);
+            wait_restart_frame(q, 2000);
+        end
+        wait_cycles(800);
+        drain(20000);
+    endtask
+
+    task automatic test_disable();
+        bit seen;
+        bit [31:0] status;
+
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        set_adc(3, ADC_NOISE, ORDER_RANDOM, 90);
+        credits_all(4);
+        wait_cycles(1200);
+
+        // Quadrant 1 disabled while its frame is held on the link by a retry stall
+        credit_target[1] = 0;
+        while (credit_model[1] != 0)
+            @(posedge core_clk);
+        credit_target[1] = 1;
+        credit_stop_on_header[1] = 1'b1;
+        wait_header(1, 4000, seen);
+        if (!seen)
+            fail("no frame of VC1 to disable in");
+        stall_force = 1'b1;
+        quad_enable_write(32'h0000_000D);
+        reg_read(REG_QUAD_STATUS, status);
+        if (status[1] !== 1'b0 || status[9] !== 1'b1)
+            fail($sformatf("QUAD_STATUS %08h with VC1's frame stalled, expected quadrant 1 in reset and its flush pending", status));
+        quad_enable_write(32'h0000_000F);
+        reg_read(REG_QUAD_STATUS, status);
+        if (status[1] !== 1'b0 || status[9] !== 1'b1)
+            fail($sformatf("QUAD_STATUS %08h: quadrant 1 left reset before its flush", status));
+        wait_cycles(60);
+        stall_force = 1'b0;
+        while (vc_frame_open[1])
+            @(posedge core_clk);
+        wait_cycles(40);
+        reg_read(REG_QUAD_STATUS, status);
+        if (status[1] !== 1'b1 || status[9] !== 1'b0)
+            fail($sformatf("QUAD_STATUS %08h after the flush, expected quadrant 1 running", status));
+        credit_target[1] = 4;
+        wait_restart_frame(1, 3000);
+
+        // Quadrant 2 disabled with packets buffered and no frame started
+        credit_target[2] = 0;
+        while (credit_model[2] != 0 || vc_frame_open[2])
+            @(posedge core_clk);
+        wait_cycles(300);
+        quad_enable_write(32'h0000_000B);
+        reg_read(REG_QUAD_STATUS, status);
+        if (status[2] !== 1'b0 || status[10] !== 1'b0)
+            fail($sformatf("QUAD_STATUS %08h, expected quadrant 2 in reset and no flush pending", status));
+        credit_target[2] = 4;
+        wait_cycles(400);
+        quad_enable_write(32'h0000_000F);
+        wait_restart_frame(2, 3000);
+
+        // Quadrants 0 and 3 together, in the middle of the traffic
+        wait_cycles($urandom_range(50, 200));
+        quad_enable_write(32'h0000_0006);
+        wait_cycles($urandom_range(20, 100));
+        quad_enable_write(32'h0000_000F);
+        wait_restart_frame(0, 3000);
+        wait_restart_frame(3, 3000);
+        wait_cycles(600);
+        drain(20000);
+    endtask
+
+    task automatic test_chip_reset();
+        bit seen;
+        bit [31:0] data;
+        bit slverr;
+        bit done;
+        realtime release_time;
+
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        reg_write(REG_VC_WATERMARK, 200);
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        set_adc(1, ADC_VARIED, ORDER_ROUND_ROBIN, 100);
+        credits_all(4);
+        wait_cycles(1500);
+
+        // Reset in the middle of a frame, a write waiting through it
+        wait_header($urandom_range(0, 3), 4000, seen);
+        wait_cycles($urandom_range(3, 20));
+        @(negedge core_clk);
+        #2ns;
+        chip_reset_assert();
+        credit_target[2] = 0;
+        credit_target[3] = 0;
+        credit_at_edge[2] = 3;
+        credit_at_edge[3] = 4;
+        fork
+            begin
+                wait_cycles(2);
+                apb_transfer(1'b1, REG_CHAN_WATERMARK, 32'd5, data, slverr, done);
+                if (!done || slverr)
+                    fail("CHAN_WATERMARK write during the chip reset failed");
+                if (apb_end_time < chip_release_time + 3 * core_period)
+                    fail("APB write completed while the core domain was in reset");
+                reg_chan_watermark = 5;
+            end
+            begin
+                wait_cycles(12);
+                chip_reset_release();
+                release_time = $realtime;
+            end
+        join
+        reg_expect(REG_CHAN_WATERMARK, 5, "CHAN_WATERMARK written during the reset");
+        reg_expect(REG_VC_WATERMARK, 128, "VC_WATERMARK after chip reset");
+        reg_expect(REG_FRAME_TIMEOUT, 512, "FRAME_TIMEOUT after chip reset");
+        reg_expect(REG_QUAD_ENABLE, 32'hF, "QUAD_ENABLE after chip reset");
+        wait_cycles(900);
+        if (frames_model[3] != 1)
+            fail($sformatf("VC3 sent %0d frames on the one credit strobed at edge 4", frames_model[3]));
+        if (frames_model[2] != 0)
+            fail("VC2 sent a frame on a credit strobed at edge 3");
+        reg_expect(REG_CREDITS + 8, credit_model[2], "CREDITS_VC2 after the edge 3 strobe");
+        reg_expect(REG_CREDITS + 12, credit_model[3], "CREDITS_VC3 after the edge 4 strobe");
+        credit_target[2] = 4;
+        credit_target[3] = 4;
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        wait_cycles(1500);
+
+        // Reset during a retry stall on one lane
+        lanes_value = 1;
+        stall_force = 1'b1;
+        wait_cycles($urandom_range(5, 30));
+        @(negedge core_clk);
+        #3ns;
+        chip_reset_assert();
+        wait_cycles(9);
+        stall_force = 1'b0;
+        chip_reset_release();
+        wait_cycles(1500);
+        drain(20000);
+    endtask
+
+    task automatic test_apb_reset();
+        bit [31:0] data;
+        bit slverr;
+        bit done;
+        bit [31:0] old_value;
+        bit [31:0] value;
+        longint frames_seen;
+        int delay;
+
+        reg_write(REG_FRAME_TIMEOUT, 300);
+        reg_write(REG_CHAN_WATERMARK, 6);
+        reg_write(REG_VC_WATERMARK, 150);
+        adc_all(ADC_VARIED, ORDER_RANDOM, 85);
+        credits_all(4);
+        wait_cycles(1200);
+        frames_seen = 0;
+        frames_read_check(0, frames_seen);
+
+        // Setup phase at the last ignored edge: the transfer waits and is then carried out
+        apb_reset(3);
+        apb_transfer(1'b1, REG_FRAME_TIMEOUT, 32'd301, data, slverr, done, 3);
+        if (!done || slverr)
+            fail("write started at pclk edge 3 after presetn rose failed");
+        reg_frame_timeout = 301;
+        reg_expect(REG_FRAME_TIMEOUT, 301, "FRAME_TIMEOUT written from edge 3");
+
+        // Setup phase at the first edge that counts
+        apb_reset(2);
+        apb_transfer(1'b0, REG_CHAN_WATERMARK, 32'd0, data, slverr, done, 4);
+        if (!done || slverr || data !== 32'd6)
+            fail($sformatf("read started at pclk edge 4 returned %08h (pslverr %b)", data, slverr));
+
+        // Setup during the synchronizer
+        apb_reset(4);
+        apb_transfer(1'b1, REG_VC_WATERMARK, 32'd151, data, slverr, done, 1);
+        if (!done || slverr)
+            fail("write started at pclk edge 1 after presetn rose failed");
+        reg_vc_watermark = 151;
+        reg_expect(REG_VC_WATERMARK, 151, "VC_WATERMARK written from edge 1");
+        frames_read_check(1, frames_seen);
+
+        // presetn in the middle of a write: the register is either written whole or untouched
+        for (int i = 0; i < 10; i++) begin
+            old_value = reg_frame_timeout;
+            value = (i % 2 == 0) ? 32'h0000_0ED3 : 32'h0000_112C;
+            delay = (i < 8) ? i : $urandom_range(1, 7);
+            fork
+                begin
+                    apb_transfer(1'b1, REG_FRAME_TIMEOUT, value, data, slverr, done);
+                end
+                begin
+                    @(negedge pclk);
+                    repeat (delay) @(posedge pclk);
+                    #7ns;
+                    presetn = 1'b0;
+                    pclk_release_edge = 0;
+                end
+            join
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            repeat (2) @(posedge pclk);
+            @(negedge pclk);
+            #1ns;
+            presetn = 1'b1;
+            reg_read(REG_FRAME_TIMEOUT, data);
+            if (data !== old_value && data !== value)
+                fail($sformatf("FRAME_TIMEOUT %08h after presetn cut a write of %08h over %08h", data, value, old_value));
+            reg_frame_timeout = data;
+            reg_expect(REG_CHAN_WATERMARK, 6, "CHAN_WATERMARK after APB resets");
+            reg_expect(REG_VC_WATERMARK, 151, "VC_WATERMARK after APB resets");
+        end
+        reg_expect(REG_QUAD_ENABLE, 32'hF, "QUAD_ENABLE after APB resets");
+        frames_read_check(2, frames_seen);
+        wait_cycles(500);
+        drain(20000);
+    endtask
+
+    task automatic test_quad_reset();
+        bit [31:0] data;
+        int order [QUADS];
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        credits_all(4);
+        wait_cycles(1000);
+        order = '{2, 0, 3, 1};
+        foreach (order[i]) begin
+            automatic int q = order[i];
+            wait_cycles($urandom_range(10, 150));
+            quad_enable_write(4'hF & ~(4'b1 << q));
+            wait_cycles($urandom_range(20, 200));
+            reg_read(REG_CREDITS + 4 * q, data);
+            if (data != credit_model[q])
+                fail($sformatf("CREDITS_VC%0d reads %0d with its quadrant in reset, expected %0d",
+                               q, data, credit_model[q]));
+            quad_enable_write(4'hF);
+            wait_restart_frame(q, 3000);
+        end
+
+        // Enable right after disable: the release keeps its minimum of 8 edges
+        quad_enable_write(32'hB);
+        quad_enable_write(32'hF);
+        wait_restart_frame(2, 3000);
+        quad_enable_write(32'h6);
+        wait_cycles(100);
+        quad_enable_write(32'hF);
+        wait_restart_frame(0, 3000);
+        wait_restart_frame(3, 3000);
+        wait_cycles(800);
+        drain(20000);
+    endtask
+
+    task automatic test_overflow();
+        bit [31:0] data;
+        reg_write(REG_FRAME_TIMEOUT, 200);
+        reg_write(REG_CHAN_WATERMARK, 4);
+        set_adc(0, ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        set_adc(1, ADC_VARIED, ORDER_RANDOM, 100);
+        set_adc(2, ADC_NOISE, ORDER_SKEWED, 100);
+        set_adc(3, ADC_SMOOTH, ORDER_RANDOM, 100);
+        credits_all(0);
+        wait_cycles(7000);
+        credits_all(4);
+        wait_cycles(2500);
+        drain(30000);
+        for (int q = 0; q < QUADS; q += 2)
+            if (gaps_rx[q] == 0)
+                fail($sformatf("quadrant %0d dropped no block with its credits withheld", q));
+        note($sformatf("packets with a gap: %0d %0d %0d %0d", gaps_rx[0], gaps_rx[1], gaps_rx[2], gaps_rx[3]));
+    endtask
+
+    task automatic grant_check(input int expected [$], input string name);
+        for (int i = 0; i < 3000 && grant_log.size() < expected.size(); i++)
+            @(posedge core_clk);
+        if (grant_log.size() < expected.size())
+            fail($sformatf("%s: %0d frames granted, %0d expected", name, grant_log.size(), expected.size()));
+        else
+            for (int i = 0; i < expected.size(); i++)
+                if (grant_log[i] != expected[i]) begin
+                    fail($sformatf("%s: grant %0d went to VC%0d, expected VC%0d", name, i, grant_log[i], expected[i]));
+                    break;
+                end
+    endtask
+
+    task automatic burst(input int q, input int words, input int mode, input int order, input int channel);
+        set_adc(q, mode, order, 100);
+        adc_fixed_channel[q] = channel;
+        adc_burst[q] = words;
+    endtask
+
+    // Use up the credits the design still holds, one small frame each
+    task automatic spend_credits();
+        credits_all(0);
+        for (int round = 0; round < 8; round++)
+            for (int v = 0; v < QUADS; v++)
+                if (credit_model[v] > 0) begin
+                    burst(v, 16, ADC_NOISE, ORDER_FIXED, round % CHANNELS);
+                    wait_cycles(150);
+                end
+        wait_cycles(200);
+        for (int v = 0; v < QUADS; v++)
+            if (credit_model[v] != 0)
+                fail($sformatf("VC%0d still holds %0d credits", v, credit_model[v]));
+    endtask
+
+    task automatic test_latency();
+        int last;
+        int expected [$];
+
+        reg_write(REG_FRAME_TIMEOUT, 32);
+        reg_write(REG_VC_WATERMARK, 511);
+        adc_all(ADC_IDLE, ORDER_ROUND_ROBIN, 100);
+        credits_all(0);
+
+        // One credit to an idle link with a frame ready
+        for (int rep = 0; rep < 3; rep++)
+            for (int v = 0; v < QUADS; v++) begin
+                burst(v, 16, ADC_NOISE, ORDER_FIXED, (rep * 3 + v) % CHANNELS);
+                wait_cycles(250);
+                wait_link_idle(4);
+                credit_probe_edge[v] = -2;
+                credit_extra[v] = 1;
+                wait_cycles(40);
+                if (credit_probe_edge[v] != -1)
+                    fail($sformatf("VC%0d started no frame on its credit", v));
+                credit_probe_edge[v] = -1;
+            end
+        $display("FIGURE credit_to_word_cycles %0d", latency_max);
+
+        // Round-robin among four full buffers below the watermark
+        for (int v = 0; v < QUADS; v++)
+            burst(v, 256, ADC_NOISE, ORDER_ROUND_ROBIN, 0);
+        wait_cycles(1500);
+        wait_link_idle(4);
+        last = grant_log.size() > 0 ? grant_log[$] : 3;
+        grant_log.delete();
+        for (int v = 0; v < QUADS; v++)
+            credit_extra[v] = 3;
+        expected.delete();
+        for (int i = 0; i < 12; i++)
+            expected.push_back((last + 1 + i) % QUADS);
+        grant_check(expected, "round-robin");
+        drain(20000);
+        spend_credits();
+
+        // Watermark before round-robin
+        reg_write(REG_VC_WATERMARK, 100);
+        burst(0, 320, ADC_NOISE, ORDER_ROUND_ROBIN, 0);
+        burst(1, 16, ADC_NOISE, ORDER_FIXED, 5);
+        burst(3, 16, ADC_NOISE, ORDER_FIXED, 2);
+        wait_cycles(1000);
+        credit_extra[0] = 1;
+        wait_cycles(300);
+        wait_link_idle(4);
+        grant_log.delete();
+        credit_extra[0] = 1;
+        credit_extra[1] = 1;
+        expected = '{0, 1};
+        grant_check(expected, "watermark");
+
+        // Restart flag before the watermark
+        quad_enable_write(32'hB);
+        wait_cycles(30);
+        quad_enable_write(32'hF);
+        wait_cycles(20);
+        burst(2, 16, ADC_NOISE, ORDER_FIXED, 6);
+        wait_cycles(400);
+        wait_link_idle(4);
+        grant_log.delete();
+        credit_extra[0] = 1;
+        credit_extra[2] = 1;
+        expected = '{2, 0};
+        grant_check(expected, "restart");
+
+        // Round-robin between two VCs below the watermark, from the last grant
+        burst(1, 16, ADC_NOISE, ORDER_FIXED, 1);
+        burst(2, 16, ADC_NOISE, ORDER_FIXED, 3);
+        wait_cycles(300);
+        wait_link_idle(4);
+        credit_extra[2] = 1;
+        wait_cycles(100);
+        wait_link_idle(4);
+        grant_log.delete();
+        credit_extra[1] = 1;
+        credit_extra[3] = 1;
+        expected = '{3, 1};
+        grant_check(expected, "round-robin after VC2");
+        drain(20000);
+    endtask
+
+    task automatic test_stalls();
+        reg_write(REG_FRAME_TIMEOUT, 150);
+        adc_all(ADC_VARIED, ORDER_RANDOM, 80);
+        set_adc(2, ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        credits_all(3);
+        credit_percent = 60;
+
+        ready_mode = READY_RANDOM;
+        ready_low_percent = 30;
+        wait_cycles(2500);
+
+        ready_mode = READY_AFTER_VALID;
+        lanes_value = 1;
+        wait_cycles(2000);
+
+        ready_mode = READY_AFTER_RANDOM;
+        ready_low_percent = 20;
+        lanes_random = 1'b1;
+        wait_cycles(2500);
+
+        // ADC clocks stopped and restarted with the quadrants enabled: the stream continues
+        ready_mode = READY_RANDOM;
+        ready_low_percent = 60;
+        adc_hold_level[1] = 1'b1;
+        adc_hold[1] = 1'b1;
+        adc_hold_level[3] = 1'b0;
+        adc_hold[3] = 1'b1;
+        wait_cycles(300);
+        adc_hold[1] = 1'b0;
+        wait_cycles(150);
+        adc_hold[3] = 1'b0;
+        wait_cycles(1500);
+
+        // Link down in the middle of a frame
+        lanes_random = 1'b0;
+        lanes_value = 2;
+        ready_mode = READY_ALWAYS;
+        begin
+            bit seen;
+            wait_header(0, 4000, seen);
+        end
+        lanes_value = 0;
+        wait_cycles(400);
+        lanes_value = 3;
+        wait_cycles(1000);
+        credit_percent = 100;
+        drain(30000);
+    endtask
+
+    task automatic test_apb();
+        bit [31:0] data;
+        bit slverr;
+        bit done;
+        bit [31:0] patterns [4];
+        longint frames_seen [QUADS];
+        longint packets_seen [QUADS];
+        bit mapped;
+
+        // Reset values
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_expect(REG_QUAD_ENABLE, 32'hF, "QUAD_ENABLE reset value");
+        reg_expect(REG_CHAN_WATERMARK, 8, "CHAN_WATERMARK reset value");
+        reg_expect(REG_VC_WATERMARK, 128, "VC_WATERMARK reset value");
+        reg_expect(REG_FRAME_TIMEOUT, 512, "FRAME_TIMEOUT reset value");
+        reg_expect(REG_QUAD_STATUS, 32'hF, "QUAD_STATUS after reset");
+
+        // Every word address of the first 256 bytes, and a few beyond
+        for (int a = 0; a < 12'h100 + 4 * 4; a += 4) begin
+            bit [11:0] address;
+            case (a)
+                12'h100: address = 12'h100;
+                12'h104: address = 12'h400;
+                12'h108: address = 12'h800;
+                12'h10C: address = 12'hFFC;
+                default: address = a[11:0];
+            endcase
+            mapped = address <= 12'h014 || (address >= 12'h020 && address <= 12'h05C);
+            apb_transfer(1'b0, address, 32'd0, data, slverr, done);
+            if (!done)
+                fail($sformatf("read of %03h did not complete", address));
+            else if (mapped && slverr)
+                fail($sformatf("read of mapped %03h returned pslverr", address));
+            else if (!mapped && (!slverr || data !== 32'd0))
+                fail($sformatf("read of unmapped %03h returned pslverr %b data %08h", address, slverr, data));
+            else if (address >= 12'h020 && data !== 32'd0)
+                fail($sformatf("counter at %03h reads %08h after reset", address, data));
+        end
+        apb_transfer(1'b1, 12'h018, 32'hFFFF_FFFF, data, slverr, done);
+        if (!done || !slverr)
+            fail("write to unmapped 018 returned no pslverr");
+        apb_transfer(1'b1, 12'h7F0, 32'hFFFF_FFFF, data, slverr, done);
+        if (!done || !slverr)
+            fail("write to unmapped 7F0 returned no pslverr");
+
+        // Byte address bits are ignored
+        reg_expect(12'h001, ID_VALUE, "ID at 001");
+        reg_expect(12'h003, ID_VALUE, "ID at 003");
+        reg_expect(12'h00E, 128, "VC_WATERMARK at 00E");
+
+        // Read-write fields
+        patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+        foreach (patterns[i]) begin
+            reg_write(REG_CHAN_WATERMARK, patterns[i]);
+            reg_expect(REG_CHAN_WATERMARK, patterns[i] & 32'h1F, "CHAN_WATERMARK");
+            reg_write(REG_VC_WATERMARK, patterns[i]);
+            reg_expect(REG_VC_WATERMARK, patterns[i] & 32'h1FF, "VC_WATERMARK");
+            reg_write(REG_FRAME_TIMEOUT, patterns[i]);
+            reg_expect(REG_FRAME_TIMEOUT, patterns[i] & 32'hFFFF, "FRAME_TIMEOUT");
+        end
+        reg_write(12'h00B, 32'd9);
+        reg_expect(REG_CHAN_WATERMARK, 9, "CHAN_WATERMARK written at 00B");
+        reg_write(REG_VC_WATERMARK, 128);
+        reg_write(REG_FRAME_TIMEOUT, 96);
+
+        // Read-only registers ignore writes without error
+        for (int a = 0; a < 4; a++) begin
+            apb_transfer(1'b1, REG_PACKETS + 4 * a, 32'hFFFF_FFFF, data, slverr, done);
+            if (!done || slverr) fail($sformatf("write to PACKETS_Q%0d returned pslverr", a));
+            apb_transfer(1'b1, REG_GAPS + 4 * a, 32'hFFFF_FFFF, data, slverr, done);
+            if (!done || slverr) fail($sformatf("write to GAPS_Q%0d returned pslverr", a));
+            apb_transfer(1'b1, REG_FRAMES + 4 * a, 32'hFFFF_FFFF, data, slverr, done);
+            if (!done || slverr) fail($sformatf("write to FRAMES_VC%0d returned pslverr", a));
+            apb_transfer(1'b1, REG_CREDITS + 4 * a, 32'hFFFF_FFFF, data, slverr, done);
+            if (!done || slverr) fail($sformatf("write to CREDITS_VC%0d returned pslverr", a));
+        end
+        apb_transfer(1'b1, REG_ID, 32'h0, data, slverr, done);
+        if (!done || slverr) fail("write to ID returned pslverr");
+        apb_transfer(1'b1, REG_QUAD_STATUS, 32'h0, data, slverr, done);
+        if (!done || slverr) fail("write to QUAD_STATUS returned pslverr");
+        reg_expect(REG_ID, ID_VALUE, "ID after a write");
+        reg_expect(REG_QUAD_STATUS, 32'hF, "QUAD_STATUS after a write");
+        for (int a = 0; a < 16; a++)
+            reg_expect(REG_PACKETS + 4 * a, 32'd0, "counter after a write");
+        reg_expect(REG_CHAN_WATERMARK, 9, "CHAN_WATERMARK after unmapped writes");
+        reg_expect(REG_VC_WATERMARK, 128, "VC_WATERMARK after unmapped writes");
+        reg_expect(REG_FRAME_TIMEOUT, 96, "FRAME_TIMEOUT after unmapped writes");
+
+        // QUAD_ENABLE and the partition resets it shows in QUAD_STATUS
+        quad_enable_write(32'hFFFF_FFF0);
+        reg_expect(REG_QUAD_ENABLE, 32'h0, "QUAD_ENABLE");
+        reg_expect(REG_QUAD_STATUS, 32'h0, "QUAD_STATUS with every quadrant disabled");
+        quad_enable_write(32'h0000_000A);
+        reg_expect(REG_QUAD_ENABLE, 32'hA, "QUAD_ENABLE");
+        reg_expect(REG_QUAD_STATUS, 32'hA, "QUAD_STATUS with quadrants 1 and 3");
+        quad_enable_write(32'h0000_000F);
+        reg_expect(REG_QUAD_STATUS, 32'hF, "QUAD_STATUS with every quadrant enabled");
+
+        // Credits: several VCs in one cycle, saturation at 255
+        for (int v = 0; v < 3; v++)
+            credit_extra[v] = 10;
+        credit_extra[3] = 300;
+        wait_cycles(320);
+        for (int v = 0; v < 3; v++)
+            reg_expect(REG_CREDITS + 4 * v, 10, $sformatf("CREDITS_VC%0d after 10 strobes", v));
+        reg_expect(REG_CREDITS + 12, 255, "CREDITS_VC3 after 300 strobes");
+
+        // Counters read during traffic
+        adc_all(ADC_VARIED, ORDER_RANDOM, 60);
+        set_adc(3, ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        for (int v = 0; v < QUADS; v++) begin
+            frames_seen[v] = 0;
+            packets_seen[v] = 0;
+        end
+        credits_all(4);
+        for (int i = 0; i < 12; i++) begin
+            frames_read_check(i % QUADS, frames_seen[i % QUADS]);
+            packets_read_check(i % QUADS, packets_seen[i % QUADS]);
+            wait_cycles(150);
+        end
+        drain(20000);
+    endtask
+
+    // Main sequence
+    initial begin
+        $timeformat(-9, 3, " ns", 12);
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 8.695;
+        void'($urandom(seed));
+        core_period_ps = int'(period_ns * 1000.0 + 0.5);
+        core_high_ps = (core_period_ps + 1) / 2;
+        core_period = core_period_ps * 1ps;
+
+        errors = 0;
+        core_cycles = 0;
+        release_edge = 0;
+        reset_edges = 0;
+        pclk_release_edge = 0;
+        chip_release_time = 0;
+        monitor_on = 1'b0;
+        power_up_done = 1'b0;
+        prev_valid = 1'b0;
+        prev_ready = 1'b0;
+        prev_data = 32'd0;
+        prev_vc = 2'd0;
+        prev_sof = 1'b0;
+        prev_eof = 1'b0;
+        in_frame = 1'b0;
+        frame_vc_now = 0;
+        frame_epoch_now = 0;
+        presented_epoch = 0;
+        words_total = 0;
+        frames_total = 0;
+        words_measured = 0;
+        idle_in_frame = 0;
+        measure_on = 1'b0;
+        packets_total = 0;
+        gaps_total = 0;
+        latency_max = 0;
+        latency_count = 0;
+        restart_bound_check = 1'b0;
+        restart_max = 0;
+        record_vc = -1;
+        last_eof_cycle = 0;
+        ready_mode = READY_ALWAYS;
+        ready_low_percent = 0;
+        stall_force = 1'b0;
+        lanes_random = 1'b0;
+        lanes_value = 2;
+        lanes_left = 0;
+        credit_percent = 100;
+        for (int i = 0; i < 5; i++)
+            lanes_history[i] = 1;
+        for (int q = 0; q < QUADS; q++) begin
+            epoch_count[q] = -1;
+            adc_hold[q] = 1'b0;
+            adc_hold_level[q] = 1'b0;
+            adc_stopped[q] = 1'b0;
+            adc_phase_ps[q] = 3101 + 6600 * q;
+            adc_arm[q] = 1'b0;
+            adc_arm_edges[q] = 0;
+            adc_next_channel[q] = 0;
+            adc_fixed_channel[q] = 0;
+            set_adc(q, ADC_IDLE, ORDER_ROUND_ROBIN, 100);
+            for (int c = 0; c < CHANNELS; c++) begin
+                adc_level[q][c] = 2000 + 1500 * c + 300 * q;
+                adc_amplitude[q][c] = 1;
+                adc_pattern[q][c] = 0;
+                adc_count[q][c] = 0;
+            end
+            adc_valid[q] = 1'b0;
+            adc_sample0[q] = 14'd0;
+            adc_sample1[q] = 14'd0;
+            adc_channel[q] = 3'd0;
+            credit_target[q] = 0;
+            credit_extra[q] = 0;
+            credit_at_edge[q] = -1;
+            credit_stop_on_header[q] = 1'b0;
+            rx_epoch[q] = 0;
+        end
+
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        link_ready = 1'b1;
+        link_credit = 4'b0000;
+        link_lanes = 2'd2;
+        apb_paddr = 12'd0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_pwdata = 32'd0;
+        scan_clk = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 20'd0;
+        clocks_go = 1'b1;
+
+        // Watchdog
+        fork
+            begin
+                #(3ms);
+                fail("watchdog: the run did not finish");
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        // Two power-up resets: the first brings every reset tree out of reset, so the second gives
+        // each asynchronous reset a falling edge even where the simulator starts the net at 0
+        for (int pass = 0; pass < 2; pass++) begin
+            #1ns;
+            presetn = 1'b0;
+            pclk_release_edge = 0;
+            chip_reset_assert();
+            repeat (3) @(posedge pclk);
+            @(negedge pclk);
+            #1ns;
+            presetn = 1'b1;
+            wait_cycles(4);
+            chip_reset_release();
+            wait_cycles(pass == 0 ? 30 : 10);
+        end
+
+        case (test_name)
+            "workload":   test_workload();
+            "restart":    test_restart();
+            "disable":    test_disable();
+            "chip_reset": test_chip_reset();
+            "apb_reset":  test_apb_reset();
+            "quad_reset": test_quad_reset();
+            "overflow":   test_overflow();
+            "latency":    test_latency();
+            "stalls":     test_stalls();
+            "apb":        test_apb();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        final_checks();
+        $display("SUMMARY test=%s seed=%0d cycles=%0d words=%0d frames=%0d packets=%0d gaps=%0d idle_in_frame=%0d restart_max=%0d latency_max=%0d failures=%0d",
+                 test_name, seed, core_cycles, words_total, frames_total, packets_total, gaps_total,
+                 idle_in_frame, restart_max, latency_max, errors);
+        $display("FIGURE cycles %0d", core_cycles);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
