@@ -1,7 +1,7 @@
 // Shared sizes of the partition and the top
 package pdc_pkg;
 
-    localparam int CODER_LANES = 2;
+    localparam int CODER_LANES = 3;
     localparam int CHANNELS = 8;
     localparam int SAMPLE_BITS = 14;
     localparam int BLOCK_WORDS = 8;
