@@ -78,9 +78,9 @@
    "+test=workload +seed=1",
    "+test=restart +seed=2",
    "+test=disable +seed=3",
-   "+test=chip_reset +seed=4",
-   "+test=apb_reset +seed=5",
-   "+test=quad_reset +seed=6",
+   "+test=reset_chip +seed=4",
+   "+test=reset_apb +seed=5",
+   "+test=reset_quad +seed=6",
    "+test=overflow +seed=7",
    "+test=latency +seed=8",
    "+test=stalls +seed=9",

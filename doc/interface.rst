@@ -76,7 +76,7 @@ Partition ports
 ---------------
 
 The partition ``pdc_quad`` has one parameter, ``CODER_LANES`` (1 to 3,
-default 2), and is always built with its default.
+default 3), and is always built with its default.
 
 =================== === ====== ===========================================
 Port                Dir Clock  Function
@@ -350,7 +350,7 @@ data 0. A write to a read-only register is ignored without error.
 ====== ================ ==== ============ ======================================
 Offset Register         Type Reset        Contents
 ====== ================ ==== ============ ======================================
-0x000  ID               RO   0x5044_4302  bits 3:0 give CODER_LANES (2)
+0x000  ID               RO   0x5044_4303  bits 3:0 give CODER_LANES (3)
 0x004  QUAD_ENABLE      RW   0x0000_000F  bit q enables quadrant q
 0x008  CHAN_WATERMARK   RW   8            bits 4:0, blocks (``cfg_watermark``)
 0x00C  VC_WATERMARK     RW   128          bits 8:0, words

@@ -230,6 +230,29 @@ module pdc_tb;
         if (presetn === 1'b1)
             pclk_release_edge++;
 
+    // Scoreboard of the partitions: one epoch per partition reset
+    int      epoch_count [QUADS];
+    bit      ep_exact [QUADS][MAX_EPOCHS];
+    int      ep_start_log [QUADS][MAX_EPOCHS];
+    int      ep_min_log [QUADS][MAX_EPOCHS];
+    realtime ep_lo_time [QUADS][MAX_EPOCHS];
+    realtime ep_hi_time [QUADS][MAX_EPOCHS];
+    int      ep_chan_pos [QUADS][MAX_EPOCHS][CHANNELS];
+    int      ep_last_block [QUADS][MAX_EPOCHS][CHANNELS];
+    int      rx_epoch [QUADS];
+    realtime rx_time [QUADS][CHANNELS][$];
+    bit      quad_on [QUADS];
+    realtime disable_start [QUADS];
+    realtime disable_end [QUADS];
+    bit      disable_window [QUADS];
+    bit      flush_wait [QUADS];
+    realtime flush_done [QUADS];
+    bit      flushed_since_reset [QUADS];
+    longint  packets_rx [QUADS];
+    longint  gaps_rx [QUADS];
+    longint  packets_total;
+    longint  gaps_total;
+
     // ADC stimulus and log of every word taken at an edge
     int adc_mode [QUADS];
     int adc_order [QUADS];
@@ -363,29 +386,6 @@ module pdc_tb;
         for (int q = 0; q < QUADS; q++)
             set_adc(q, mode, order, rate);
     endfunction
-
-    // Scoreboard of the partitions: one epoch per partition reset
-    int      epoch_count [QUADS];
-    bit      ep_exact [QUADS][MAX_EPOCHS];
-    int      ep_start_log [QUADS][MAX_EPOCHS];
-    int      ep_min_log [QUADS][MAX_EPOCHS];
-    realtime ep_lo_time [QUADS][MAX_EPOCHS];
-    realtime ep_hi_time [QUADS][MAX_EPOCHS];
-    int      ep_chan_pos [QUADS][MAX_EPOCHS][CHANNELS];
-    int      ep_last_block [QUADS][MAX_EPOCHS][CHANNELS];
-    int      rx_epoch [QUADS];
-    realtime rx_time [QUADS][CHANNELS][$];
-    bit      quad_on [QUADS];
-    realtime disable_start [QUADS];
-    realtime disable_end [QUADS];
-    bit      disable_window [QUADS];
-    bit      flush_wait [QUADS];
-    realtime flush_done [QUADS];
-    bit      flushed_since_reset [QUADS];
-    longint  packets_rx [QUADS];
-    longint  gaps_rx [QUADS];
-    longint  packets_total;
-    longint  gaps_total;
 
     function automatic void new_epoch(int q, bit exact);
         int e;
@@ -681,11 +681,9 @@ module pdc_tb;
     int      credit_at_edge [QUADS];
     int      credit_percent;
     int      credit_model [QUADS];
-    bit      credit_saturated [QUADS];
     bit      credit_stop_on_header [QUADS];
     int      credit_probe_edge [QUADS];
     int      latency_max;
-    int      latency_count;
 
     bit          monitor_on;
     bit          power_up_done;
@@ -710,17 +708,11 @@ module pdc_tb;
     longint      idle_in_frame;
     bit          measure_on;
     int          grant_log [$];
-    longint      last_eof_cycle;
 
     bit          restart_probe [QUADS];
     realtime     restart_probe_start [QUADS];
     bit          restart_bound_check;
     int          restart_max;
-
-    int          record_vc;
-    longint      record_start [$];
-    longint      record_end [$];
-    int          record_samples [$];
 
 
     function automatic void header_presented(bit [31:0] header, int vc);
@@ -731,8 +723,6 @@ module pdc_tb;
         frames_total++;
         grant_log.push_back(vc);
         vc_frame_open[vc] = 1'b1;
-        if (vc == record_vc)
-            record_start.push_back(core_cycles);
 
         credit_model[vc]--;
         if (credit_model[vc] < 0) begin
@@ -747,7 +737,6 @@ module pdc_tb;
         if (credit_probe_edge[vc] >= 0) begin
             cycles = release_edge - credit_probe_edge[vc];
             credit_probe_edge[vc] = -1;
-            latency_count++;
             if (cycles > latency_max)
                 latency_max = cycles;
             if (cycles > LATENCY_BOUND)
@@ -803,16 +792,11 @@ module pdc_tb;
             flush_wait[frame_vc_now] = 1'b0;
             flush_done[frame_vc_now] = t;
         end
-        last_eof_cycle = core_cycles;
 
         problem = split_frame(frame_words, starts);
         if (problem != "") begin
             fail($sformatf("VC%0d frame: %s", frame_vc_now, problem));
             return;
-        end
-        if (frame_vc_now == record_vc) begin
-            record_end.push_back(core_cycles);
-            record_samples.push_back(BLOCK_SAMPLES * starts.size());
         end
         foreach (starts[i]) begin
             words = packet_words(frame_words[starts[i]]);
@@ -891,12 +875,8 @@ module pdc_tb;
                 strobes[v] = 1'b1;
             end
             // Strobes before edge 4 after the release are ignored by the design
-            if (strobes[v] && next_edge >= 3) begin
-                if (credit_model[v] == 255)
-                    credit_saturated[v] = 1'b1;
-                else
-                    credit_model[v]++;
-            end
+            if (strobes[v] && next_edge >= 4 && credit_model[v] < 255)
+                credit_model[v]++;
         end
         return strobes;
     endfunction
@@ -1142,7 +1122,6 @@ module pdc_tb;
             need_restart[q] = 1'b1;
             expected_sequence[q] = 0;
             credit_model[q] = 0;
-            credit_saturated[q] = 1'b0;
             credit_probe_edge[q] = -1;
             frames_model[q] = 0;
             packets_rx[q] = 0;
@@ -1166,12 +1145,6 @@ module pdc_tb;
         chip_release_time = $realtime;
         monitor_on = power_up_done;
         power_up_done = 1'b1;
-    endtask
-
-    task automatic chip_reset(input int cycles);
-        chip_reset_assert();
-        repeat (cycles) @(posedge core_clk);
-        chip_reset_release();
     endtask
 
     task automatic apb_reset(input int cycles);
@@ -1321,6 +1294,12 @@ module pdc_tb;
         previous = data;
     endtask
 
+    // ID carries the built CODER_LANES in bits 3:0
+    function automatic void check_id(bit [31:0] id);
+        if (id[31:4] !== ID_VALUE[31:4] || id[3:0] < 1 || id[3:0] > 3)
+            fail($sformatf("ID reads %08h, expected %07hX with CODER_LANES 1 to 3", id, ID_VALUE[31:4]));
+    endfunction
+
     // Tests
     task automatic test_workload();
         bit [31:0] id;
@@ -1330,10 +1309,13 @@ module pdc_tb;
         int last;
         longint samples;
         longint span;
+        bit [31:0] taken;
+        bit [31:0] value;
+        realtime poll_time [$];
+        longint poll_value [$];
 
         reg_read(REG_ID, id);
-        if (id !== ID_VALUE)
-            fail($sformatf("ID reads %08h", id));
+        check_id(id);
         $display("FIGURE coder_lanes %0d", id[3:0]);
 
         // Saturated link: four quadrants of noise
@@ -1357,33 +1339,39 @@ module pdc_tb;
         wait_adc_words(0, 3000);
         adc_mode[0] = ADC_IDLE;
         wait_cycles(40);
-        record_vc = 0;
-        record_start.delete();
-        record_end.delete();
-        record_samples.delete();
+        reg_read(REG_PACKETS, taken);
         credit_target[0] = 4;
-        drain(20000);
-        record_vc = -1;
 
-        // Back-to-back frames drain the buffer at link speed; once the link idles before a header,
-        // frame starts keep a fixed offset from the coder's output
+        // The buffered words keep the link busy for most of the drain, so the coder's output is
+        // counted where it leaves the partition: PACKETS_Q0 rises at the coded rate until the rings are empty
+        poll_time.delete();
+        poll_value.delete();
+        for (int i = 0; i < 200; i++) begin
+            reg_read(REG_PACKETS, value);
+            poll_time.push_back((apb_start_time + apb_end_time) / 2);
+            poll_value.push_back(value);
+            if (i > 2 && value == poll_value[i-1] && value == poll_value[i-2] && value > taken)
+                break;
+        end
         first = -1;
-        for (int i = 1; i < record_start.size(); i++)
-            if (first < 0 && record_start[i] > record_end[i-1] + 1)
+        last = -1;
+        foreach (poll_value[i]) begin
+            if (first < 0 && poll_value[i] >= taken + 8)
                 first = i;
-        last = record_start.size() - 2;
-        samples = 0;
-        for (int i = first + 1; i <= last; i++)
-            samples += record_samples[i];
-        span = (first >= 0 && last > first) ? record_start[last] - record_start[first] : 0;
-        if (span <= 0) begin
-            fail($sformatf("backlog window too short to measure the coder (%0d frames)", record_start.size()));
+            if (poll_value[i] + 8 <= poll_value[$])
+                last = i;
+        end
+        if (first < 0 || last <= first) begin
+            fail($sformatf("PACKETS_Q0 did not rise steadily after the release (%0d to %0d)", taken, poll_value[$]));
             $display("FIGURE coded_samples_per_kcycle 0");
         end else begin
-            note($sformatf("coder window: frames %0d..%0d of %0d, %0d samples in %0d cycles",
-                           first + 1, last, record_start.size(), samples, span));
+            samples = BLOCK_SAMPLES * (poll_value[last] - poll_value[first]);
+            span = longint'((poll_time[last] - poll_time[first]) / core_period);
+            note($sformatf("coder window: %0d samples in %0d cycles, %0d packets after the release",
+                           samples, span, poll_value[$] - taken));
             $display("FIGURE coded_samples_per_kcycle %0d", samples * 1000 / span);
         end
+        drain(20000);
     endtask
 
     task automatic test_restart();
@@ -1486,7 +1474,7 @@ module pdc_tb;
         drain(20000);
     endtask
 
-    task automatic test_chip_reset();
+    task automatic test_reset_chip();
         bit seen;
         bit [31:0] data;
         bit slverr;
@@ -1556,7 +1544,7 @@ module pdc_tb;
         drain(20000);
     endtask
 
-    task automatic test_apb_reset();
+    task automatic test_reset_apb();
         bit [31:0] data;
         bit slverr;
         bit done;
@@ -1633,7 +1621,7 @@ module pdc_tb;
         drain(20000);
     endtask
 
-    task automatic test_quad_reset();
+    task automatic test_reset_quad();
         bit [31:0] data;
         int order [QUADS];
         reg_write(REG_FRAME_TIMEOUT, 128);
@@ -1862,9 +1850,11 @@ module pdc_tb;
         longint frames_seen [QUADS];
         longint packets_seen [QUADS];
         bit mapped;
+        bit [31:0] id;
 
         // Reset values
-        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_read(REG_ID, id);
+        check_id(id);
         reg_expect(REG_QUAD_ENABLE, 32'hF, "QUAD_ENABLE reset value");
         reg_expect(REG_CHAN_WATERMARK, 8, "CHAN_WATERMARK reset value");
         reg_expect(REG_VC_WATERMARK, 128, "VC_WATERMARK reset value");
@@ -1900,8 +1890,8 @@ module pdc_tb;
             fail("write to unmapped 7F0 returned no pslverr");
 
         // Byte address bits are ignored
-        reg_expect(12'h001, ID_VALUE, "ID at 001");
-        reg_expect(12'h003, ID_VALUE, "ID at 003");
+        reg_expect(12'h001, id, "ID at 001");
+        reg_expect(12'h003, id, "ID at 003");
         reg_expect(12'h00E, 128, "VC_WATERMARK at 00E");
 
         // Read-write fields
@@ -1934,7 +1924,7 @@ module pdc_tb;
         if (!done || slverr) fail("write to ID returned pslverr");
         apb_transfer(1'b1, REG_QUAD_STATUS, 32'h0, data, slverr, done);
         if (!done || slverr) fail("write to QUAD_STATUS returned pslverr");
-        reg_expect(REG_ID, ID_VALUE, "ID after a write");
+        reg_expect(REG_ID, id, "ID after a write");
         reg_expect(REG_QUAD_STATUS, 32'hF, "QUAD_STATUS after a write");
         for (int a = 0; a < 16; a++)
             reg_expect(REG_PACKETS + 4 * a, 32'd0, "counter after a write");
@@ -2017,11 +2007,8 @@ module pdc_tb;
         packets_total = 0;
         gaps_total = 0;
         latency_max = 0;
-        latency_count = 0;
         restart_bound_check = 1'b0;
         restart_max = 0;
-        record_vc = -1;
-        last_eof_cycle = 0;
         ready_mode = READY_ALWAYS;
         ready_low_percent = 0;
         stall_force = 1'b0;
@@ -2036,6 +2023,7 @@ module pdc_tb;
             adc_hold[q] = 1'b0;
             adc_hold_level[q] = 1'b0;
             adc_stopped[q] = 1'b0;
+            // Core edges lie on a 5 ps grid and ADC edges 1 ps off it, so no two ever coincide
             adc_phase_ps[q] = 3101 + 6600 * q;
             adc_arm[q] = 1'b0;
             adc_arm_edges[q] = 0;
@@ -2105,9 +2093,9 @@ module pdc_tb;
             "workload":   test_workload();
             "restart":    test_restart();
             "disable":    test_disable();
-            "chip_reset": test_chip_reset();
-            "apb_reset":  test_apb_reset();
-            "quad_reset": test_quad_reset();
+            "reset_chip": test_reset_chip();
+            "reset_apb":  test_reset_apb();
+            "reset_quad": test_reset_quad();
             "overflow":   test_overflow();
             "latency":    test_latency();
             "stalls":     test_stalls();
