@@ -43,5 +43,6 @@ test-floorplan: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py
 test-early-quad: build/pdc_quad/6_scan_stitch.odb
 	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad
 
-test-early-top: build/pdc_top/1_synth.v
+# The top's early run reads the partition's views, written from its placed database
+test-early-top: build/pdc_top/1_synth.v $(QUAD_VIEWS)
 	signoff run signoff/pdc_top.toml --early build/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top
