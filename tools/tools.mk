@@ -22,3 +22,4 @@ run_layout = $(RUN_TIME) -o $(2:.log=.time) $(LAYOUT) -exit $(1) > $(2) 2>&1
 # netlist, $(8) is the RTL file list and $(9) the black-box modules.
 EQUIVALENCE_FILES := tools/eqcheck.sh tools/eqcheck.yaml.in
 run_equivalence = SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" "$(9)"
+include tools/simulation.mk
