@@ -273,7 +273,8 @@ rst_n           top core domain, and     everything but the APB slave: control
                 every partition          registers to their reset values,
                                          counters, credits, VC buffers and frame
                                          sequence numbers to 0
-presetn         pclk domain              APB slave only. Control registers,
+presetn         pclk domain              APB slave only: ``apb_prdata`` and
+                                         ``apb_pslverr`` to 0. Control registers,
                                          counters and streams are untouched
 quad_rst_n[q]   core and adc domain of   partition ``q`` flushes; see Quadrant
 (internal)      partition ``q``          enable

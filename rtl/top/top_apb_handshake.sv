@@ -118,9 +118,14 @@ module top_apb_handshake (
         .gated_clk   (result_clk)
     );
 
-    always_ff @(posedge result_clk) begin
-        apb_prdata <= hold_data;
-        apb_pslverr <= hold_error;
+    always_ff @(posedge result_clk or negedge pclk_rst_n) begin
+        if (!pclk_rst_n) begin
+            apb_prdata <= '0;
+            apb_pslverr <= 1'b0;
+        end else begin
+            apb_prdata <= hold_data;
+            apb_pslverr <= hold_error;
+        end
     end
 
     pdc_sync #(
