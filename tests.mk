@@ -43,6 +43,7 @@ test-floorplan: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py
 test-early-quad: build/pdc_quad/6_scan_stitch.odb
 	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad
 
-# The top's early run reads the partition's views, written from its placed database
-test-early-top: build/pdc_top/1_synth.v $(QUAD_VIEWS)
+# The top's early run reads the partition's views, written here from its placed database
+test-early-top: build/pdc_top/1_synth.v
+	$(MAKE) --no-print-directory VIEW_STAGE=7_detail_place pdc_quad-views
 	signoff run signoff/pdc_top.toml --early build/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top

@@ -12,6 +12,19 @@ set_thread_count 4
 
 source [file dirname [info script]]/$level.settings.tcl
 
+# Options that only the layout tool in use takes, kept with the other tool files by step
+set tool_option_file [file normalize [file dirname [info script]]/../tools/hooks/options.tcl]
+set tool_option_table {}
+if {[file exists $tool_option_file]} {
+    source $tool_option_file
+}
+proc tool_options {step} {
+    if {[dict exists $::tool_option_table $step]} {
+        return [dict get $::tool_option_table $step]
+    }
+    return {}
+}
+
 proc read_views {{corner slow_1p08V_125C}} {
     global platform sram_views sram_master
     read_lef $platform/lef/sg13g2_tech.lef
@@ -47,7 +60,7 @@ proc read_constraints {} {
 proc set_flow_dont_use {} {
     set_dont_use {
         sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
-        sg13g2_dlygate* sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+        sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
     }
 }
 
@@ -86,10 +99,13 @@ proc report_worst_paths {file count} {
     close $out
 }
 
-# Sizes, cell counts and timing of one stage, into its report
-proc report_stage {stage} {
+# Sizes, cell counts and timing of one stage, into its report; parasitics as the stage left them
+# unless it asks for a placement estimate
+proc report_stage {stage {parasitics placement}} {
     set file $::reports/$stage.rpt
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
     tee -file $file -quiet {report_design_area}
     tee -file $file -append -quiet {report_cell_usage}
     tee -file $file -append -quiet {report_tns -digits 3}

@@ -83,27 +83,60 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
 	$$($(1)_ENV) $$(call run_layout,$(3),build/$(1)/$(2).log)
 endef
 
+# Extraction and the final database, netlist and GDS of level $(1)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+pdc_quad_GDS :=
+pdc_top_GDS := build/pdc_quad/final.gds
+
+define finish_rules
+build/$(1)/stamps/final.sum: build/$(1)/10_detail_route.odb flow/finish.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+	$$(write_stamp)
+
+build/$(1)/final.odb: build/$(1)/stamps/final.sum
+	$$($(1)_ENV) $$(call run_layout,flow/finish.tcl,build/$(1)/11_finish.log)
+
+build/$(1)/final.gds: build/$(1)/final.odb flow/stream_gds.py $$($(1)_GDS)
+	$$(PYTHON_EXE) flow/stream_gds.py --def build/$(1)/final.def --out $$@ --map $$(PLATFORM_DIR)/sg13g2.map \
+	    --lef $$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS)) --gds $$(KIT_GDS) $$($(1)_GDS) > build/$(1)/12_gds.log 2>&1 \
+	    || { cat build/$(1)/12_gds.log; exit 1; }
+	cat build/$(1)/12_gds.log
+
+$(1)-route: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
+.PHONY: $(1)-route $(1)-gds
+endef
+
 $(foreach level,pdc_quad pdc_top,\
     $(eval $(call level_rules,$(level)))\
     $(eval $(call stage_rules,$(level),3_scan_swap,flow/scan_swap.tcl,2_floorplan))\
     $(eval $(call stage_rules,$(level),4_power_grid,flow/$(level).power_grid.tcl,3_scan_swap))\
     $(eval $(call stage_rules,$(level),5_global_place,flow/global_place.tcl,4_power_grid))\
     $(eval $(call stage_rules,$(level),6_scan_stitch,flow/scan_stitch.tcl,5_global_place))\
-    $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch)))
+    $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch))\
+    $(eval $(call stage_rules,$(level),8_cts,flow/cts.tcl,7_detail_place))\
+    $(eval $(call stage_rules,$(level),9_global_route,flow/global_route.tcl,8_cts))\
+    $(eval $(call stage_rules,$(level),10_detail_route,flow/detail_route.tcl,9_global_route))\
+    $(eval $(call finish_rules,$(level))))
 
 # Partition views for the top: LEF abstract, and one timing view per corner, each in a session
-# of its own
-build/pdc_quad/stamps/8_abstract.sum: build/pdc_quad/7_detail_place.odb flow/pdc_quad.abstract.tcl $(pdc_quad_FLOW) FORCE
+# of its own. They come from the routed partition; CI takes them from the placed one
+# (VIEW_STAGE=7_detail_place) for the top's early run.
+VIEW_STAGE ?= final
+build/pdc_quad/stamps/8_abstract.sum: build/pdc_quad/$(VIEW_STAGE).odb flow/pdc_quad.abstract.tcl $(pdc_quad_FLOW) FORCE
 	$(write_stamp)
 
 build/pdc_quad/views/pdc_quad.lef: build/pdc_quad/stamps/8_abstract.sum
-	$(pdc_quad_ENV) $(call run_layout,flow/pdc_quad.abstract.tcl,build/pdc_quad/8_abstract.log)
+	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) $(call run_layout,flow/pdc_quad.abstract.tcl,build/pdc_quad/8_abstract.log)
 
-build/pdc_quad/stamps/8_timing_view.sum: build/pdc_quad/7_detail_place.odb flow/pdc_quad.timing_view.tcl $(pdc_quad_FLOW) FORCE
+build/pdc_quad/stamps/8_timing_view.sum: build/pdc_quad/$(VIEW_STAGE).odb flow/pdc_quad.timing_view.tcl $(pdc_quad_FLOW) FORCE
 	$(write_stamp)
 
 build/pdc_quad/views/pdc_quad_%.lib: build/pdc_quad/stamps/8_timing_view.sum
-	$(pdc_quad_ENV) CORNER=$* $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_$*.log)
+	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$* $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_$*.log)
 
 pdc_quad-views: $(QUAD_VIEWS)
 .PHONY: pdc_quad-views

@@ -31,3 +31,18 @@ set sram_strap_spacing 2.0
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+
+# Clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+# SRAM hold needs a little margin at the fast corner
+set hold_margin 0.1
+
+# Routing
+set clock_routing_layers Metal3-Metal5
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_threads 8

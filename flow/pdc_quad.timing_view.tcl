@@ -3,11 +3,17 @@
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
 read_views $corner
-read_db $results/7_detail_place.odb
+read_db $results/$stage.odb
 set timing_view 1
+set ::clock_tree_built [expr {$stage eq "final"}]
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $results/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $results/views
 write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib

@@ -31,7 +31,7 @@ set count [dict size $partitions]
 set row_height [expr {[[find_site $site] getHeight] / 1000.0}]
 set site_width [expr {[[find_site $site] getWidth] / 1000.0}]
 set width [expr {2 * $edge_margin + $count * $partition_width + ($count - 1) * $partition_channel}]
-set height [expr {$south_strip + $partition_height + $sram_gap + $buffer_height + $logic_band + $core_margin}]
+set height [expr {$south_strip + $partition_height + $logic_band + $buffer_height + 2 * $core_margin}]
 set width [expr {ceil($width / $site_width) * $site_width + 2 * $core_margin}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set rows [expr {int(($height - 2 * $core_margin) / $row_height)}]
@@ -50,15 +50,20 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $routing_layers
 
-# Partitions along the south edge, each above its own ADC pins, and its VC buffer above it
-# The buffer's pins lie on its south edge in R0, facing the partition's packet pins.
+# Partitions along the south edge, each above its own ADC pins, and its VC buffer along the north
+# edge above it. The top's logic fills the band between the two rows: it takes packets from the
+# partitions' north edge and writes the buffers through their pins, which lie on their south edge
+# in R0. Buffers on the core edge leave the band whole, so its wires to the link on the east
+# edge run straight.
+set buffer_width [expr {[[[lindex $buffers 1] getMaster] getWidth] / 1000.0}]
+set buffer_y [expr {$core_bottom + floor($rows - $buffer_height / $row_height) * $row_height}]
 foreach {index partition} $partitions {
     set x [expr {$edge_margin + $index * ($partition_width + $partition_channel)}]
     place_macro -macro_name [$partition getName] -location "$x $south_strip" -orientation R0 -exact
     $partition setPlacementStatus FIRM
     set buffer [dict get $buffers $index]
-    set y [expr {$south_strip + $partition_height + $sram_gap}]
-    place_macro -macro_name [$buffer getName] -location "$x $y" -orientation R0 -exact
+    set buffer_x [expr {round(($x + ($partition_width - $buffer_width) / 2) / $site_width) * $site_width}]
+    place_macro -macro_name [$buffer getName] -location "$buffer_x $buffer_y" -orientation R0 -exact
     $buffer setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
@@ -69,14 +74,16 @@ foreach {index buffer} $buffers {
     set x0 [expr {[$box xMin] / 1000.0 - $sram_halo}]
     set y0 [expr {[$box yMin] / 1000.0 - $sram_halo}]
     set x1 [expr {[$box xMax] / 1000.0 + $sram_halo}]
-    set y1 [expr {[$box yMax] / 1000.0 + $sram_halo}]
+    set y1 [expr {min([$box yMax] / 1000.0 + $sram_halo, [[$block getCoreArea] yMax] / 1000.0)}]
     create_blockage -region "$x0 $y0 $x1 $y1"
 }
 
 # Pins
-# The link lies on the east edge, the host side on the north edge, and the ADC buses of each
+# The link lies on the east edge beside the logic band, the host side on the north edge, and the ADC buses of each
 # quadrant on the south edge under its partition's own ADC pins.
-set_io_pin_constraint -pin_names [get_ports {link_*}] -region right:*
+set band_bottom [expr {$south_strip + $partition_height}]
+set band_top [expr {$buffer_y - $sram_halo}]
+set_io_pin_constraint -pin_names [get_ports {link_*}] -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [get_ports {core_clk rst_n pclk presetn apb_* scan_* test_mode}] -region top:*
 set partition_adc_pins {}
 foreach mterm [[$any_partition getMaster] getMTerms] {

@@ -2,7 +2,7 @@ include = "signoff/pdc_quad.limits.toml"
 design = "designs/pdc_quad.json"
 
 [files]
-synth = "build/pdc_quad/synth.v"
+synth = "build/pdc_quad/1_synth.v"
 def = "build/pdc_quad/final.def"
 gds = "build/pdc_quad/final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/pdc_top.limits.toml"
 design = "designs/pdc_top.json"
 
 [files]
-synth = "build/pdc_top/synth.v"
+synth = "build/pdc_top/1_synth.v"
 def = "build/pdc_top/final.def"
 gds = "build/pdc_top/final.gds"
 
@@ -59,6 +59,7 @@ load_ff = 10
 [[macro]]
 name = "pdc_quad"
 lef = "build/pdc_quad/views/pdc_quad.lef"
+gds = "build/pdc_quad/final.gds"
 lib = { slow = "build/pdc_quad/views/pdc_quad_slow_1p08V_125C.lib", typical = "build/pdc_quad/views/pdc_quad_typ_1p20V_25C.lib", fast = "build/pdc_quad/views/pdc_quad_fast_1p32V_m40C.lib" }
 
 [[macro]]

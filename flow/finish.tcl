@@ -1,0 +1,22 @@
+# Extracted timing per corner, and the final database, netlist and parasitics
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+read_views
+read_db $results/10_detail_route.odb
+read_constraints
+
+# Parasitics from the kit's one set of extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+
+report_stage 11_finish extracted
+tee -file $reports/11_finish.rpt -append -quiet {report_clock_skew -digits 3}
+tee -file $reports/11_finish.rpt -append -quiet {check_antennas}
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+write_verilog -include_pwr_gnd $results/final.pwr.v
