@@ -8,7 +8,8 @@ CI_OUT := build/ci
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan \
         test-early-quad test-early-top
 CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan \
-             test-early-quad test-early-top
+             test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
+             scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken
 
 # Every check runs, and the closing line counts them
 test:

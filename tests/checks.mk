@@ -1,0 +1,73 @@
+# Simulation checks: the scan shift of the layout netlists and the four-state reset check of the
+# RTL, each with a target that passes only when its check fails on a deliberately broken input
+# (tests/cases/). The simulator's commands are in tools/simulation.mk. Results go to build/scan/
+# and build/xcheck/; each check prints one line per chain or output and its count of passes and
+# fails, and exits non-zero on any fail.
+
+.PHONY: scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken xcheck-pdc_top xcheck-pdc_quad xcheck-broken
+
+# Netlists of the scan shift: SCAN_STAGE picks the stage of both levels (final for the routed
+# ones); the top's run reads the partition's netlist of the same stage as module pdc_quad.
+SCAN_STAGE ?= 7_detail_place
+SCAN_NETLIST_pdc_quad ?= build/pdc_quad/$(SCAN_STAGE).v
+SCAN_NETLIST_pdc_top ?= build/pdc_top/$(SCAN_STAGE).v
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# The RTL's clock gate and clock multiplexer cells: the project's own models
+RTL_MODELS := tb/models/sg13g2_mux2_2.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+# Scan shift of level $(1) on netlist $(2), with the partition's netlist $(3) (top only), in
+# folder $(4); $(5) are options of the verdict. The netlists are copied first, so that the trace
+# and the simulation read the same text while the flow rewrites build/.
+define scan_shift
+	@rm -rf $(4) && mkdir -p $(4)
+	@for netlist in $(2) $(3); do test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
+	cp $(2) $(4)/netlist.v
+	$(if $(3),cp $(3) $(4)/partition.v)
+	python3 tests/scan/scan_chains.py trace $(1) $(4)/netlist.v $(4) $(if $(3),--partition pdc_quad=$(4)/partition.v) \
+	    --lib $(CELL_MODELS) $(SRAM_MODELS)
+	printf '%s\n' tests/scan/scan_shift_check.sv tests/scan/scan_shift_$(1)_tb.sv $(4)/netlist.v \
+	    $(if $(3),$(4)/partition.v) $(CELL_MODELS) $(SRAM_MODELS) | cat - $(4)/chains.f > $(4)/sim.f
+	$(call run_gate_simulation,scan_shift_$(1)_tb,$(4)/sim.f,$(4)/sim.log)
+	@python3 tests/scan/scan_chains.py judge $(4) $(5) > $(4)/result.txt; status=$$?; \
+	    cat $(4)/result.txt; echo "simulation: $$(tail -1 $(4)/sim.time)"; exit $$status
+endef
+
+scan-shift-pdc_quad:
+	$(call scan_shift,pdc_quad,$(SCAN_NETLIST_pdc_quad),,build/scan/pdc_quad)
+
+scan-shift-pdc_top:
+	$(call scan_shift,pdc_top,$(SCAN_NETLIST_pdc_top),$(SCAN_NETLIST_pdc_quad),build/scan/pdc_top)
+
+# The partition's netlist with one scan flop's SCD tied to 0: the simulation must find the chain
+# through it broken
+scan-shift-broken:
+	@mkdir -p build/scan/cases
+	python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST_pdc_quad) build/scan/cases/pdc_quad_cut.v
+	$(call scan_shift,pdc_quad,build/scan/cases/pdc_quad_cut.v,,build/scan/broken,--expect-failure)
+
+# Reset check of level $(1) from the RTL of designs/$(1).json in folder $(2); $(3) swaps RTL files
+# for copies (RTL=COPY), $(4) are options of the verdict
+define xcheck
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 tests/xcheck/xcheck.py files designs/$(1).json $(2)/sim.f --before $(RTL_MODELS) \
+	    --after tests/xcheck/xcheck_$(1)_tb.sv $(if $(3),--replace $(3))
+	$(call run_simulation,xcheck_$(1)_tb,$(2)/sim.f,$(2)/sim.log)
+	@python3 tests/xcheck/xcheck.py judge $(1) designs/$(1).json $(2) $(4) > $(2)/result.txt; status=$$?; \
+	    cat $(2)/result.txt; echo "simulation: $$(tail -1 $(2)/sim.time)"; exit $$status
+endef
+
+xcheck-pdc_top:
+	$(call xcheck,pdc_top,build/xcheck/pdc_top)
+
+xcheck-pdc_quad:
+	$(call xcheck,pdc_quad,build/xcheck/pdc_quad)
+
+# The packer with pkt_valid left out of its reset: the check must see pkt_valid unknown
+xcheck-broken:
+	@mkdir -p build/xcheck/cases
+	python3 tests/cases/drop_reset.py rtl/quad/quad_packer.sv build/xcheck/cases/quad_packer.sv pkt_valid
+	$(call xcheck,pdc_quad,build/xcheck/broken,rtl/quad/quad_packer.sv=build/xcheck/cases/quad_packer.sv,--expect-x pkt_valid)
