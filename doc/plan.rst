@@ -146,47 +146,60 @@ signal crosses them. The grid has Metal1 rails, Metal5 straps across the SRAMs
 to their Metal4 supply pins, and TopMetal1 vertical straps as the partition's
 supply pins.
 
-Top. About 4.8 x 1.65 mm. The four partitions sit in a row along the south
-side with channels of 30 um at most, each above its own ADC pins, with a strip
-of about 15 um between the die's south edge and the partitions so that the
-ADC ports route straight up into the partitions' pins. Above each partition
-its VC SRAM sits in R0, pins facing south toward that partition's ``pkt_``
-pins, left-aligned in the partition's span. The frame builder, the arbiter,
-the prefetch FIFOs and the link port occupy the east end of the band beside
-the link pins, and the APB slave sits at the north edge. The top routes up to
-TopMetal1, with TopMetal2 horizontal straps joining the partitions' TopMetal1
-pins. No signal crosses a partition.
+Top. 4614 x 1520 um. The four partitions sit in a row along the south side
+with 20 um channels, each above its own ADC pins, with a 30 um strip between
+the die's south edge and the partitions. The strip holds the ADC port buffers
+and the ADC clock buffers, so that the ADC ports route straight up into the
+partitions' pins and nothing needs the channels. Each VC SRAM sits on the north
+core edge above its partition in R0, with its pins facing south. The top's
+logic fills the 150 um band between the partitions' north edge (``pkt_`` and
+``cfg_`` pins) and the SRAMs' pins, and the link pins sit on the east edge
+beside that band. We first placed the SRAMs directly above the partitions,
+which split the band, and the global route overflowed in a third of the die
+(runs/run05). The top routes up to TopMetal1, with TopMetal2 horizontal straps
+joining the partitions' TopMetal1 pins. No signal crosses a partition.
 
-Partition structure and internal interfaces
--------------------------------------------
+Partition structure
+-------------------
 
-Files: rtl/quad/*.sv (one module per file). Wrappers already exist in rtl/common/ (pdc_sram_2p, pdc_clock_gate, pdc_clock_mux, pdc_sync, pdc_reset_sync); read them and use them unchanged. A package rtl/common/pdc_pkg.sv holds `localparam int CODER_LANES = 2;` (the partition's parameter default is pdc_pkg::CODER_LANES) and shared constants.
+``pdc_quad`` holds these units, one module each in ``rtl/quad/``:
 
-pdc_quad (written by the partition-infrastructure engineer) instantiates, with these instance names:
-- u_clock: quad_clock. core_clk_int = pdc_clock_mux(core_clk, scan_clk, test_mode), adc_clk_int = pdc_clock_mux(adc_clk, scan_clk, test_mode).
-- u_reset: quad_reset. For each domain: pdc_reset_sync on the domain's clock from the partition's rst_n pin, then replicated release flops (same clock, kept as separate registers), each driving one local tree; after each release flop a multiplexer `test_mode ? rst_n_pin : release_q` at the tree root (so no scan flop drives a reset in shift). Outputs e.g. core_rst_n[N-1:0], adc_rst_n[M-1:0] (one per consumer group).
-- u_capture: quad_adc_capture (adc domain).
-- u_rings: quad_ring, containing pdc_sram_2p instances named u_ring0 (channels 0-3) and u_ring1 (channels 4-7). Port A on adc_clk_int (write), port B on core_clk_int (read). Address = {channel[1:0], block_slot[3:0], word[2:0]}.
-- u_pointers: quad_pointer_sync (Gray pointers both ways through pdc_sync).
-- u_arbiter: quad_channel_arbiter (core domain): chooses blocks, assigns them to lanes, schedules port B reads of each ring, forwards the words to the lane, frees ring slots.
-- u_lane0 .. u_lane{CODER_LANES-1}: quad_coder_lane (generate loop; instance names u_lane0, u_lane1, ... via a named generate block is acceptable, e.g. g_lane[0].u_lane).
-- u_packer: quad_packer.
+===================== =============== =========================================
+Instance              Module          Function
+===================== =============== =========================================
+``u_clock``           quad_clock      scan clock multiplexers for ``core_clk``
+                                      and ``adc_clk``
+``u_reset``           quad_reset      reset synchronizer and release stages of
+                                      each domain, with a ``test_mode`` bypass
+``u_capture``         quad_adc_capture ADC words into the rings, whole-block drops
+``u_rings``           quad_ring       ``u_ring0`` (channels 0 to 3) and
+                                      ``u_ring1`` (channels 4 to 7)
+``u_pointers``        quad_pointer_sync Gray pointers in both directions
+``u_arbiter``         quad_channel_arbiter block choice, lane assignment and ring
+                                      reads
+``g_lane[n].u_lane``  quad_coder_lane prediction, mapping and Rice coding
+``u_packer``          quad_packer     packets in assignment order
+===================== =============== =========================================
 
-Ring word (32 bits): [13:0] sample0 (earlier), [27:14] sample1, [31:28] block-number nibble: word w (0..7) of a block carries block-number bits [4w+3:4w] for w = 0,1,2, and 0 for w >= 3. A channel's ring region holds 16 blocks of 8 words.
+Each ring port A is written on ``adc_clk`` and port B read on ``core_clk``. The
+ring address is ``{channel[1:0], block_slot[3:0], word[2:0]}``, so a channel
+holds 16 blocks of 8 words. A ring word holds sample 0 in bits 13:0, sample 1
+in bits 27:14, and a block-number nibble in bits 31:28: words 0 to 2 carry
+block-number bits 3:0, 7:4 and 11:8, and the others 0.
 
-Lane input interface (core_clk_int), driven by quad_channel_arbiter:
-- `blk_ready` (lane output): the lane can take a new block now.
-- `blk_start` (input, one-cycle pulse, only while blk_ready = 1) with `blk_channel[2:0]`.
-- `word_valid`, `word_data[31:0]` (inputs): the block's 8 ring words in order 0..7, at most one per cycle, the first no earlier than the cycle after blk_start, possibly with idle cycles between them (a ring port can be shared by two lanes, so one word every second cycle). The lane never stalls them. All 8 words of a block arrive before the next blk_start to the same lane.
-- The arbiter assigns at most one block per cycle in the whole partition, and also pulses `assign_valid` with `assign_lane[1:0]` (the lane number) to the packer in the same cycle as the blk_start, so the packer can emit packets in assignment order (this keeps each channel's packets in block-number order; see "Packet format" in the interface specification).
-- A lane's block-number is rebuilt from the nibbles of words 0..2.
+The arbiter hands a lane a block with ``blk_start`` and ``blk_channel`` while
+the lane shows ``blk_ready``, then the block's 8 words in order with
+``word_valid``, at most one a cycle and never stalled. Two lanes can share one
+ring port, and each then gets a word every second cycle. At most one block is
+assigned a cycle in the whole partition, and the same cycle's
+``assign_valid`` and ``assign_lane`` tell the packer the order, so that the
+packets of one channel leave in block-number order. A lane needs a new block
+without a bubble to reach 950 samples per 1000 cycles, so its input is double
+buffered and the arbiter assigns the next block early. With
+``CODER_LANES = 3`` (``pdc_pkg``) the partition came nearest 16,000 cells.
 
-Lane output / packer: the coder/packer engineer defines the interface between quad_coder_lane and quad_packer. quad_packer drives pkt_data, pkt_sop, pkt_eop, pkt_valid, evt_packet, evt_gap straight from registers to the partition pins, and registers pkt_ready itself (see "Partition ports" in the interface specification: a new word at edge t+1 only if pkt_ready was 1 at edge t).
-
-Clock gating: use pdc_clock_gate for every wide register bank that loads under an enable (sample buffers, packet buffers, counters of many bits), with test_enable = scan_en. Every unit that has a clock gate takes `scan_en` as an input port.
-
-Throughput target (a locked limit): each coder lane must code 950 or more samples per 1000 core cycles in a backlogged window, so a lane must take a new block without bubbles: with two lanes sharing one ring port (one word every second cycle per lane, 16 cycles per block), and with a lane alone on a ring port (one word per cycle, the lane then codes 1 sample per cycle). The arbiter must assign the next block to a lane early (the lane should be double-buffered at its input), and ring reads must be scheduled back to back.
-
-Resets: every flop of a unit is either cleared asynchronously by the unit's rst_n input (from quad_reset) or is a pure data register without reset (sample and packet buffers). Block counters, pointers, valid bits and state machines have resets.
-
-Scan: pdc_quad has ports scan_clk, scan_en, test_mode, scan_in[3:0], scan_out[3:0]; in RTL scan_out is tied to 0 and scan_in is unused (chains are stitched after placement).
+Every flop is either cleared asynchronously by its unit's reset from
+``quad_reset`` or is a data register without reset (sample and packet
+buffers). Wide register banks load through ``pdc_clock_gate``, whose test
+enable is ``scan_en``. The scan ports are in the RTL with ``scan_out`` tied
+low; the flow swaps the flops and stitches the chains.

@@ -25,21 +25,29 @@ proc tool_options {step} {
     return {}
 }
 
-proc read_views {{corner slow_1p08V_125C}} {
+# With more than one corner, each gets its own timing views, and repair works on all of them.
+proc read_views {{corners slow_1p08V_125C}} {
     global platform sram_views sram_master
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $sram_views/lef/$sram_master.lef
     foreach lef $::block_lefs { read_lef $lef }
-    read_timing_views $corner
+    if {[llength $corners] == 1} {
+        read_timing_views $corners
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_timing_views $corner -corner $corner
+        }
+    }
 }
 
-proc read_timing_views {corner} {
+proc read_timing_views {corner args} {
     global platform sram_views sram_master
-    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    read_liberty {*}$args $platform/lib/sg13g2_stdcell_$corner.lib
     set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
-    read_liberty $sram_views/lib/${sram_master}_$sram_corner.lib
-    foreach lib [dict get $::block_libs $corner] { read_liberty $lib }
+    read_liberty {*}$args $sram_views/lib/${sram_master}_$sram_corner.lib
+    foreach lib [dict get $::block_libs $corner] { read_liberty {*}$args $lib }
 }
 
 proc find_site {name} {
@@ -64,8 +72,8 @@ proc set_flow_dont_use {} {
     }
 }
 
-proc load_stage {stage} {
-    read_views
+proc load_stage {stage {corners slow_1p08V_125C}} {
+    read_views $corners
     read_db $::results/$stage.odb
     read_constraints
     set_flow_dont_use

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage 7_detail_place
+load_stage 7_detail_place $repair_corners
 
 # Tree
 # The cells' fanout limit of 8 binds the tree too, so the leaf clusters hold 8 sinks at most.

@@ -33,7 +33,8 @@ FORCE:
 
 define level_rules
 $(1)_ENV := LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).func.sdc
-$(1)_FLOW := $$(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc
+$(1)_FLOW := $$(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc \
+    constraints/$(1).scan_shift.sdc
 
 build/$(1)/1_synth.f: FORCE
 	@mkdir -p $$(dir $$@)
@@ -118,7 +119,8 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call stage_rules,$(level),6_scan_stitch,flow/scan_stitch.tcl,5_global_place))\
     $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch))\
     $(eval $(call stage_rules,$(level),8_cts,flow/cts.tcl,7_detail_place))\
-    $(eval $(call stage_rules,$(level),9_global_route,flow/global_route.tcl,8_cts))\
+    $(eval $(call stage_rules,$(level),8_shift_hold,flow/shift_hold.tcl,8_cts))\
+    $(eval $(call stage_rules,$(level),9_global_route,flow/global_route.tcl,8_shift_hold))\
     $(eval $(call stage_rules,$(level),10_detail_route,flow/detail_route.tcl,9_global_route))\
     $(eval $(call finish_rules,$(level))))
 

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage 8_cts
+load_stage 8_shift_hold $repair_corners
 
 # Layers and capacity
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

@@ -89,16 +89,36 @@ proc serpentine_key {inst} {
     return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
+# Names of the port buffers carry no brackets, which parasitics files would misread.
+proc buffer_name {port} {
+    return "[string map {\[ _ \] {}} $port]_buffer"
+}
+
+# The scan input is unused in the RTL, so the port buffering left it bare: it gets its buffer here.
 proc port_input_net {name} {
-    set net [[$::block findBTerm $name] getNet]
+    set port [$::block findBTerm $name]
+    set net [$port getNet]
     set loads [loads_of $net]
     if {[llength $loads] == 1} {
         set cell [[lindex $loads 0] getInst]
         if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-            set net [[$cell findITerm X] getNet]
+            return [[$cell findITerm X] getNet]
         }
     }
-    return $net
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] [buffer_name $name]]
+    set buffered [odb::dbNet_create $::block "[buffer_name $name]_out"]
+    foreach iterm $loads {
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box [$port getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # The scan output is tied low in the RTL: its tie cell gives way to the chain's last flop.
@@ -112,7 +132,7 @@ proc connect_port_output {name net} {
         $input connect $net
     } else {
         set tie_net $port_net
-        set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] ${name}_scan_buffer]
+        set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] [buffer_name $name]]
         $driver disconnect
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port_net

@@ -60,3 +60,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the floorplan"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_arbiter.free_gray", "u_capture.write_gray"]
+reason = "Gray-coded ring pointers between adc_clk and core_clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.adc_release", "u_reset.core_release", "u_reset.u_adc_sync.stage1", "u_reset.u_adc_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer and release stages of each domain"

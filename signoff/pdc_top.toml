@@ -70,3 +70,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the floorplan"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_handshake.acknowledge", "u_apb_regs.u_handshake.request"]
+reason = "four-phase APB request and acknowledge between pclk and core_clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.pclk_release", "u_reset.u_pclk_sync.stage1", "u_reset.u_pclk_sync.stage2"]
+modes = ["func"]
+reason = "presetn asserts asynchronously and is released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.core_release", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.u_handshake.core_alive"]
+modes = ["func"]
+reason = "core_alive is 1 whenever the core domain is out of reset and enters the pclk domain through a two-flop synchronizer, as a reset release does"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.access_address", "u_apb_regs.u_handshake.access_wdata", "u_apb_regs.u_handshake.access_write"]
+reason = "APB address, data and direction are held in pclk flops from the request until the acknowledge; the core reads them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.hold_data", "u_apb_regs.u_handshake.hold_error"]
+reason = "read data and error are held in core flops from the acknowledge on; pclk takes them only through a clock gate enabled by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_quad_control.quad_rst_n_reg"]
+to = ["u_quad*.rst_n"]
+reason = "the quadrant reset drives each partition's rst_n pin, which enters the partition's own reset synchronizers on core_clk and adc_clk (the partition's sign-off checks them); its inputs are masked two cycles before it asserts"
