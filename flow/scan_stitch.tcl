@@ -118,6 +118,8 @@ proc port_input_net {name} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    # Repair would take the buffer out again, since no path needs it for timing.
+    $buffer setDoNotTouch 1
     return $buffered
 }
 
@@ -138,6 +140,7 @@ proc connect_port_output {name net} {
         [$buffer findITerm X] connect $port_net
         $buffer setLocation {*}[[$driver getInst] getLocation]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
     }
     if {$tie_net ne "NULL" && [llength [loads_of $tie_net]] == 0 && [llength [$tie_net getBTerms]] == 0} {
         set tie [[driver_of $tie_net] getInst]
