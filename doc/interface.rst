@@ -341,7 +341,8 @@ restart and sets it again once the clock runs.
 APB registers
 -------------
 
-The slave follows APB (AMBA 3). Address bits 1:0 are ignored. Every transfer
+The slave follows APB (AMBA 3). Address bits 1:0 are ignored, and so are write
+data bits 31:16, since no writable register is wider than 16 bits. Every transfer
 is carried out in the core domain, so ``apb_pready`` stays low for about four
 to eight ``pclk`` cycles; a read returns the register's value in the core
 domain at the moment the core carries it out, so a 32-bit counter is read

@@ -3,7 +3,7 @@ source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
 read_views
-read_db $results/10_detail_route.odb
+read_db $results/11_eco_shift.odb
 read_constraints
 
 # Parasitics from the kit's one set of extraction rules

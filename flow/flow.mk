@@ -93,8 +93,17 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_
 pdc_quad_GDS :=
 pdc_top_GDS := build/pdc_quad/final.gds
 
+# Routed ECO of level $(1): stage $(2) repairs under mode $(3) the database of stage $(4)
+define eco_rules
+build/$(1)/stamps/$(2).sum: build/$(1)/$(4).odb flow/eco.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+	$$(write_stamp)
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
+	$$($(1)_ENV) ECO_MODE=$(3) ECO_INPUT=$(4) ECO_STAGE=$(2) $$(call run_layout,flow/eco.tcl,build/$(1)/$(2).log)
+endef
+
 define finish_rules
-build/$(1)/stamps/final.sum: build/$(1)/10_detail_route.odb flow/finish.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+build/$(1)/stamps/final.sum: build/$(1)/11_eco_shift.odb flow/finish.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
 	$$(write_stamp)
 
 build/$(1)/final.odb: build/$(1)/stamps/final.sum
@@ -122,6 +131,8 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call stage_rules,$(level),8_shift_hold,flow/shift_hold.tcl,8_cts))\
     $(eval $(call stage_rules,$(level),9_global_route,flow/global_route.tcl,8_shift_hold))\
     $(eval $(call stage_rules,$(level),10_detail_route,flow/detail_route.tcl,9_global_route))\
+    $(eval $(call eco_rules,$(level),11_eco_func,func,10_detail_route))\
+    $(eval $(call eco_rules,$(level),11_eco_shift,scan_shift,11_eco_func))\
     $(eval $(call finish_rules,$(level))))
 
 # Partition views for the top: LEF abstract, and one timing view per corner, each in a session

@@ -84,7 +84,19 @@ foreach {index buffer} $buffers {
 set band_bottom [expr {$south_strip + $partition_height}]
 set band_top [expr {$buffer_y - $sram_halo}]
 set_io_pin_constraint -pin_names [get_ports {link_*}] -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports {core_clk rst_n pclk presetn apb_* scan_* test_mode}] -region top:*
+# The host-side pins sit in the middle gap of the SRAM row, so that their buffers stand right below
+# them: routed over an SRAM to a buffer in the band, an input's long TopMetal1 wire broke the
+# antenna rule at the buffer's gate (ratios near 1,000 on nine APB inputs).
+set buffer_edges {}
+foreach {index buffer} $buffers {
+    lappend buffer_edges [expr {[[$buffer getBBox] xMin] / 1000.0}] [expr {[[$buffer getBBox] xMax] / 1000.0}]
+}
+set buffer_edges [lsort -real $buffer_edges]
+set middle [expr {[llength $buffer_edges] / 2}]
+set gap_west [expr {[lindex $buffer_edges [expr {$middle - 1}]] + $sram_halo}]
+set gap_east [expr {[lindex $buffer_edges $middle] - $sram_halo}]
+set_io_pin_constraint -pin_names [get_ports {core_clk rst_n pclk presetn apb_* scan_* test_mode}] \
+    -region top:$gap_west-$gap_east
 set partition_adc_pins {}
 foreach mterm [[$any_partition getMaster] getMTerms] {
     if {[string match adc_* [$mterm getName]]} {

@@ -1,0 +1,90 @@
+# Routed ECO: slew, capacitance and hold repaired on the extracted parasitics of the routed design,
+# under one mode's constraints at both repair corners, then routed again where anything changed
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+set ::env(SDC) [string map [list .func.sdc .$mode.sdc] $::env(SDC)]
+load_stage $input $repair_corners
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Extracted parasitics at each repair corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $results/$stage.before.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $results/$stage.before.spef
+}
+tee -file $reports/$stage.before.rpt -quiet {report_worst_slack -min -digits 3}
+tee -file $reports/$stage.before.rpt -append -quiet {report_check_types -max_slew -max_capacitance -violators}
+
+# Pins of every net and place of every cell, to find what the repair touches
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+}
+foreach inst [$block getInsts] {
+    set place_before([$inst getName]) [$inst getLocation]
+}
+
+# Repair
+remove_fillers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_repair]
+detailed_placement
+
+# Wires of every net whose pins changed or moved are taken off, so that the router draws them anew.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists place_before($name)] || $place_before($name) ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
+
+# Routing and fillers
+filler_placement $filler_cells
+detailed_route -output_drc $reports/$stage.drc.rpt \
+    -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+    -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
+check_antennas -report_file $reports/$stage.antenna.rpt
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $results/$stage.after.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $results/$stage.after.spef
+}
+tee -file $reports/$stage.after.rpt -quiet {report_worst_slack -min -digits 3}
+tee -file $reports/$stage.after.rpt -append -quiet {report_worst_slack -max -digits 3}
+tee -file $reports/$stage.after.rpt -append -quiet {report_check_types -max_slew -max_capacitance -violators}
+save_stage $stage
