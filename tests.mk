@@ -1,4 +1,4 @@
-# Continuous-integration checks: the bench and mutants through sign-off, the partition's flow
+# Continuous-integration checks: the bench, coverage and mutants through sign-off, the partition's flow
 # through global placement and scan stitching, its equivalence with the RTL, the floorplan and
 # scan targets, and the early sign-off of both levels
 
@@ -26,10 +26,10 @@ test:
 	test $$failed -eq 0
 
 test-function-top:
-	signoff run signoff/pdc_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top
+	signoff run signoff/pdc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top
 
 test-function-quad:
-	signoff run signoff/pdc_quad.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
+	signoff run signoff/pdc_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
 
 test-gate: build/pdc_quad/6_scan_stitch.odb flow/placement_gate.tcl
 	$(pdc_quad_ENV) $(call run_layout,flow/placement_gate.tcl,build/pdc_quad/gate.log) || { tail -20 build/pdc_quad/gate.log; exit 1; }

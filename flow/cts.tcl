@@ -25,6 +25,63 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 
 estimate_parasitics -placement
+
+# Clocks that shift mode joins on scan_clk get the same mean latency. Each pair in clock_balance
+# names a clock whose tree is delayed at its root, behind its scan multiplexer, until its mean
+# register latency is within a buffer of the other's; sign-off holds all port registers of one
+# clock to 3% of its period around their mean.
+proc mean_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+if {![info exists clock_balance]} { set clock_balance {} }
+foreach {clock reference} $clock_balance {
+    set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    set root NULL
+    while {[llength $nets] && $root eq "NULL"} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2* $master]} {
+                set root [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_buf* $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    if {$root eq "NULL"} { error "no scan multiplexer behind the $clock port" }
+    set location [[[lindex [$root getITerms] 0] getInst] getLocation]
+    for {set step 0} {$step < 40} {incr step} {
+        set gap [expr {[mean_latency $reference] - [mean_latency $clock]}]
+        if {$gap < $clock_balance_step} break
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_balance_cell] ${clock}_balance_$step]
+        set net [odb::dbNet_create [ord::get_db_block] ${clock}_balance_$step]
+        $net setSigType CLOCK
+        foreach iterm [$root getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { $iterm connect $net }
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        set root $net
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "Clock balance: %s %.3f ns against %s %.3f ns after %d buffers" $clock \
+        [mean_latency $clock] $reference [mean_latency $reference] $step]
+}
+
 report_clock_skew -digits 3 > $reports/8_cts.skew.rpt
 
 # Repair on the tree

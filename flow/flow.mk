@@ -153,3 +153,15 @@ build/pdc_quad/views/pdc_quad_%.lib: build/pdc_quad/stamps/8_timing_view.sum
 
 pdc_quad-views: $(QUAD_VIEWS)
 .PHONY: pdc_quad-views
+
+# Small pictures of the routed levels for the documents
+doc/layout_top.png: build/pdc_top/final.odb flow/picture.tcl
+	DEF=build/pdc_top/final.def PNG=$@ WIDTH=800 BLOCK_LEFS="build/pdc_quad/views/pdc_quad.lef" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/pdc_top/doc_picture.log 2>&1
+
+doc/layout_quad.png: build/pdc_quad/final.odb flow/picture.tcl
+	DEF=build/pdc_quad/final.def PNG=$@ WIDTH=480 BLOCK_LEFS="" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/pdc_quad/doc_picture.log 2>&1
+
+doc-pictures: doc/layout_top.png doc/layout_quad.png
+.PHONY: doc-pictures

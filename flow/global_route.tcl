@@ -4,6 +4,32 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 load_stage 8_shift_hold $repair_corners
 
+# Diodes at the partitions' inputs
+# The partition's abstract gives the gate area behind each input but no diode, so a long wire of
+# the top into it can break the antenna rule; one diode stands beside each input pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![info exists partition_master] || [[$inst getMaster] getName] ne $partition_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pin [regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
+        set diode [odb::dbInst_create $block $diode_master [$inst getName]_${pin}_diode]
+        [$diode findITerm A] connect $net
+        set box [$iterm getBBox]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+if {$diodes} {
+    puts "Antenna diodes at partition inputs: $diodes"
+    global_connect
+    detailed_placement
+}
+
 # Layers and capacity
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -47,6 +47,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# pclk's tree is delayed to core_clk's mean latency, since both carry scan_clk in shift mode
+set clock_balance {pclk core_clk}
+set clock_balance_cell sg13g2_buf_4
+set clock_balance_step 0.15
 # Repair works on the slow and fast corners at once; SRAM hold needs a little margin.
 set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 set hold_margin 0.1

@@ -8,4 +8,4 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
 }
 read_def $::env(DEF)
 
-save_image -width 1600 $::env(PNG)
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] $::env(PNG)

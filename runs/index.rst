@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something is listed here, with its record. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and the locked uncertainty, from the flow's own stage report.
-Before the clock tree the clocks are ideal, so hold is shown only as a guide. Overflow and DRC
-are counted once the design is routed.
+Every run that decided something is listed here, with its record. Up to run 05, slack is at
+the slow corner (1.08 V, 125 C) with 5% derates and the locked uncertainty, from the flow's own
+stage report; before the clock tree the clocks are ideal, so hold is shown only as a guide. From
+run 06 on, the figures are sign-off's, the worst over both modes and all three corners with
+extracted parasitics, and overflow is that of the last global route. Overflow counts
+overflowing gcell edges.
 
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow DRC   Area (um2)
@@ -15,6 +17,10 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 03  6af990d pdc_quad detailed placement 0 (+1.20) 0        -0.51 ideal  --       --    743,655
 03  6af990d pdc_top  detailed placement 0 (+1.16) 0        -0.61 ideal  --       --    5,983,440
 04  landing bench    workload run       --        --       --          --       --    --
+05  ee72ed1 pdc_top  global route       --        --       --          217,439  --    6,737,348
+06  48d89fd pdc_quad sign-off PASS      +1.368    0        +0.029      0        0     1,257,800
+07  48d89fd pdc_top  sign-off, 5 fail   +1.089    0        -0.064      0        0     6,998,500
+08  22545ac pdc_quad sign-off PASS      +1.368    0        +0.116      0        0     1,257,800
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -29,3 +35,7 @@ Records
    run02_placement_gate
    run03_three_lanes
    run04_coder_capacity
+   run05_top_congestion
+   run06_partition_signoff
+   run07_top_first_signoff
+   run08_partition_eco
