@@ -43,43 +43,50 @@ proc mean_latency {clock} {
 }
 if {![info exists clock_balance]} { set clock_balance {} }
 foreach {clock reference} $clock_balance {
+    # Every scan multiplexer behind the port, through its buffer, the tree builder's copies too
     set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
-    set root NULL
-    while {[llength $nets] && $root eq "NULL"} {
+    set roots {}
+    while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[[$iterm getInst] getMaster] getName]
             if {[string match sg13g2_mux2* $master]} {
-                set root [[[$iterm getInst] findITerm X] getNet]
+                lappend roots [[[$iterm getInst] findITerm X] getNet]
             } elseif {[string match sg13g2_buf* $master]} {
                 lappend nets [[[$iterm getInst] findITerm X] getNet]
             }
         }
     }
-    if {$root eq "NULL"} { error "no scan multiplexer behind the $clock port" }
-    set location [[[lindex [$root getITerms] 0] getInst] getLocation]
+    if {![llength $roots]} { error "no scan multiplexer behind the $clock port" }
+
     for {set step 0} {$step < 40} {incr step} {
         set gap [expr {[mean_latency $reference] - [mean_latency $clock]}]
         if {$gap < $clock_balance_step} break
-        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_balance_cell] ${clock}_balance_$step]
-        set net [odb::dbNet_create [ord::get_db_block] ${clock}_balance_$step]
-        $net setSigType CLOCK
-        foreach iterm [$root getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} { $iterm connect $net }
+        set next {}
+        foreach root $roots {
+            set index [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] ${clock}_balance_buffer_*]]
+            set location [[[lindex [$root getITerms] 0] getInst] getLocation]
+            set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_balance_cell] ${clock}_balance_buffer_$index]
+            set net [odb::dbNet_create [ord::get_db_block] ${clock}_balance_net_$index]
+            $net setSigType CLOCK
+            foreach iterm [$root getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} { $iterm connect $net }
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm X] connect $net
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            $buffer setDoNotTouch 1
+            lappend next $net
         }
-        [$buffer findITerm A] connect $root
-        [$buffer findITerm X] connect $net
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        set root $net
+        set roots $next
         detailed_placement
         estimate_parasitics -placement
     }
-    puts [format "Clock balance: %s %.3f ns against %s %.3f ns after %d buffers" $clock \
-        [mean_latency $clock] $reference [mean_latency $reference] $step]
+    puts [format "Clock balance: %s %.3f ns against %s %.3f ns after %d buffers on %d roots" $clock \
+        [mean_latency $clock] $reference [mean_latency $reference] $step [llength $roots]]
 }
 
 report_clock_skew -digits 3 > $reports/8_cts.skew.rpt

@@ -21,6 +21,7 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 06  48d89fd pdc_quad sign-off PASS      +1.368    0        +0.029      0        0     1,257,800
 07  48d89fd pdc_top  sign-off, 5 fail   +1.089    0        -0.064      0        0     6,998,500
 08  22545ac pdc_quad sign-off PASS      +1.368    0        +0.116      0        0     1,257,800
+09  22545ac pdc_top  sign-off, 2 fail   +1.052    0        +0.125      0        0     6,998,500
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -39,3 +40,4 @@ Records
    run06_partition_signoff
    run07_top_first_signoff
    run08_partition_eco
+   run09_top_eco
