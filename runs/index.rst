@@ -5,8 +5,8 @@ Every run that decided something is listed here, with its record. Up to run 05, 
 the slow corner (1.08 V, 125 C) with 5% derates and the locked uncertainty, from the flow's own
 stage report; before the clock tree the clocks are ideal, so hold is shown only as a guide. From
 run 06 on, the figures are sign-off's, the worst over both modes and all three corners with
-extracted parasitics, and overflow is that of the last global route. Overflow counts
-overflowing gcell edges.
+extracted parasitics, and overflow is that of the last global route (the detailed router
+cleared the top's few overflowing gcell edges). Overflow counts overflowing gcell edges.
 
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow DRC   Area (um2)
@@ -19,9 +19,10 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 04  landing bench    workload run       --        --       --          --       --    --
 05  ee72ed1 pdc_top  global route       --        --       --          217,439  --    6,737,348
 06  48d89fd pdc_quad sign-off PASS      +1.368    0        +0.029      0        0     1,257,800
-07  48d89fd pdc_top  sign-off, 5 fail   +1.089    0        -0.064      0        0     6,998,500
+07  48d89fd pdc_top  sign-off, 5 fail   +1.089    0        -0.064      14       0     6,998,500
 08  22545ac pdc_quad sign-off PASS      +1.368    0        +0.116      0        0     1,257,800
-09  22545ac pdc_top  sign-off, 2 fail   +1.052    0        +0.125      0        0     6,998,500
+09  22545ac pdc_top  sign-off, 2 fail   +1.052    0        +0.125      19       0     6,998,500
+10  86206a9 pdc_top  sign-off OPEN      +0.918    0        +0.124      19       0     6,998,485
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -41,3 +42,4 @@ Records
    run07_top_first_signoff
    run08_partition_eco
    run09_top_eco
+   run10_top_open

@@ -27,16 +27,16 @@ pdc_top,bench_cycles,35425
 pdc_top,bench_link_words_per_kcycle,1000
 pdc_top,bench_power_from_ns,11374
 pdc_top,bench_power_to_ns,63550
-pdc_top,cell_area_um2,337800
+pdc_top,cell_area_um2,337707
 pdc_top,core_area_um2,6.99849e+06
 pdc_top,die_area_um2,7.08114e+06
-pdc_top,excepted_endpoints,2860
+pdc_top,excepted_endpoints,2868
 pdc_top,exceptions,16
-pdc_top,hold_slack_ns,0.124734
+pdc_top,hold_slack_ns,0.123501
 pdc_top,max_delays_ns,48.695
 pdc_top,period_ns,8.695
-pdc_top,power_mw,57.604
-pdc_top,setup_slack_ns,1.05149
+pdc_top,power_mw,57.6171
+pdc_top,setup_slack_ns,0.917621
 pdc_top,synth_cells,10041
-pdc_top,timed_endpoints,16724
-pdc_top,wire_length_um,1.24038e+06
+pdc_top,timed_endpoints,16728
+pdc_top,wire_length_um,1.23992e+06
