@@ -15,6 +15,8 @@ module pdc_tb;
     localparam realtime DROP_MARGIN = 250.0ns;
     localparam int RESTART_BOUND = 400;
     localparam int LATENCY_BOUND = 6;
+    localparam int CODED_PER_LANE = 950;
+    localparam int STEP_BURSTS = 30;
 
     // Register map
     localparam bit [11:0] REG_ID             = 12'h000;
@@ -34,6 +36,7 @@ module pdc_tb;
     localparam int ADC_NOISE  = 1;
     localparam int ADC_SMOOTH = 2;
     localparam int ADC_VARIED = 3;
+    localparam int ADC_STEPS  = 4;
     localparam int ORDER_ROUND_ROBIN = 0;
     localparam int ORDER_RANDOM      = 1;
     localparam int ORDER_SKEWED      = 2;
@@ -263,6 +266,7 @@ module pdc_tb;
     int adc_level [QUADS][CHANNELS];
     int adc_amplitude [QUADS][CHANNELS];
     int adc_pattern [QUADS][CHANNELS];
+    int adc_step_at [QUADS][CHANNELS];
     int adc_count [QUADS][CHANNELS];
 
     realtime log_time [QUADS][$];
@@ -280,12 +284,37 @@ module pdc_tb;
 
     function automatic int next_sample(int q, int c);
         int value;
+        int split;
+        int mapped;
         case (adc_mode[q])
             ADC_NOISE:
                 value = $urandom_range(0, SAMPLE_MAX);
             ADC_SMOOTH: begin
                 adc_level[q][c] = clamp_sample(adc_level[q][c] + int'($urandom_range(0, 4)) - 2);
                 value = adc_level[q][c];
+            end
+            ADC_STEPS: begin
+                // Flat blocks with one step, whose mapped residual is a run of 16 to 30 zeros at
+                // the chosen split. The coder has to break such a run up when it does not fit.
+                if (adc_count[q][c] % BLOCK_SAMPLES == 0) begin
+                    adc_level[q][c] = $urandom_range(8000, 8383);
+                    adc_pattern[q][c] = $urandom_range(0, 3);
+                    split = $urandom_range(0, 9);
+                    mapped = ($urandom_range(16, 30) << split) + $urandom_range(0, (1 << split) - 1);
+                    adc_amplitude[q][c] = (mapped % 2 == 0) ? mapped / 2 : -(mapped + 1) / 2;
+                    adc_step_at[q][c] = (adc_pattern[q][c] == 1) ? 1 : $urandom_range(1, 15);
+                    // A drop of 10 at the last sample gives a 48-bit payload, so the packer
+                    // still holds half a word after the last residual
+                    if (adc_pattern[q][c] == 2) begin
+                        adc_step_at[q][c] = 15;
+                        adc_amplitude[q][c] = -10;
+                    end
+                    if (adc_pattern[q][c] == 3)
+                        adc_amplitude[q][c] = 0;
+                end
+                value = adc_level[q][c];
+                if (adc_count[q][c] % BLOCK_SAMPLES >= adc_step_at[q][c])
+                    value += adc_amplitude[q][c];
             end
             default: begin
                 // A new pattern at every block boundary of the channel
@@ -1016,6 +1045,38 @@ module pdc_tb;
         apb_pwrite = 1'b0;
     endtask
 
+    // Write and read back to back. Psel stays high, and penable drops for the read's setup phase.
+    task automatic apb_back_to_back(input bit [11:0] write_address, input bit [31:0] wdata,
+                                    input bit [11:0] read_address, output bit [31:0] rdata);
+        int waited;
+        rdata = 32'd0;
+        @(negedge pclk);
+        for (int i = 0; i < 2; i++) begin
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = i == 0;
+            apb_paddr = (i == 0) ? write_address : read_address;
+            apb_pwdata = (i == 0) ? wdata : 32'd0;
+            @(negedge pclk);
+            apb_penable = 1'b1;
+            waited = 0;
+            while (apb_pready !== 1'b1 && waited <= 400) begin
+                @(negedge pclk);
+                waited++;
+            end
+            if (waited > 400)
+                fail($sformatf("back-to-back transfer to %03h never completed", apb_paddr));
+            else if (apb_pslverr !== 1'b0)
+                fail($sformatf("back-to-back transfer to %03h returned pslverr", apb_paddr));
+            if (i == 1)
+                rdata = apb_prdata;
+            @(negedge pclk);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+    endtask
+
     task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
         bit [31:0] rdata;
         bit slverr;
@@ -1370,6 +1431,22 @@ module pdc_tb;
             note($sformatf("coder window: %0d samples in %0d cycles, %0d packets after the release",
                            samples, span, poll_value[$] - taken));
             $display("FIGURE coded_samples_per_kcycle %0d", samples * 1000 / span);
+            if (samples * 1000 / span < CODED_PER_LANE * id[3:0])
+                fail($sformatf("coder drained %0d samples per 1000 cycles, %0d lanes need %0d",
+                               samples * 1000 / span, id[3:0], CODED_PER_LANE * id[3:0]));
+        end
+        drain(20000);
+
+        // Step blocks in bursts of one block per channel, so every lane runs dry after each burst.
+        // The pattern count restarts from the words each channel has sent since reset, so that
+        // every pattern fills a whole block.
+        for (int q = 0; q < QUADS; q++)
+            for (int c = 0; c < CHANNELS; c++)
+                adc_count[q][c] = 2 * (chan_log[q][c].size() - known_position(q, epoch_count[q], c));
+        for (int round = 0; round < STEP_BURSTS; round++) begin
+            for (int q = 0; q < QUADS; q++)
+                burst(q, 8 * CHANNELS, ADC_STEPS, ORDER_ROUND_ROBIN, 0);
+            wait_cycles(400);
         end
         drain(20000);
     endtask
@@ -1790,6 +1867,18 @@ module pdc_tb;
         credit_extra[3] = 1;
         expected = '{3, 1};
         grant_check(expected, "round-robin after VC2");
+
+        // Watermark of 36 words, reached by VC1 alone. Round-robin from VC1 would pick VC2 first.
+        reg_write(REG_VC_WATERMARK, 36);
+        burst(1, 48, ADC_NOISE, ORDER_FIXED, 4);
+        burst(2, 16, ADC_NOISE, ORDER_FIXED, 7);
+        wait_cycles(400);
+        wait_link_idle(4);
+        grant_log.delete();
+        credit_extra[1] = 1;
+        credit_extra[2] = 1;
+        expected = '{1, 2};
+        grant_check(expected, "watermark of 36 words");
         drain(20000);
     endtask
 
@@ -1908,6 +1997,12 @@ module pdc_tb;
         reg_expect(REG_CHAN_WATERMARK, 9, "CHAN_WATERMARK written at 00B");
         reg_write(REG_VC_WATERMARK, 128);
         reg_write(REG_FRAME_TIMEOUT, 96);
+
+        // Back-to-back transfers
+        apb_back_to_back(REG_VC_WATERMARK, 32'd77, REG_VC_WATERMARK, data);
+        if (data !== 32'd77)
+            fail($sformatf("VC_WATERMARK reads %08h in a back-to-back read after writing 77", data));
+        reg_write(REG_VC_WATERMARK, 128);
 
         // Read-only registers ignore writes without error
         for (int a = 0; a < 4; a++) begin
@@ -2034,6 +2129,7 @@ module pdc_tb;
                 adc_level[q][c] = 2000 + 1500 * c + 300 * q;
                 adc_amplitude[q][c] = 1;
                 adc_pattern[q][c] = 0;
+                adc_step_at[q][c] = 0;
                 adc_count[q][c] = 0;
             end
             adc_valid[q] = 1'b0;
