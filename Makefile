@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests.mk
 include tests/checks.mk
+include flow/signoff_checks.mk
 
 .DEFAULT_GOAL := gds
 
@@ -23,7 +24,8 @@ summary: place
 # Sign-off of both levels from the routed layouts, then the project's own checks; every check
 # runs, and the closing line counts them
 SIGNOFF_CHECKS := signoff-pdc_quad signoff-pdc_top scan-shift-pdc_quad scan-shift-pdc_top \
-                  xcheck-pdc_quad xcheck-pdc_top
+                  xcheck-pdc_quad xcheck-pdc_top flat-timing-slow flat-timing-fast \
+                  clock-report-pdc_quad clock-report-pdc_top
 signoff: gds
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \

@@ -7,11 +7,17 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set partitions [expr {$level eq "pdc_top" ? {u_quad0 u_quad1 u_quad2 u_quad3} : {}}]
 if {[info commands set_thread_count] ne ""} { set_thread_count 4 } else { sta::set_thread_count 4 }
 
-# A routed level has its extracted SPEF per corner beside the database. A placed stage gets the
-# placement estimate in flat/, written by the ESTIMATE run below, which is the same at every corner.
+# Stages from 8_cts on have a clock tree
+set tree_built [expr {$stage eq "final" || ([regexp {^(\d+)_} $stage -> number] && $number >= 8)}]
+
+# A routed level has its extracted SPEF beside the database, one per corner or else one for all.
+# Any other stage gets the placement estimate in flat/, written by the ESTIMATE run below.
 proc spef_file {name} {
-    if {$::stage eq "final"} { return build/$name/final_$::corner.spef }
-    return build/$name/flat/$::stage.spef
+    if {$::stage ne "final"} { return build/$name/flat/$::stage.spef }
+    if {![file exists build/$name/final_$::corner.spef] && [file exists build/$name/final.spef]} {
+        return build/$name/final.spef
+    }
+    return build/$name/final_$::corner.spef
 }
 
 proc need {file} {
@@ -24,13 +30,16 @@ proc need {file} {
 
 # Placement estimate
 # openroad, which reads the DEF, writes the estimate of one level and stops. The router's own
-# estimate leaves over 2,000 of the partition's nets without parasitics.
+# estimate leaves over 2,000 of the partition's nets without parasitics. The clocks are propagated
+# first, because the estimate leaves out the nets of ideal clocks, and the functional clock pins
+# carry data in shift mode.
 if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
     set spef [spef_file $level]
     source [file dirname [info script]]/common.tcl
     read_views
     read_def [need $results/$stage.def]
     read_constraints
+    set_propagated_clock [all_clocks]
     file mkdir [file dirname $spef]
     estimate_parasitics -placement -spef_file $spef
     exit
@@ -58,45 +67,82 @@ foreach instance $partitions {
 
 # Parasitics
 # They are read before the constraints, because at_mean_arrival measures the clock tree.
-read_spef [need [spef_file $level]]
-foreach instance $partitions { read_spef -path $instance [need [spef_file pdc_quad]] }
+set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : [spef_file $level]}]
+set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : [spef_file pdc_quad]}]
+proc read_parasitics {file args} {
+    if {[catch {read_spef {*}$args [need $file]} message]} {
+        puts "FAIL: annotation: $file was not read: $message"
+        exit 1
+    }
+}
+
+read_parasitics $top_spef
+foreach instance $partitions { read_parasitics $partition_spef -path $instance }
 
 # Constraints
-set ::clock_tree_built [expr {$stage eq "final"}]
+set ::clock_tree_built $tree_built
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
 read_sdc [need $sdc]
+set propagated [llength [all_clocks]]
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} { set propagated 0 }
+}
 
 # The top's constraints see each partition as a macro. In the flat netlist the partitions' own
 # clock crossings are bound here as in pdc_quad.func.sdc, and the bound on their rst_n pins, which
 # are no endpoints here, is set through the pins.
-if {$mode eq "func" && [llength $partitions]} {
-    set core_period [get_property [get_clocks core_clk] period]
+# A clock that the constraints miss is left to the path group check below.
+set core [get_clocks -quiet core_clk]
+if {$mode eq "func" && [llength $partitions] && $core ne ""} {
+    set core_period [get_property $core period]
     foreach instance $partitions {
-        set adc [get_clocks adc_clk[string index $instance end]]
-        set adc_period [get_property $adc period]
-        set_max_delay $core_period -ignore_clock_latency -from $adc -to [get_clocks core_clk]
-        set_false_path -hold -from $adc -to [get_clocks core_clk]
-        set_max_delay $adc_period -ignore_clock_latency -from [get_clocks core_clk] -to $adc
-        set_false_path -hold -from [get_clocks core_clk] -to $adc
+        set adc [get_clocks -quiet adc_clk[string index $instance end]]
+        if {$adc eq ""} continue
+        set_max_delay $core_period -ignore_clock_latency -from $adc -to $core
+        set_false_path -hold -from $adc -to $core
+        set_max_delay [get_property $adc period] -ignore_clock_latency -from $core -to $adc
+        set_false_path -hold -from $core -to $adc
         set_max_delay $core_period -ignore_clock_latency -through [get_pins $instance/rst_n]
     }
+}
+
+# Clocks that the limits name for this mode, every defined clock where they name "*"
+proc limit_clocks {level mode} {
+    set file [need signoff/$level.limits.toml]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set clocks {}
+    foreach block [lrange [split [string map {"\[\[" \x01} $text] \x01] 1 end] {
+        if {![string match {timing.clock]]*} $block]} continue
+        set names {}
+        set modes {}
+        regexp {\n\s*name\s*=\s*\[([^\]]*)\]} $block -> names
+        regexp {\n\s*modes\s*=\s*\[([^\]]*)\]} $block -> modes
+        if {$mode ni [string map {\" "" , " "} $modes]} continue
+        lappend clocks {*}[string map {\" "" , " "} $names]
+    }
+    if {"*" in $clocks} { return [lmap clock [all_clocks] {get_name $clock}] }
+    return $clocks
 }
 
 if {[info exists load_only] && $load_only} return
 
 set faults {}
+if {$tree_built && !$propagated} {
+    lappend faults "clocks: $stage has a clock tree, but the constraints leave some clocks ideal"
+}
 set report build/$level/flat/flat_$corner[expr {$mode eq "func" ? "" : "_$mode"}].rpt
 if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out "Flat timing of $level, stage $stage, mode $mode, corner $corner"
-puts $out "Netlists and parasitics of [join [concat $level $partitions] {, }]"
+puts $out "Netlists of [join [concat $level $partitions] {, }], parasitics from $top_spef and $partition_spef"
 
 # Annotation
-# Tie cells and unloaded nets need no parasitics, nor do ideal clock nets, which the placement
-# estimate leaves out.
+# Tie cells and unloaded nets need no parasitics.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+set drivers [llength [get_pins -hierarchical * -filter "direction == output && is_hierarchical == 0"]]
 incr drivers [llength [all_inputs]]
 set unannotated 0
 set partial 0
@@ -121,24 +167,20 @@ foreach line [split $annotation \n] {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        set port [get_ports -quiet $name]
-        if {$port eq ""} {
+        if {[get_ports -quiet $name] eq ""} {
             lappend faults "annotation: unknown driver $name"
             continue
         }
         set net [get_nets -quiet $name]
-        set clock_source 0
-        foreach clock [all_clocks] {
-            if {$name in [lmap source [get_property $clock sources] {get_full_name $source}]} { set clock_source 1 }
-        }
-        if {$clock_source && !$::clock_tree_built} continue
     } else {
         if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        if {[llength [get_property $pin clocks]] && !$::clock_tree_built} continue
         set net [get_nets -quiet -of_objects $pin]
     }
     if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
     lappend missing $name
+}
+if {$section eq ""} {
+    lappend faults "annotation: report_parasitic_annotation gave no count"
 }
 if {$unannotated >= $drivers} {
     lappend faults "annotation: no driver has parasitics"
@@ -152,28 +194,11 @@ puts $out "Unannotated drivers that need parasitics: [llength $missing]"
 foreach name [lrange $missing 0 19] { puts $out "    $name" }
 
 # Path groups
-# Every clock that the limits name for this mode must capture paths. A group of a clock that the
-# constraints do not define would silently take all paths, so the clock is looked up first.
-proc limit_clocks {level mode} {
-    set clocks {}
-    set names {}
-    set file [need signoff/$level.limits.toml]
-    set text [read [set channel [open $file]]]
-    close $channel
-    foreach block [lrange [split [string map {"\[\[" \x01} $text] \x01] 1 end] {
-        if {![string match {timing.clock]]*} $block]} continue
-        regexp {\n\s*name\s*=\s*\[([^\]]*)\]} $block -> names
-        regexp {\n\s*modes\s*=\s*\[([^\]]*)\]} $block -> modes
-        if {$mode ni [string map {\" "" , " "} $modes]} continue
-        lappend clocks {*}[string map {\" "" , " "} $names]
-    }
-    return $clocks
-}
-
+# A clock that the constraints do not define would silently take all paths as its group, so the
+# clock is looked up first.
 set clocks [limit_clocks $level $mode]
 if {![llength $clocks]} { lappend faults "path groups: signoff/$level.limits.toml names no clock for mode $mode" }
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
-if {"*" in $clocks} { set clocks $clock_names }
 puts $out "\nPath groups of the clocks"
 foreach name $clocks {
     set count 0
@@ -228,21 +253,22 @@ foreach side {max min} check {setup hold} {
         [string totitle $check] $wns $tns [dict size $failing]]
     puts $out "   slack  launch    capture   startpoint -> endpoint"
     puts $out [join $lines \n]
-    if {[dict size $failing] && ($check eq "setup" || $::clock_tree_built)} {
+    if {[dict size $failing] && ($check eq "setup" || $propagated)} {
         lappend faults "$check: [dict size $failing] endpoints fail, worst [format %.3f $wns] ns"
     }
 }
-if {!$::clock_tree_built} {
-    puts $out "\nClocks are ideal, so hold is not judged before the clock tree."
+if {!$propagated} {
+    puts $out "\nClocks are ideal before the tree, so hold is reported but not judged."
 }
 
 # Partition boundary
 # Register to register paths out of each partition into the top and back, which neither level
-# times alone. Paths from or to a port (the scan chains pass through the partitions) are left
-# out. A partition with no such path was not linked as a netlist.
+# times alone: the packet, event and configuration pins and the reset. The clock, scan, test and
+# ADC pins lead to the top's ports or hold constants, and with propagated clocks a search through
+# them was seen to run for many minutes. A partition with no such path was not linked.
 proc boundary_paths {side through direction} {
     set found {}
-    foreach path [find_timing_paths -path_delay $side -through $through -group_path_count 20 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $side -through $through -group_path_count 10 -endpoint_path_count 1] {
         set pin [get_property $path [expr {$direction eq "out" ? "endpoint" : "startpoint"}]]
         if {[get_property $pin is_port]} continue
         lappend found [list [get_property $path slack] [describe $path]]
@@ -250,13 +276,16 @@ proc boundary_paths {side through direction} {
     return [lrange [lsort -real -index 0 $found] 0 2]
 }
 
-set first_boundary {}
-foreach instance $partitions {
+if {$mode ne "func" && [llength $partitions]} {
+    puts $out "\nIn $mode mode only the scan chains cross the partitions, from and to the top's ports."
+}
+foreach instance [expr {$mode eq "func" ? $partitions : {}}] {
     puts $out "\nBoundary of $instance"
     foreach direction {out in} {
-        set through [get_pins $instance/* -filter "direction == [expr {$direction eq "out" ? "output" : "input"}]"]
+        set pins [get_pins [lmap name {pkt_* evt_* cfg_* rst_n} { string cat $instance/ $name }] \
+            -filter "direction == [expr {$direction eq "out" ? "output" : "input"}]"]
         foreach side {max min} check {setup hold} {
-            set paths [boundary_paths $side $through $direction]
+            set paths [boundary_paths $side $pins $direction]
             if {![llength $paths]} {
                 lappend faults "boundary: no $check path $direction of $instance"
                 continue
@@ -273,14 +302,14 @@ report_checks -path_delay max -group_path_count 1 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
 
 # Summary
-set clocks_state [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-puts [format "FLAT level=%s stage=%s mode=%s corner=%s clocks=%s setup_wns=%s setup_tns=%s hold_wns=%s hold_tns=%s failing=%d failing_setup=%d failing_hold=%d annotated=%d/%d %s" \
-    $level $stage $mode $corner $clocks_state \
+puts [format "FLAT level=%s stage=%s mode=%s corner=%s clocks=%s spef=%s setup_wns=%s setup_tns=%s hold_wns=%s hold_tns=%s failing=%d failing_setup=%d failing_hold=%d hold_judged=%s annotated=%d/%d %s" \
+    $level $stage $mode $corner [expr {$propagated ? "propagated" : "ideal"}] [file tail $top_spef] \
     [dict get $summary setup wns] [dict get $summary setup tns] \
     [dict get $summary hold wns] [dict get $summary hold tns] \
     [expr {[dict get $summary setup failing] + [dict get $summary hold failing]}] \
-    [dict get $summary setup failing] [dict get $summary hold failing] $annotated $drivers $verdict]
+    [dict get $summary setup failing] [dict get $summary hold failing] [expr {$propagated ? "yes" : "no"}] \
+    $annotated $drivers $verdict]
 foreach fault $faults { puts "FAIL: $fault" }
 puts "Report: $report"
 exit [expr {[llength $faults] ? 1 : 0}]

@@ -24,6 +24,7 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 09  22545ac pdc_top  sign-off, 2 fail   +1.052    0        +0.125      19       0     6,998,500
 10  86206a9 pdc_top  sign-off OPEN      +0.918    0        +0.124      19       0     6,998,485
 11  b6366e0 bench    workload, 12 seeds --        --       --          --       --    --
+12  86206a9 flat top flat timing        +1.071    0        -0.133      --       --    --
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -45,3 +46,4 @@ Records
    run09_top_eco
    run10_top_open
    run11_coder_capacity_seeds
+   run12_flat_timing
