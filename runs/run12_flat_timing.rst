@@ -18,9 +18,10 @@ scan_shift, fast   +17.395    0          -0.074     -1.559     27 (hold)
 Functional mode passes flat at both corners. The shift-mode hold misses run from the ADC ports
 into the D pins of the partitions' capture flops. The top's own sign-off cannot see them,
 because the partition's timing view is written in functional mode (the open tool row), and the
-partition's own shift-mode run passes them against its own mean clock arrival. Flat, the top's
-scan_clk tree adds about 0.8 ns ahead of the partition, so the ADC data reach the capture flops
-too early. The miss stands in ``signoff/pending`` as ``flat_timing``; hold margin on the ADC
+partition's own shift-mode run passes them against its own mean clock arrival. We have not traced
+the paths in detail. The likely cause is the reference of the ADC budget: flat, it is the mean
+scan_clk arrival over every register of the chip (3.12 ns), and the capture flops sit at the
+late end of the partitions' trees behind the top's own, so the data reach them too early. The miss stands in ``signoff/pending`` as ``flat_timing``; hold margin on the ADC
 inputs in the partition's shift-mode repair, or a shift-mode view, would close it.
 
 The clock report, slow corner, latest rise arrival at every register and SRAM clock pin::
