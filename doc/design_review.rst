@@ -53,28 +53,29 @@ R11  Hold on SRAM data and mask inputs (1.03 ns) was  low      Counted in the ar
 Second review
 -------------
 
-==== ================================================ ======== ============================================ ================================
-Case Failing case                                     Severity Fix                                          Covered by
-==== ================================================ ======== ============================================ ================================
-S1   An asynchronous quadrant reset cleared           high     The top masks partition ``q``'s ``pkt_`` and ``disable``, ``reset_quad``
-     write-side flops of VC buffer ``q`` in mid-cycle,         ``evt_`` inputs at the write of
-     on paths that static timing does not cover,               ``QUAD_ENABLE``, with load-enabled boundary
-     while the shared arbiter and the SRAM pins stayed         registers, and asserts ``quad_rst_n[q]`` two
-     live.                                                     cycles later. No top flop is on the
-                                                               quadrant reset.
-S2   An APB reset during a write's handshake could    high     Request address and data sit in flops        ``reset_apb``
-     load address 0 or data 0 into a core register,            without reset until acknowledged, the
-     and a chip reset alone could lose a write that            handshake is four-phase and returns to idle
-     the slave had completed.                                  after either reset, and ``apb_pready`` stays
-                                                               low while the core domain is in reset.
-S3   Old whole packets in VC buffer ``q`` delayed the high     On a quadrant reset only a frame already     ``restart``
-     restarted quadrant's fresh frame far beyond 400           started on the link completes. Every other
-     cycles.                                                   word of the VC, prefetched words included,
-                                                               is discarded at that frame's end.
-S4   Two coder lanes with blocks of one channel could medium   Packets of one channel leave in block-number ``workload``, ``overflow``
-     send them out of order, which looks like a drop.          order. The packer takes lanes in the order
-                                                               in which the arbiter assigned their blocks.
-S5   An empty link output register could not load     high     The output register loads when               ``stalls`` (ready waits for
-     while ``link_ready`` was low, so a link layer             ``link_ready`` is 1 or ``link_valid`` is 0.  valid)
-     whose ready waits for valid would hang.
-==== ================================================ ======== ============================================ ================================
+==== ============================================ ======== ============================================ ========================
+Case Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================
+S1   An asynchronous quadrant reset cleared       high     The top masks partition ``q``'s ``pkt_`` and ``disable``,
+     write-side flops of VC buffer ``q`` in mid-           ``evt_`` inputs at the write of              ``reset_quad``
+     cycle, on paths that static timing does not           ``QUAD_ENABLE``, with load-enabled boundary
+     cover, while the shared arbiter and the SRAM          registers, and asserts ``quad_rst_n[q]`` two
+     pins stayed live.                                     cycles later. No top flop is on the quadrant
+                                                           reset.
+S2   An APB reset during a write's handshake      high     Request address and data sit in flops        ``reset_apb``,
+     could load address 0 or data 0 into a core            without reset until acknowledged, the        ``reset_chip``
+     register, and a chip reset alone could lose           handshake is four-phase and returns to idle
+     a write that the slave had completed.                 after either reset, and ``apb_pready`` stays
+                                                           low while the core domain is in reset.
+S3   Old whole packets in VC buffer ``q`` delayed high     On a quadrant reset only a frame already     ``restart``
+     the restarted quadrant's fresh frame far              started on the link completes. Every other
+     beyond 400 cycles.                                    word of the VC, prefetched words included,
+                                                           is discarded at that frame's end.
+S4   Two coder lanes with blocks of one channel   medium   Packets of one channel leave in block-number ``workload``,
+     could send them out of order, which looks             order. The packer takes lanes in the order   ``overflow``
+     like a drop.                                          in which the arbiter assigned their blocks.
+S5   An empty link output register could not load high     The output register loads when               ``stalls`` (ready waits
+     while ``link_ready`` was low, so a link               ``link_ready`` is 1 or ``link_valid`` is 0.  for valid)
+     layer whose ready waits for valid would
+     hang.
+==== ============================================ ======== ============================================ ========================

@@ -164,22 +164,21 @@ Partition structure
 
 ``pdc_quad`` holds these units, one module each in ``rtl/quad/``:
 
-===================== =============== =========================================
-Instance              Module          Function
-===================== =============== =========================================
-``u_clock``           quad_clock      scan clock multiplexers for ``core_clk``
-                                      and ``adc_clk``
-``u_reset``           quad_reset      reset synchronizer and release stages of
-                                      each domain, with a ``test_mode`` bypass
-``u_capture``         quad_adc_capture ADC words into the rings, whole-block drops
-``u_rings``           quad_ring       ``u_ring0`` (channels 0 to 3) and
-                                      ``u_ring1`` (channels 4 to 7)
-``u_pointers``        quad_pointer_sync Gray pointers in both directions
-``u_arbiter``         quad_channel_arbiter block choice, lane assignment and ring
-                                      reads
-``g_lane[n].u_lane``  quad_coder_lane prediction, mapping and Rice coding
-``u_packer``          quad_packer     packets in assignment order
-===================== =============== =========================================
+==================== ==================== ============================================
+Instance             Module               Function
+==================== ==================== ============================================
+``u_clock``          quad_clock           scan clock multiplexers for ``core_clk`` and
+                                          ``adc_clk``
+``u_reset``          quad_reset           reset synchronizer and release stages of
+                                          each domain, with a ``test_mode`` bypass
+``u_capture``        quad_adc_capture     ADC words into the rings, whole-block drops
+``u_rings``          quad_ring            ``u_ring0`` (channels 0 to 3) and
+                                          ``u_ring1`` (channels 4 to 7)
+``u_pointers``       quad_pointer_sync    Gray pointers in both directions
+``u_arbiter``        quad_channel_arbiter block choice, lane assignment and ring reads
+``g_lane[n].u_lane`` quad_coder_lane      prediction, mapping and Rice coding
+``u_packer``         quad_packer          packets in assignment order
+==================== ==================== ============================================
 
 Each ring port A is written on ``adc_clk`` and port B read on ``core_clk``. The
 ring address is ``{channel[1:0], block_slot[3:0], word[2:0]}``, so a channel
