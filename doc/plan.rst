@@ -146,7 +146,7 @@ signal crosses them. The grid has Metal1 rails, Metal5 straps across the SRAMs
 to their Metal4 supply pins, and TopMetal1 vertical straps as the partition's
 supply pins.
 
-Top. 4614 x 1520 um. The four partitions sit in a row along the south side
+Top. 4614 x 1535 um. The four partitions sit in a row along the south side
 with 20 um channels, each above its own ADC pins, with a 30 um strip between
 the die's south edge and the partitions. The strip holds the ADC port buffers
 and the ADC clock buffers, so that the ADC ports route straight up into the
