@@ -36,15 +36,15 @@ define scan_shift
 	    cat $(4)/result.txt; echo "simulation: $$(tail -1 $(4)/sim.time)"; exit $$status
 endef
 
-scan-shift-pdc_quad:
+scan-shift-pdc_quad: build/pdc_quad/$(SCAN_STAGE).odb
 	$(call scan_shift,pdc_quad,$(SCAN_NETLIST_pdc_quad),,build/scan/pdc_quad)
 
-scan-shift-pdc_top:
+scan-shift-pdc_top: build/pdc_top/$(SCAN_STAGE).odb build/pdc_quad/$(SCAN_STAGE).odb
 	$(call scan_shift,pdc_top,$(SCAN_NETLIST_pdc_top),$(SCAN_NETLIST_pdc_quad),build/scan/pdc_top)
 
 # The partition's netlist with one scan flop's SCD tied to 0: the simulation must find the chain
 # through it broken
-scan-shift-broken:
+scan-shift-broken: build/pdc_quad/$(SCAN_STAGE).odb
 	@mkdir -p build/scan/cases
 	python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST_pdc_quad) build/scan/cases/pdc_quad_cut.v
 	$(call scan_shift,pdc_quad,build/scan/cases/pdc_quad_cut.v,,build/scan/broken,--expect-failure)
