@@ -47,7 +47,14 @@ proc read_timing_views {corner args} {
     read_liberty {*}$args $platform/lib/sg13g2_stdcell_$corner.lib
     set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
     read_liberty {*}$args $sram_views/lib/${sram_master}_$sram_corner.lib
-    foreach lib [dict get $::block_libs $corner] { read_liberty {*}$args $lib }
+    if {[dict exists $::block_libs [sdc_mode] $corner]} {
+        read_liberty {*}$args [dict get $::block_libs [sdc_mode] $corner]
+    }
+}
+
+# A partition's timing view belongs to one mode, the one whose constraints the stage reads
+proc sdc_mode {} {
+    return [lindex [split [file tail $::env(SDC)] .] 1]
 }
 
 proc find_site {name} {

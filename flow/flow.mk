@@ -5,7 +5,8 @@ QUAD_RTL ?= rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wi
 TOP_RTL ?= $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-QUAD_VIEWS := build/pdc_quad/views/pdc_quad.lef $(CORNERS:%=build/pdc_quad/views/pdc_quad_%.lib)
+QUAD_VIEWS := build/pdc_quad/views/pdc_quad.lef $(CORNERS:%=build/pdc_quad/views/pdc_quad_%.lib) \
+              $(CORNERS:%=build/pdc_quad/views/pdc_quad_shift_%.lib)
 
 pdc_quad_RTL = $(QUAD_RTL)
 pdc_quad_BOXES :=
@@ -135,8 +136,8 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call eco_rules,$(level),11_eco_shift,scan_shift,11_eco_func))\
     $(eval $(call finish_rules,$(level))))
 
-# Partition views for the top: LEF abstract, and one timing view per corner, each in a session
-# of its own. They come from the routed partition; CI takes them from the placed one
+# Partition views for the top: LEF abstract, and one timing view per mode and corner, each in a
+# session of its own. They come from the routed partition; CI takes them from the placed one
 # (VIEW_STAGE=7_detail_place) for the top's early run.
 VIEW_STAGE ?= final
 build/pdc_quad/stamps/8_abstract.sum: build/pdc_quad/$(VIEW_STAGE).odb flow/pdc_quad.abstract.tcl $(pdc_quad_FLOW) FORCE
@@ -149,7 +150,13 @@ build/pdc_quad/stamps/8_timing_view.sum: build/pdc_quad/$(VIEW_STAGE).odb flow/p
 	$(write_stamp)
 
 build/pdc_quad/views/pdc_quad_%.lib: build/pdc_quad/stamps/8_timing_view.sum
-	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$* $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_$*.log)
+	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=func VIEW=pdc_quad_$* CORNER=$* \
+	    $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_$*.log)
+
+# The shift-mode views time the partition's ports against scan_clk, for the top's shift mode.
+build/pdc_quad/views/pdc_quad_shift_%.lib: build/pdc_quad/stamps/8_timing_view.sum
+	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=scan_shift VIEW=pdc_quad_shift_$* CORNER=$* \
+	    $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_shift_$*.log)
 
 pdc_quad-views: $(QUAD_VIEWS)
 .PHONY: pdc_quad-views

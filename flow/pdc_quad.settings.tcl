@@ -2,7 +2,7 @@
 
 # Views of other blocks
 set block_lefs {}
-set block_libs {slow_1p08V_125C {} typ_1p20V_25C {} fast_1p32V_m40C {}}
+set block_libs {}
 
 # Floorplan
 set utilization 0.52

@@ -1,9 +1,11 @@
-# Partition timing view for one corner, in a session of its own
+# Partition timing view for one mode and corner, in a session of its own
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
+set view $::env(VIEW)
+set ::env(SDC) [string map [list .func.sdc .$::env(VIEW_MODE).sdc] $::env(SDC)]
 read_views $corner
 read_db $results/$stage.odb
 set timing_view 1
@@ -16,4 +18,4 @@ if {$stage eq "final"} {
 }
 
 file mkdir $results/views
-write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+write_timing_model -library_name $view $results/views/$view.lib

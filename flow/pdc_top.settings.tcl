@@ -4,7 +4,8 @@
 set block_lefs {build/pdc_quad/views/pdc_quad.lef}
 set block_libs {}
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    dict set block_libs $corner build/pdc_quad/views/pdc_quad_$corner.lib
+    dict set block_libs func $corner build/pdc_quad/views/pdc_quad_$corner.lib
+    dict set block_libs scan_shift $corner build/pdc_quad/views/pdc_quad_shift_$corner.lib
 }
 set partition_master pdc_quad
 

@@ -9,10 +9,37 @@ gds = "build/pdc_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pdc_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/pdc_top.scan_shift.sdc"]
+corners = ["shift_slow", "shift_fast"]
+
+# Corners
+# The kit's three serve functional mode. Shift mode has corners of its own, with the same cells and
+# RC, because the partition's timing view belongs to one mode: its shift-mode view clocks the
+# partition's registers and ports on scan_clk.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Scan ports in functional mode, half a period of their chain's clock
 [[timing.port]]
@@ -60,7 +87,7 @@ load_ff = 10
 name = "pdc_quad"
 lef = "build/pdc_quad/views/pdc_quad.lef"
 gds = "build/pdc_quad/final.gds"
-lib = { slow = "build/pdc_quad/views/pdc_quad_slow_1p08V_125C.lib", typical = "build/pdc_quad/views/pdc_quad_typ_1p20V_25C.lib", fast = "build/pdc_quad/views/pdc_quad_fast_1p32V_m40C.lib" }
+lib = { slow = "build/pdc_quad/views/pdc_quad_slow_1p08V_125C.lib", typical = "build/pdc_quad/views/pdc_quad_typ_1p20V_25C.lib", fast = "build/pdc_quad/views/pdc_quad_fast_1p32V_m40C.lib", shift_slow = "build/pdc_quad/views/pdc_quad_shift_slow_1p08V_125C.lib", shift_fast = "build/pdc_quad/views/pdc_quad_shift_fast_1p32V_m40C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
