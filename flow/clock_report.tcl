@@ -4,9 +4,9 @@ set load_only 1
 source [file dirname [info script]]/flat_timing.tcl
 
 # Tree targets in ns
-# scan_clk reaches every tree through the clock multiplexers. The skew between those trees is no
-# target, because shift hold is repaired instead, so scan_clk is only reported.
-set skew_limits {scan_clk none * 0.6}
+# scan_clk reaches every tree through the clock multiplexers and is held to the same 0.6 ns over all
+# of them, which the scan clock balance of the flow provides.
+set skew_limits {* 0.6}
 set partition_skew_limit 0.8
 set insertion_limits {core_clk 5.1 adc_clk* 4.6 * none}
 if {[info exists ::env(CLOCK_LIMITS)]} { source [need $::env(CLOCK_LIMITS)] }

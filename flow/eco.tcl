@@ -43,6 +43,36 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Scan clock balance on the extracted parasitics
+# The tree's estimate misjudges the long scan_clk wires of the top by up to 0.6 ns, so the shift-mode
+# ECO measures each entry again and adds the buffers that its shortfall needs at once, counted
+# from the mean delay of the balance buffers already in place.
+if {$mode eq "scan_shift"} {
+    source [file dirname [info script]]/scan_balance.tcl
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_balance_buffer_* [$inst getName]]} continue
+        set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        set out [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        if {$in ne "" && $out ne "" && $out < 1e10} { lappend delays [expr {$out - $in}] }
+    }
+    set buffer_delay [expr {[llength $delays] ? [tcl::mathop::+ 0.0 {*}$delays] / [llength $delays] : $scan_balance_step}]
+    set entries [scan_entries]
+    set arrivals [register_arrivals]
+    set latency [lmap entry $entries {entry_latency $entry $arrivals}]
+    set longest [tcl::mathfunc::max {*}$latency]
+    set report [open $reports/$stage.scan_clock.rpt w]
+    foreach entry $entries value $latency {
+        set count [expr {round(($longest - $value) / $buffer_delay)}]
+        puts $report [format "%-40s %.3f ns, %d buffers of %.3f ns" [iterm_name $entry] $value $count $buffer_delay]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_scan_buffer $entry
+        }
+    }
+    close $report
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_repair]
 detailed_placement

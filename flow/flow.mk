@@ -6,7 +6,8 @@ TOP_RTL ?= $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 QUAD_VIEWS := build/pdc_quad/views/pdc_quad.lef $(CORNERS:%=build/pdc_quad/views/pdc_quad_%.lib) \
-              $(CORNERS:%=build/pdc_quad/views/pdc_quad_shift_%.lib)
+              $(CORNERS:%=build/pdc_quad/views/pdc_quad_shift_%.lib) \
+              build/pdc_quad/views/pdc_quad_shift_slow_1p08V_125C.latency
 
 pdc_quad_RTL = $(QUAD_RTL)
 pdc_quad_BOXES :=
@@ -19,7 +20,7 @@ pdc_top_CLOCKS := core_clk pclk adc_clk0 adc_clk1 adc_clk2 adc_clk3 scan_clk
 pdc_top_RESETS := rst_n presetn
 pdc_top_VIEWS := $(QUAD_VIEWS)
 
-FLOW_COMMON := flow/common.tcl tools/tools.mk constraints/pdc_common.sdc /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/common.tcl flow/scan_balance.tcl tools/tools.mk constraints/pdc_common.sdc /opt/signoff/sdc.tcl
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so
 # that make follows content rather than dates.
@@ -129,7 +130,8 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call stage_rules,$(level),6_scan_stitch,flow/scan_stitch.tcl,5_global_place))\
     $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch))\
     $(eval $(call stage_rules,$(level),8_cts,flow/cts.tcl,7_detail_place))\
-    $(eval $(call stage_rules,$(level),8_shift_hold,flow/shift_hold.tcl,8_cts))\
+    $(eval $(call stage_rules,$(level),8_scan_clock,flow/scan_clock.tcl,8_cts))\
+    $(eval $(call stage_rules,$(level),8_shift_hold,flow/shift_hold.tcl,8_scan_clock))\
     $(eval $(call stage_rules,$(level),9_global_route,flow/global_route.tcl,8_shift_hold))\
     $(eval $(call stage_rules,$(level),10_detail_route,flow/detail_route.tcl,9_global_route))\
     $(eval $(call eco_rules,$(level),11_eco_func,func,10_detail_route))\
@@ -157,6 +159,11 @@ build/pdc_quad/views/pdc_quad_%.lib: build/pdc_quad/stamps/8_timing_view.sum
 build/pdc_quad/views/pdc_quad_shift_%.lib: build/pdc_quad/stamps/8_timing_view.sum
 	$(pdc_quad_ENV) VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=scan_shift VIEW=pdc_quad_shift_$* CORNER=$* \
 	    $(call run_layout,flow/pdc_quad.timing_view.tcl,build/pdc_quad/8_timing_view_shift_$*.log)
+
+# The same session measures the partition's mean scan_clk latency, which the top's scan clock
+# balance adds to each partition pin.
+build/pdc_quad/views/pdc_quad_shift_%.latency: build/pdc_quad/views/pdc_quad_shift_%.lib
+	@test -s $@ || { echo "FAIL: $< was written without $@"; exit 1; }
 
 pdc_quad-views: $(QUAD_VIEWS)
 .PHONY: pdc_quad-views

@@ -37,6 +37,11 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Scan clock balance: a buffer of about 0.1 ns at the slow corner at a time, until every entry of
+# scan_clk is within 0.1 ns of the latest
+set scan_balance_cell sg13g2_buf_4
+set scan_balance_step 0.1
+set scan_balance_rounds 30
 # Repair works on the slow and fast corners at once; SRAM hold needs a little margin.
 set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 set hold_margin 0.1

@@ -48,6 +48,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Scan clock balance: a buffer of about 0.1 ns at the slow corner at a time, until every entry of
+# scan_clk is within 0.1 ns of the latest
+set scan_balance_cell sg13g2_buf_4
+set scan_balance_step 0.1
+set scan_balance_rounds 30
+set partition_scan_latency_file build/pdc_quad/views/pdc_quad_shift_slow_1p08V_125C.latency
 # pclk's tree is delayed to core_clk's mean latency, since both carry scan_clk in shift mode
 set clock_balance {pclk core_clk}
 set clock_balance_cell sg13g2_buf_4
