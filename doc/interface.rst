@@ -189,8 +189,24 @@ codes next a block of a channel whose waiting count is at or above
 blocks waiting. While no channel has reached the watermark, the channels with
 a block waiting are served round-robin. Ties go round-robin as well, so a
 watermark of 0 always serves the fullest channel first and a watermark of 17
-or more never does. A channel's blocks may be coded by
-several lanes at once; their packets still leave in order.
+or more never does. Round-robin takes the lowest-numbered eligible channel
+above the channel last given to a lane, or else the lowest-numbered eligible
+channel.
+
+The ring ports add one exception. Channels 0 to 3 are read through one port
+and channels 4 to 7 through the other, and a port feeds at most two lanes. A
+lane is bound to the ring of the block it has been given but not yet started
+to read, or else to the ring of the block it is reading. When a lane is given
+a block while both other lanes are bound to the ring of the channel chosen
+above, and the other ring has a block waiting, it gets a block of the other
+ring instead, chosen by the same rule among that ring's four channels alone.
+For example, with ``cfg_watermark`` = 8, 12 blocks waiting in channel 2, 3 in
+channel 5 and none elsewhere, and the other two lanes reading blocks of
+channels 1 and 3 with no further block given to them, the lane is given a
+block of channel 5. With fewer than three lanes the exception never applies.
+
+A channel's blocks may be coded by several lanes at once; their packets
+still leave in order.
 
 Frame format
 ------------

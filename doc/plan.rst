@@ -45,7 +45,7 @@ Figure                                       Value
 ============================================ ==========================================
 ADC input per quadrant                       2 samples x 40 MHz = 80 Msample/s, 0.696
                                              samples per core cycle
-Coder capacity per quadrant                  one sample per lane per core cycle, 2 lanes
+Coder capacity per quadrant                  one sample per lane per core cycle, 3 lanes
 Ring read capacity                           2 rings x 1 word (2 samples) per core cycle
 Link                                         one 32-bit word per core cycle, 3.68 Gbit/s
 Incompressible data                          (32 + 224) / 16 = 16 bits per sample, so four
@@ -54,12 +54,12 @@ Incompressible data                          (32 + 224) / 16 = 16 bits per sampl
 ============================================ ==========================================
 
 The link therefore saturates on incompressible data and the watermarks decide
-what waits. Two lanes at two samples per cycle need data that codes to at most
-16 bits per sample with headers, since the ``pkt_`` port and the link carry
-one word per cycle. Coder capacity is measured in a backlogged window: credits
+what waits. The three lanes at three samples per cycle need data that codes to
+at most 10.7 bits per sample with headers to run at full rate, since the
+``pkt_`` port and the link carry one word per cycle. Coder capacity is measured in a backlogged window: credits
 are withheld until the rings are full, then one VC is released, and its coded
 rate is counted while the backlog drains (2,048 samples in the rings, about
-1,000 cycles at two samples per cycle).
+700 cycles at three samples per cycle).
 
 Clocking
 --------
@@ -189,7 +189,13 @@ block-number bits 3:0, 7:4 and 11:8, and the others 0.
 The arbiter hands a lane a block with ``blk_start`` and ``blk_channel`` while
 the lane shows ``blk_ready``, then the block's 8 words in order with
 ``word_valid``, at most one a cycle and never stalled. Two lanes can share one
-ring port, and each then gets a word every second cycle. At most one block is
+ring port, and each then gets a word every second cycle, but a third lane on
+the same port would wait while the other port idles. The arbiter therefore
+counts the lanes bound to each ring (by the block they hold or are reading),
+and when both other lanes are bound to the ring of the chosen channel it gives
+the lane the other ring's choice. With the choice by fill alone, a lane waited
+on a full port while the other port was idle in about 300 of the 730 cycles
+in which the workload run's backlog was handed out. At most one block is
 assigned a cycle in the whole partition, and the same cycle's
 ``assign_valid`` and ``assign_lane`` tell the packer the order, so that the
 packets of one channel leave in block-number order. A lane needs a new block

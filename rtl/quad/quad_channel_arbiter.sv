@@ -1,11 +1,12 @@
 // Channel choice, lane assignment and ring port B reads.
-// We count the complete blocks waiting per channel and choose the next channel
-// two stages ahead of its use: the fullest one when any channel has reached the
-// watermark, else any channel with a block, round-robin between equals. A ready
-// lane takes a reservation for that channel, and the block is bound to its ring
-// slot only when its first read issues, so a channel's blocks start, finish and
-// free their slots in ring order. Each ring port serves one read per cycle,
-// alternating between the lanes that share it.
+// We count the complete blocks waiting per channel and choose two stages ahead
+// of use, in each ring, the fullest channel at or above the watermark, else
+// round-robin, and we prefer the ring that holds the overall choice. A ready
+// lane reserves that channel unless both other lanes are bound to its ring,
+// in which case it takes the other ring's choice, so that each ring port keeps
+// feeding at most two lanes. A block is bound to its ring slot only when its
+// first read issues, so a channel's blocks start, finish and free their slots
+// in ring order.
 module quad_channel_arbiter import pdc_pkg::*; #(
     parameter int LANES = CODER_LANES
 ) (
@@ -38,12 +39,23 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     logic [CHANNELS-1:0]      filled;
     logic [CHANNELS-1:0]      urgent;
     logic [CHANNELS-1:0]      fullest;
+    logic [CHANNELS-1:0]      topmost;
+    logic [1:0]               ring_urgent;
+    logic [1:0]               lead_next;
     logic [CHANNELS-1:0]      candidates;
+    logic [1:0]               leading;
     logic [CHANNELS-1:0]      upper;
-    logic [2:0]               choice_next;
+    logic [1:0][1:0]          ring_pick;
+    logic [1:0]               ring_filled;
+    logic                     prefer;
     logic                     choice_valid;
     logic [2:0]               choice_channel;
+    logic                     other_valid;
+    logic [2:0]               other_channel;
     logic [2:0]               last_channel;
+    logic [LANES-1:0][1:0]    crowded;
+    logic                     divert;
+    logic [2:0]               reserve_pick;
 
     logic [LANES-1:0]         open_lane;
     logic                     reserve;
@@ -79,14 +91,14 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     logic [1:0][LANE_BITS-1:0] last_lane;
     logic [1:0][LANE_BITS-1:0] capture_lane;
     logic [LANES-1:0]         start_issued;
-    logic [LANES-1:0]         word_ring;
+    logic [LANES-1:0][1:0]    word_ring;
     logic [LANE_BITS-1:0]     start_lane;
 
-    function automatic logic [2:0] lowest_channel(input logic [CHANNELS-1:0] set);
-        lowest_channel = 3'd0;
-        for (int c = CHANNELS - 1; c >= 0; c--) begin
+    function automatic logic [1:0] lowest_channel(input logic [3:0] set);
+        lowest_channel = 2'd0;
+        for (int c = 3; c >= 0; c--) begin
             if (set[c]) begin
-                lowest_channel = 3'(c);
+                lowest_channel = 2'(c);
             end
         end
     endfunction
@@ -112,7 +124,7 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             arrived[c] = write_gray[c] != write_seen[c];
-            taken[c] = reserve && (choice_channel == 3'(c));
+            taken[c] = reserve && (reserve_pick == 3'(c));
         end
     end
 
@@ -133,17 +145,30 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     end
 
     // Choice, first stage
-    // The fullest channel is at or above the watermark whenever any channel is,
-    // so the watermark only selects between the two candidate sets.
+    // Each ring keeps its own candidates: its fullest channels when one of them
+    // is at or above the watermark, else every channel with a block. The rings
+    // that hold the partition's choice lead.
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             filled[c] = waiting[c] != 5'd0;
             urgent[c] = filled[c] && (waiting[c] >= watermark);
             fullest[c] = filled[c];
+            topmost[c] = filled[c];
             for (int j = 0; j < CHANNELS; j++) begin
-                if (j != c && waiting[j] > waiting[c]) begin
+                if ((j / 4 == c / 4) && (j != c) && (waiting[j] > waiting[c])) begin
                     fullest[c] = 1'b0;
                 end
+                if ((j / 4 != c / 4) && (waiting[j] > waiting[c])) begin
+                    topmost[c] = 1'b0;
+                end
+            end
+        end
+        for (int r = 0; r < 2; r++) begin
+            ring_urgent[r] = |urgent[4 * r +: 4];
+            if (|urgent) begin
+                lead_next[r] = |(fullest[4 * r +: 4] & topmost[4 * r +: 4]);
+            end else begin
+                lead_next[r] = |filled[4 * r +: 4];
             end
         end
     end
@@ -151,22 +176,37 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidates <= '0;
-        end else if (|urgent) begin
-            candidates <= fullest;
+            leading <= '0;
         end else begin
-            candidates <= filled;
+            for (int r = 0; r < 2; r++) begin
+                candidates[4 * r +: 4] <= ring_urgent[r] ? fullest[4 * r +: 4] : filled[4 * r +: 4];
+            end
+            leading <= lead_next;
         end
     end
 
     // Choice, second stage
+    // Round-robin from the last channel taken, within each ring. The leading
+    // ring with a candidate above the last channel is preferred, so the choice
+    // is the one a round-robin over both rings would make.
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             upper[c] = candidates[c] && (3'(c) > last_channel);
         end
-        if (|upper) begin
-            choice_next = lowest_channel(upper);
+        for (int r = 0; r < 2; r++) begin
+            ring_filled[r] = |candidates[4 * r +: 4];
+            if (|upper[4 * r +: 4]) begin
+                ring_pick[r] = lowest_channel(upper[4 * r +: 4]);
+            end else begin
+                ring_pick[r] = lowest_channel(candidates[4 * r +: 4]);
+            end
+        end
+        if (leading[0] && |upper[3:0]) begin
+            prefer = 1'b0;
+        end else if (leading[1] && |upper[7:4]) begin
+            prefer = 1'b1;
         end else begin
-            choice_next = lowest_channel(candidates);
+            prefer = !leading[0];
         end
     end
 
@@ -174,9 +214,13 @@ module quad_channel_arbiter import pdc_pkg::*; #(
         if (!rst_n) begin
             choice_valid <= 1'b0;
             choice_channel <= '0;
+            other_valid <= 1'b0;
+            other_channel <= '0;
         end else begin
-            choice_valid <= |candidates;
-            choice_channel <= choice_next;
+            choice_valid <= |leading;
+            choice_channel <= {prefer, ring_pick[prefer]};
+            other_valid <= ring_filled[!prefer];
+            other_channel <= {!prefer, ring_pick[!prefer]};
         end
     end
 
@@ -198,6 +242,33 @@ module quad_channel_arbiter import pdc_pkg::*; #(
 
     assign reserve = choice_valid && (reserve_recent == 2'b00) && (|open_lane);
 
+    // Ring load
+    // A lane is bound to the ring of its reserved block, else to the ring it
+    // reads from. When both other lanes are bound to the ring of the choice, a
+    // new block there would wait for the port, so the lane takes the other
+    // ring's choice instead.
+    if (LANES > 2) begin : g_crowded
+        always_comb begin
+            for (int l = 0; l < LANES; l++) begin
+                for (int r = 0; r < 2; r++) begin
+                    int bound;
+                    bound = 0;
+                    for (int k = 0; k < LANES; k++) begin
+                        if ((k != l) && (reserved[k] ? (reserve_channel[k][2] == 1'(r)) : (active[k] && (read_channel[k][2] == 1'(r))))) begin
+                            bound = bound + 1;
+                        end
+                    end
+                    crowded[l][r] = bound >= 2;
+                end
+            end
+        end
+    end else begin : g_no_crowded
+        assign crowded = '0;
+    end
+
+    assign divert = other_valid && crowded[reserve_lane][choice_channel[2]];
+    assign reserve_pick = divert ? other_channel : choice_channel;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reserve_recent <= '0;
@@ -205,7 +276,7 @@ module quad_channel_arbiter import pdc_pkg::*; #(
         end else begin
             reserve_recent <= {reserve_recent[0], reserve};
             if (reserve) begin
-                last_channel <= choice_channel;
+                last_channel <= reserve_pick;
             end
         end
     end
@@ -322,7 +393,7 @@ module quad_channel_arbiter import pdc_pkg::*; #(
             for (int l = 0; l < LANES; l++) begin
                 if (reserve && (reserve_lane == LANE_BITS'(l))) begin
                     reserved[l] <= 1'b1;
-                    reserve_channel[l] <= choice_channel;
+                    reserve_channel[l] <= reserve_pick;
                 end
                 if (lane_grant[l] && active[l]) begin
                     read_word[l] <= read_word[l] + 3'd1;
@@ -429,7 +500,7 @@ module quad_channel_arbiter import pdc_pkg::*; #(
             ring_capture <= ring_read;
             for (int l = 0; l < LANES; l++) begin
                 word_valid[l] <= (ring_capture[0] && (capture_lane[0] == LANE_BITS'(l))) || (ring_capture[1] && (capture_lane[1] == LANE_BITS'(l)));
-                word_ring[l] <= ring_capture[1] && (capture_lane[1] == LANE_BITS'(l));
+                word_ring[l] <= {2{ring_capture[1] && (capture_lane[1] == LANE_BITS'(l))}};
             end
         end
     end
@@ -438,9 +509,14 @@ module quad_channel_arbiter import pdc_pkg::*; #(
         capture_lane <= read_lane;
     end
 
+    // Each lane's ring select is held in two flops, one for each half of the
+    // word. The lane's residual mapping follows this multiplexer on the
+    // partition's longest path, and a single select flop needs a buffer tree.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            word_data[l] = word_ring[l] ? ring_data[1] : ring_data[0];
+            for (int h = 0; h < 2; h++) begin
+                word_data[l][16 * h +: 16] = word_ring[l][h] ? ring_data[1][16 * h +: 16] : ring_data[0][16 * h +: 16];
+            end
         end
     end
 
