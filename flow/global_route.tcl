@@ -24,8 +24,31 @@ foreach inst [$block getInsts] {
         incr diodes
     }
 }
+
+# Diodes at the loads of the level's own inputs
+# Placement repair can leave a port's first gate far from the port, and then nothing but that
+# gate's input hangs on the long wire. The router's antenna repair could not place a diode on one
+# such net of the top (scan_in[3], 850 um), so each load of an input port gets one beforehand.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set port [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] getMaster] eq $diode_master} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set diode [odb::dbInst_create $block $diode_master port_${port}_diode_$count]
+        [$diode findITerm A] connect $net
+        set box [$iterm getBBox]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+        $diode setPlacementStatus PLACED
+        incr count
+        incr diodes
+    }
+}
+
 if {$diodes} {
-    puts "Antenna diodes at partition inputs: $diodes"
+    puts "Antenna diodes at partition inputs and input port loads: $diodes"
     global_connect
     detailed_placement
 }

@@ -19,6 +19,7 @@ proc iterm_name {iterm} {
 }
 
 # Entries: each scan multiplexer input and partition pin behind the scan_clk port, through buffers
+# and the inverter pairs that repair may have put there
 proc scan_entries {} {
     set entries {}
     set nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
@@ -36,8 +37,10 @@ proc scan_entries {} {
                 lappend entries $iterm
             } elseif {[string match sg13g2_buf* [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_inv* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
             } else {
-                error "scan_clk reaches [iterm_name $iterm], which is no buffer, clock multiplexer or partition"
+                error "scan_clk reaches [iterm_name $iterm], which is no buffer, inverter, clock multiplexer or partition"
             }
         }
     }
