@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before the RTL was
-written. The reviewers had no part in the plan and worked concrete cases
-through it. Each finding below was fixed in the plan or the specification
-(Rosebud-PDC interface specification) before the units were written. The last
+written, and a third time when the channel choice and the scan clock changed
+after the first full layout pass. The reviewers had no part in the plan and worked concrete cases
+through it. Each finding of the first two reviews was fixed in the plan or the
+specification (Rosebud-PDC interface specification) before the units were
+written. The last
 column names the testbench run (``+test=NAME``) or flow step that covers it.
 
 First review
@@ -78,4 +80,42 @@ S5   An empty link output register could not load high     The output register l
      while ``link_ready`` was low, so a link               ``link_ready`` is 1 or ``link_valid`` is 0.  for valid)
      layer whose ready waits for valid would
      hang.
+==== ============================================ ======== ============================================ ========================
+
+Third review
+------------
+
+==== ============================================ ======== ============================================ ========================
+Case Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================
+T1   The plan's full-rate condition for three     medium   The plan states the condition as packets of  ``workload`` on its own
+     lanes (10.7 bits a sample with headers)               at most 5 words. No change to the design,    data; the 6-word case
+     ignored padding to whole words and frame              because the link, not the coder, limits      is not in the bench
+     headers: a 134-bit payload takes 6 words,             such data.
+     and such data drains at 874 samples a lane.
+T2   A lane reading the last words of a block on  low      Outstanding reads count on both rings at a   ``workload``, seeds 1
+     one ring while holding a block of the other           block change, in the RTL and the interface   to 12
+     counted only once, so a third reader could            specification.
+     still land on the busy port.
+T3   A channel below the watermark can wait       medium   No change to the rule, whose strict          not tested
+     without bound while others stay at or above           priority is intended. The interface
+     it.                                                   specification now says that there is no
+                                                           bound.
+T4   Balancing the mean scan_clk latencies of     medium   The balance aligns the midpoints of each     flat clock report of
+     trees of different skew does not bound their          entry's earliest and latest arrival, and     ``pdc_top``
+     union; a 0.55 ns and a 0.45 ns tree could             the clock report holds all registers to
+     span 0.75 ns.                                         0.6 ns in shift mode.
+T5   The flow balances on its own nominal         medium   The flat clock report and flat timing also   run 16
+     extraction, while sign-off scales the                 run on sign-off's extracted parasitics of
+     capacitance by 1.12 and 0.88, so the window           both levels.
+     could drift unseen.
+T6   Shift-mode hold repair puts delay cells on   low      No change. Sign-off times every input port   top sign-off, setup
+     the ADC inputs, whose D paths no flop                 in every mode, hold included. The cells      ``func``
+     samples while ``scan_en`` is 1.                       cost only ADC setup margin, which has most
+                                                           of its 11 ns budget in hand.
+T7   The interface left some choice rules unseen  low      The interface specification now says what    --
+     or unstated (what the ports show, round-              the ports show and what the testbench
+     robin after reset, the 4096 wrap of block             checks, and states the other points. The
+     numbers), and the plan contradicted itself on         plan names the multiplexer type and the
+     the ADC clock path.                                   south-strip clock buffers.
 ==== ============================================ ======== ============================================ ========================

@@ -177,8 +177,9 @@ Packets of one channel leave the partition, and the top, in block-number
 order. Packets of different channels may leave in any order. ``evt_gap``
 pulses with a packet whose block number is not one more (modulo 4096) than
 that of the channel's previous packet since the partition's reset, or, for the
-channel's first packet, not 0. ``evt_packet`` pulses once per packet. Both
-pulses come with the header's transfer on ``pkt_``.
+channel's first packet, not 0. Because the count wraps, a gap of exactly 4096
+dropped blocks (or a multiple) raises no ``evt_gap``. ``evt_packet`` pulses
+once per packet. Both pulses come with the header's transfer on ``pkt_``.
 
 Channel choice
 --------------
@@ -187,26 +188,32 @@ Among the channels with at least one complete block waiting, the partition
 codes next a block of a channel whose waiting count is at or above
 ``cfg_watermark``, if there is one, and among those the one with the most
 blocks waiting. While no channel has reached the watermark, the channels with
-a block waiting are served round-robin. Ties go round-robin as well, so a
-watermark of 0 always serves the fullest channel first and a watermark of 17
-or more never does. Round-robin takes the lowest-numbered eligible channel
-above the channel last given to a lane, or else the lowest-numbered eligible
-channel.
+a block waiting are served round-robin. Ties go round-robin as well, so,
+but for the ring exception below, a watermark of 0 always serves the fullest
+channel first and a watermark of 17 or more never does. Round-robin takes the
+lowest-numbered eligible channel above the channel last given to a lane, or
+else the lowest-numbered eligible channel, and starts from channel 0 after
+reset. The choice has no ageing: while other channels stay at or above the
+watermark, a channel below it can wait without bound.
 
 The ring ports add one exception. Channels 0 to 3 are read through one port
 and channels 4 to 7 through the other, and a port feeds at most two lanes. A
-lane is bound to the ring of the block it has been given but not yet started
-to read, or else to the ring of the block it is reading. When a lane is given
-a block while both other lanes are bound to the ring of the channel chosen
-above, and the other ring has a block waiting, it gets a block of the other
-ring instead, chosen by the same rule among that ring's four channels alone.
-For example, with ``cfg_watermark`` = 8, 12 blocks waiting in channel 2, 3 in
-channel 5 and none elsewhere, and the other two lanes reading blocks of
-channels 1 and 3 with no further block given to them, the lane is given a
+lane has reads outstanding on the ring of the block it has been given but not
+yet started to read, and on the ring of the block it is still reading, so at a
+block change it can have reads outstanding on both. When a lane is given a
+block while both other lanes have reads outstanding on the ring of the channel
+chosen above, and the other ring has a block waiting, it gets a block of the
+other ring instead, chosen by the same rule among that ring's four channels
+alone. For example, with ``cfg_watermark`` = 8, 12 blocks waiting in channel
+2, 3 in channel 5 and none elsewhere, and the other two lanes reading blocks
+of channels 1 and 3 with no further block given to them, the lane is given a
 block of channel 5. With fewer than three lanes the exception never applies.
 
 A channel's blocks may be coded by several lanes at once; their packets
-still leave in order.
+still leave in order. The waiting counts, the lanes and their order are not
+seen at the ports, so at the ports the channel choice shows only in the
+coded rate and in which channels overflow. The testbench checks the order of
+each channel's packets and the coded rate, not the choice itself.
 
 Frame format
 ------------

@@ -54,9 +54,11 @@ Incompressible data                          (32 + 224) / 16 = 16 bits per sampl
 ============================================ ==========================================
 
 The link therefore saturates on incompressible data and the watermarks decide
-what waits. The three lanes at three samples per cycle need data that codes to
-at most 10.7 bits per sample with headers to run at full rate, since the
-``pkt_`` port and the link carry one word per cycle. Coder capacity is measured in a backlogged window: credits
+what waits. The three lanes run at full rate only while the link keeps up with
+them, which takes packets of at most 5 words (a payload of at most 128 bits)
+for three packets every 16 cycles, with room for the frame headers. A payload
+of 134 bits takes 6 words, and such data drains at about 874 samples per 1000
+cycles a lane, limited by the link. Coder capacity is measured in a backlogged window: credits
 are withheld until the rings are full, then one VC is released, and its coded
 rate is counted while the backlog drains (2,048 samples in the rings, about
 700 cycles at three samples per cycle).
@@ -71,8 +73,23 @@ south edge under partition Q and goes straight into that partition's
 clock root switches to ``scan_clk`` with one ``pdc_clock_mux``: ``top_clock``
 for the top's core and pclk domains, ``quad_clock`` in each partition for its
 core and adc domains, fed by the partition's own ``scan_clk`` pin. The adc
-multiplexer sits inside the partition, because its ``adc_clk`` pin abuts the
-top's port and no top logic may sit between them.
+multiplexer sits inside the partition, because between the top's ``adc_clkQ``
+port and the partition's ``adc_clk`` pin the top has only the clock buffers of
+its south strip. ``pdc_clock_mux`` is a plain static multiplexer
+(``sg13g2_mux2_2``), not a glitch-free one, because its select
+``test_mode`` only changes while the clocks are stopped, and a stopped
+``adc_clk`` can therefore never hold it.
+
+In ``scan_shift`` the registers of every tree shift on ``scan_clk``, which is
+one domain for the 0.6 ns skew target. The trees' own latencies differ (in the
+partition about 1.3 ns for ``adc_clk`` and 1.7 ns for ``core_clk``), and so do
+the top's wires to the four partitions' ``scan_clk`` pins, so the flow delays
+each ``scan_clk`` entry (a multiplexer input or a partition pin) until the
+midpoints of the register arrivals behind the entries agree within 0.1 ns.
+With each tree within about 0.35 ns, all registers then fall within about
+0.45 ns. SRAM clock pins count as registers. The flow balances at the slow
+corner without derates, and the clock report checks the result flat with the
+late derate.
 
 The tree targets are 5.1 ns insertion on ``core_clk`` and 4.6 ns on each
 ``adc_clk``, skew 0.6 ns in a domain and 0.8 ns for ``core_clk`` across the

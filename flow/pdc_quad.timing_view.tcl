@@ -20,15 +20,18 @@ if {$stage eq "final"} {
 file mkdir $results/views
 write_timing_model -library_name $view $results/views/$view.lib
 
-# Mean scan_clk latency of the partition's registers, for the top's scan clock balance
+# Midpoint of the partition's scan_clk register latencies, for the top's scan clock balance
 if {$::env(VIEW_MODE) eq "scan_shift"} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne "" && $arrival < 1e10} { lappend arrivals $arrival }
     }
-    set mean [expr {[llength $arrivals] ? [tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] : 0.0}]
+    set midpoint 0.0
+    if {[llength $arrivals]} {
+        set midpoint [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    }
     set channel [open $results/views/$view.latency w]
-    puts $channel [format "set partition_scan_latency %.4f" $mean]
+    puts $channel [format "set partition_scan_latency %.4f" $midpoint]
     close $channel
 }

@@ -73,23 +73,21 @@ proc tree_sinks {mux} {
     return $sinks
 }
 
-# Mean register latency behind each entry. A partition adds the mean latency inside it, which its
-# shift-mode view session measured.
+# Register latency behind each entry, as the midpoint of the earliest and latest arrival, so that
+# entries whose trees differ in skew still share one window. A partition adds the midpoint inside
+# it, which its shift-mode view session measured.
 proc entry_latency {entry arrivals} {
     set inst [$entry getInst]
     if {[[$inst getMaster] isBlock]} {
         set pin [get_pins [$inst getName]/[[$entry getMTerm] getName]]
         return [expr {[get_property $pin arrival_max_rise] + $::partition_scan_latency}]
     }
-    set total 0.0
-    set count 0
+    set times {}
     foreach sink [tree_sinks $inst] {
-        if {![dict exists $arrivals $sink]} continue
-        set total [expr {$total + [dict get $arrivals $sink]}]
-        incr count
+        if {[dict exists $arrivals $sink]} { lappend times [dict get $arrivals $sink] }
     }
-    if {!$count} { error "no register behind [iterm_name $entry]" }
-    return [expr {$total / $count}]
+    if {![llength $times]} { error "no register behind [iterm_name $entry]" }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
 # One more buffer in front of an entry, beside its pin

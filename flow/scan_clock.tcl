@@ -1,5 +1,5 @@
 # Scan clock balance: in shift mode scan_clk reaches every register through the clock multiplexers
-# and the partitions' scan_clk pins, and each of these entries gets the same mean register latency
+# and the partitions' scan_clk pins, and the registers behind each of these entries get one window
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1

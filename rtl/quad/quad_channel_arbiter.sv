@@ -2,9 +2,9 @@
 // We count the complete blocks waiting per channel and choose two stages ahead
 // of use, in each ring, the fullest channel at or above the watermark, else
 // round-robin, and we prefer the ring that holds the overall choice. A ready
-// lane reserves that channel unless both other lanes are bound to its ring,
-// in which case it takes the other ring's choice, so that each ring port keeps
-// feeding at most two lanes. A block is bound to its ring slot only when its
+// lane reserves that channel unless both other lanes have reads outstanding on
+// its ring, in which case it takes the other ring's choice, so that each ring
+// port keeps feeding at most two lanes. A block is bound to its ring slot only when its
 // first read issues, so a channel's blocks start, finish and free their slots
 // in ring order.
 module quad_channel_arbiter import pdc_pkg::*; #(
@@ -243,10 +243,10 @@ module quad_channel_arbiter import pdc_pkg::*; #(
     assign reserve = choice_valid && (reserve_recent == 2'b00) && (|open_lane);
 
     // Ring load
-    // A lane is bound to the ring of its reserved block, else to the ring it
-    // reads from. When both other lanes are bound to the ring of the choice, a
-    // new block there would wait for the port, so the lane takes the other
-    // ring's choice instead.
+    // A lane has reads outstanding on the ring of its reserved block and on the
+    // ring it still reads from, which can be both at a block change. When both
+    // other lanes have reads outstanding on the ring of the choice, a new block
+    // there would wait for the port, so the lane takes the other ring's choice.
     if (LANES > 2) begin : g_crowded
         always_comb begin
             for (int l = 0; l < LANES; l++) begin
@@ -254,7 +254,7 @@ module quad_channel_arbiter import pdc_pkg::*; #(
                     int bound;
                     bound = 0;
                     for (int k = 0; k < LANES; k++) begin
-                        if ((k != l) && (reserved[k] ? (reserve_channel[k][2] == 1'(r)) : (active[k] && (read_channel[k][2] == 1'(r))))) begin
+                        if ((k != l) && ((reserved[k] && (reserve_channel[k][2] == 1'(r))) || (active[k] && (read_channel[k][2] == 1'(r))))) begin
                             bound = bound + 1;
                         end
                     end
