@@ -267,13 +267,23 @@ counts are 8 bits, start at 0 after chip reset and saturate at 255; strobes on
 several VCs in one cycle all count. Starting a frame takes one credit. A
 strobe and a grant of the same VC in one cycle leave the count unchanged.
 
-A VC is granted its next frame when it has a frame ready and a credit, no
-frame is on the link or the one on the link has presented its last word,
-``link_lanes`` is not 0, and no retry stall was seen at the previous edge.
+A VC is granted its next frame when it has a frame ready and a credit, the
+frame builder has passed the last word of the previous frame to the link
+port, ``link_lanes`` is not 0, and no retry stall was seen at the previous
+edge. The link port holds up to four words ahead of the output register, so
+without retry stalls the grant comes while the previous frame's last words
+are still on their way, and the next header follows its last word without a
+gap. Retry stalls hold those words, and the grant can then come many cycles
+before the previous frame's last word is presented.
 Among the VCs that qualify, a VC with its restart flag set wins first; then a
 VC whose buffer holds at least ``VC_WATERMARK`` words; ties go round-robin
-from the last VC granted. Lane count 0 means the link is down: no frame
-starts, and a frame already started finishes as ``link_ready`` allows.
+from the last VC granted. Lane count 0 means the link is down: no frame is
+granted, and a frame already granted finishes as ``link_ready`` allows, even
+if the lane count fell to 0 before its header was presented. At the ports,
+``link_lanes`` was therefore not 0 at some edge from the first presentation
+of the fifth link word before the previous frame's last word up to the third
+edge before the header is presented. After an idle link that is the third
+edge before the header.
 
 The grant is made in the cycle after a credit is registered. With a credit
 strobe sampled at edge ``k`` into the port register, a frame ready and the

@@ -45,7 +45,7 @@ Figure                                       Value
 ============================================ ==========================================
 ADC input per quadrant                       2 samples x 40 MHz = 80 Msample/s, 0.696
                                              samples per core cycle
-Coder capacity per quadrant                  one sample per lane per core cycle, 3 lanes
+Coder capacity per quadrant                  16 samples per 15 core cycles a lane, 3 lanes
 Ring read capacity                           2 rings x 1 word (2 samples) per core cycle
 Link                                         one 32-bit word per core cycle, 3.68 Gbit/s
 Incompressible data                          (32 + 224) / 16 = 16 bits per sample, so four
@@ -55,13 +55,21 @@ Incompressible data                          (32 + 224) / 16 = 16 bits per sampl
 
 The link therefore saturates on incompressible data and the watermarks decide
 what waits. The three lanes run at full rate only while the link keeps up with
-them, which takes packets of at most 5 words (a payload of at most 128 bits)
-for three packets every 16 cycles, with room for the frame headers. A payload
-of 134 bits takes 6 words, and such data drains at about 874 samples per 1000
-cycles a lane, limited by the link. Coder capacity is measured in a backlogged window: credits
-are withheld until the rings are full, then one VC is released, and its coded
-rate is counted while the backlog drains (2,048 samples in the rings, about
-700 cycles at three samples per cycle).
+them. Three lanes send three packets every 15 cycles, and the link carries
+15 words in that time, frame headers included, so the packets must average a
+little under 5 words (a payload of about 128 bits or less). A payload of 134
+bits takes 6 words, and such data drains at about 874 samples per 1000 cycles
+a lane, limited by the link.
+
+Coder capacity is measured in a backlogged window. Credits are withheld until
+the rings are full, which the testbench sees as every channel dropping its last
+blocks, and then one VC is released. The 128 blocks left in the rings (2,048
+samples) are the last packets of the drain, and the packets ahead of them were
+read from the rings before the release. The window counts the rise of
+``PACKETS_Q0`` from 8 packets into those 128 to 8 packets before the end of the
+drain. A lane codes one residual a cycle and sends the reference as it is, so
+three lanes code at most 3,200 samples per 1000 cycles. A reading above that by
+more than one packet a lane is a measurement error.
 
 Clocking
 --------

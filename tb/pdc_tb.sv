@@ -16,6 +16,8 @@ module pdc_tb;
     localparam int RESTART_BOUND = 400;
     localparam int LATENCY_BOUND = 6;
     localparam int CODED_PER_LANE = 950;
+    localparam int RING_BLOCKS = 16;
+    localparam int WINDOW_MARGIN = 8;
     localparam int STEP_BURSTS = 30;
 
     // Register map
@@ -134,7 +136,7 @@ module pdc_tb;
     real         period_ns;
     int          core_period_ps;
     int          core_high_ps;
-    bit          clocks_go;
+    bit          clocks_go = 1'b0;
     int          errors;
     longint      core_cycles;
     realtime     core_period;
@@ -152,6 +154,12 @@ module pdc_tb;
 
     function automatic void note(string message);
         $display("[%0t] %s", $realtime, message);
+    endfunction
+
+    // Every process has a random generator of its own, which the simulator seeds from its own
+    // seed. Each process that draws therefore seeds its generator from +seed before it starts.
+    function automatic int unsigned stream_seed(int stream);
+        return seed * 32 + stream;
     endfunction
 
     // Clocks
@@ -189,6 +197,7 @@ module pdc_tb;
         initial begin
             adc_clk[g] = 1'b0;
             wait (clocks_go);
+            void'($urandom(stream_seed(1 + g)));
             #(adc_phase_ps[g] * 1ps);
             forever begin
                 if (adc_hold[g] && adc_clk[g] == adc_hold_level[g]) begin
@@ -397,10 +406,15 @@ module pdc_tb;
 
     // The bus changes 5 ns after the edge, inside the input delay of 2 to 11 ns
     for (genvar g = 0; g < QUADS; g++) begin : g_adc_bus
-        always @(posedge adc_clk[g]) begin
-            adc_edge(g);
-            #5ns;
-            adc_drive(g);
+        initial begin
+            wait (clocks_go);
+            void'($urandom(stream_seed(5 + g)));
+            forever begin
+                @(posedge adc_clk[g]);
+                adc_edge(g);
+                #5ns;
+                adc_drive(g);
+            end
         end
     end
 
@@ -980,8 +994,12 @@ module pdc_tb;
         prev_eof = link_eof;
     endfunction
 
-    always @(negedge core_clk)
-        link_cycle();
+    initial begin
+        wait (clocks_go);
+        void'($urandom(stream_seed(9)));
+        forever
+            @(negedge core_clk) link_cycle();
+    end
 
     // APB master: every signal changes at a falling pclk edge
     realtime apb_start_time;
@@ -1361,15 +1379,97 @@ module pdc_tb;
             fail($sformatf("ID reads %08h, expected %07hX with CODER_LANES 1 to 3", id, ID_VALUE[31:4]));
     endfunction
 
+    // Length of a round-robin burst of at least the given words after which every channel of
+    // the quadrant has sent whole blocks
+    function automatic int whole_block_words(int q, int words);
+        int sent [CHANNELS];
+        int channel;
+        int total;
+        bit ragged;
+        for (int c = 0; c < CHANNELS; c++)
+            sent[c] = chan_log[q][c].size() - known_position(q, epoch_count[q], c);
+        channel = adc_next_channel[q];
+        total = 0;
+        ragged = 1'b1;
+        while ((total < words || ragged) && total < words + 8 * 8 * CHANNELS) begin
+            sent[channel]++;
+            channel = (channel + 1) % CHANNELS;
+            total++;
+            ragged = 1'b0;
+            for (int c = 0; c < CHANNELS; c++)
+                if (sent[c] % 8 != 0)
+                    ragged = 1'b1;
+        end
+        return ragged ? words : total;
+    endfunction
+
+    // Coder capacity from the PACKETS_Q0 reads of the backlog's drain. Every channel dropped its
+    // last blocks before the release, so the rings were full and the last CHANNELS * RING_BLOCKS
+    // packets of the drain are blocks that no lane had read before it. The window skips the
+    // packets ahead of them and WINDOW_MARGIN more while the lanes start, and it ends
+    // WINDOW_MARGIN packets before the drain does, while every lane still has work. Reads are
+    // timed from their setup phase, since each one samples the counter at the same point.
+    function automatic void coder_window(int lanes, longint taken, input realtime poll_time [$],
+                                         input longint poll_value [$]);
+        int e;
+        int position;
+        int dropped;
+        longint last_value;
+        int first;
+        int last;
+        longint samples;
+        longint span;
+        longint ceiling;
+
+        e = epoch_count[0];
+        for (int c = 0; c < CHANNELS; c++) begin
+            position = known_position(0, e, c);
+            dropped = (chan_log[0][c].size() - position) / 8 - 1 - ep_last_block[0][e][c];
+            if (dropped < 2)
+                fail($sformatf("quadrant 0 channel %0d dropped only %0d blocks before the release, so its ring may not have been full",
+                               c, dropped));
+        end
+
+        last_value = poll_value[$];
+        first = -1;
+        last = -1;
+        foreach (poll_value[i]) begin
+            if (first < 0 && poll_value[i] >= last_value - CHANNELS * RING_BLOCKS + WINDOW_MARGIN)
+                first = i;
+            if (poll_value[i] <= last_value - WINDOW_MARGIN)
+                last = i;
+        end
+        if (last_value - taken < CHANNELS * RING_BLOCKS || first < 0 || last < first + 2) begin
+            fail($sformatf("PACKETS_Q0 rose from %0d to %0d in %0d reads after the release, short of the %0d blocks in the rings",
+                           taken, last_value, poll_value.size(), CHANNELS * RING_BLOCKS));
+            $display("FIGURE coded_samples_per_kcycle 0");
+            return;
+        end
+
+        samples = BLOCK_SAMPLES * (poll_value[last] - poll_value[first]);
+        span = longint'((poll_time[last] - poll_time[first]) / core_period);
+        note($sformatf("coder window: %0d samples in %0d cycles, %0d packets after the release, %0d of them read from the rings before it",
+                       samples, span, last_value - taken, last_value - taken - CHANNELS * RING_BLOCKS));
+        $display("FIGURE coded_samples_per_kcycle %0d", samples * 1000 / span);
+        if (samples * 1000 / span < CODED_PER_LANE * lanes)
+            fail($sformatf("coder drained %0d samples per 1000 cycles, %0d lanes need %0d",
+                           samples * 1000 / span, lanes, CODED_PER_LANE * lanes));
+
+        // A lane codes one residual a cycle and sends the reference as it is, so it codes at most
+        // 16 samples in 15 cycles. One packet a lane is allowed on top, for where the two reads
+        // fall between packets.
+        ceiling = lanes * (BLOCK_SAMPLES * span / (BLOCK_SAMPLES - 1) + BLOCK_SAMPLES);
+        if (samples > ceiling)
+            fail($sformatf("coder window reads %0d samples in %0d cycles, more than %0d lanes can code (%0d per 1000 cycles), so it counts packets coded outside it",
+                           samples, span, lanes, lanes * BLOCK_SAMPLES * 1000 / (BLOCK_SAMPLES - 1)));
+    endfunction
+
     // Tests
     task automatic test_workload();
         bit [31:0] id;
         longint window;
         realtime from_time;
-        int first;
-        int last;
-        longint samples;
-        longint span;
+        int words;
         bit [31:0] taken;
         bit [31:0] value;
         realtime poll_time [$];
@@ -1394,48 +1494,30 @@ module pdc_tb;
         $display("FIGURE power_to_ns %0d", longint'($realtime / 1ns));
         drain(20000);
 
-        // Backlogged quadrant 0 with compressible data, credits withheld until its rings are full
+        // Backlogged quadrant 0 with compressible data, credits withheld until its rings are full.
+        // Every channel ends on a whole block, so that no block is left half written.
         credits_all(0);
-        set_adc(0, ADC_SMOOTH, ORDER_ROUND_ROBIN, 100);
-        wait_adc_words(0, 3000);
+        words = whole_block_words(0, 3000);
+        burst(0, words, ADC_SMOOTH, ORDER_ROUND_ROBIN, 0);
+        wait_adc_words(0, words);
         adc_mode[0] = ADC_IDLE;
         wait_cycles(40);
         reg_read(REG_PACKETS, taken);
         credit_target[0] = 4;
 
         // The buffered words keep the link busy for most of the drain, so the coder's output is
-        // counted where it leaves the partition: PACKETS_Q0 rises at the coded rate until the rings are empty
+        // counted where it leaves the partition, in PACKETS_Q0, until the count stops
         poll_time.delete();
         poll_value.delete();
         for (int i = 0; i < 200; i++) begin
             reg_read(REG_PACKETS, value);
-            poll_time.push_back((apb_start_time + apb_end_time) / 2);
+            poll_time.push_back(apb_start_time);
             poll_value.push_back(value);
             if (i > 2 && value == poll_value[i-1] && value == poll_value[i-2] && value > taken)
                 break;
         end
-        first = -1;
-        last = -1;
-        foreach (poll_value[i]) begin
-            if (first < 0 && poll_value[i] >= taken + 8)
-                first = i;
-            if (poll_value[i] + 8 <= poll_value[$])
-                last = i;
-        end
-        if (first < 0 || last <= first) begin
-            fail($sformatf("PACKETS_Q0 did not rise steadily after the release (%0d to %0d)", taken, poll_value[$]));
-            $display("FIGURE coded_samples_per_kcycle 0");
-        end else begin
-            samples = BLOCK_SAMPLES * (poll_value[last] - poll_value[first]);
-            span = longint'((poll_time[last] - poll_time[first]) / core_period);
-            note($sformatf("coder window: %0d samples in %0d cycles, %0d packets after the release",
-                           samples, span, poll_value[$] - taken));
-            $display("FIGURE coded_samples_per_kcycle %0d", samples * 1000 / span);
-            if (samples * 1000 / span < CODED_PER_LANE * id[3:0])
-                fail($sformatf("coder drained %0d samples per 1000 cycles, %0d lanes need %0d",
-                               samples * 1000 / span, id[3:0], CODED_PER_LANE * id[3:0]));
-        end
         drain(20000);
+        coder_window(id[3:0], taken, poll_time, poll_value);
 
         // Step blocks in bursts of one block per channel, so every lane runs dry after each burst.
         // The pattern count restarts from the words each channel has sent since reset, so that
@@ -2071,7 +2153,7 @@ module pdc_tb;
             seed = 1;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 8.695;
-        void'($urandom(seed));
+        void'($urandom(stream_seed(0)));
         core_period_ps = int'(period_ns * 1000.0 + 0.5);
         core_high_ps = (core_period_ps + 1) / 2;
         core_period = core_period_ps * 1ps;
