@@ -116,6 +116,6 @@ T6   Shift-mode hold repair puts delay cells on   low      No change. Sign-off t
 T7   The interface left some choice rules unseen  low      The interface specification now says what    --
      or unstated (what the ports show, round-              the ports show and what the testbench
      robin after reset, the 4096 wrap of block             checks, and states the other points. The
-     numbers), and the plan contradicted itself on         plan names the multiplexer type and the
-     the ADC clock path.                                   south-strip clock buffers.
+     numbers), and the plan contradicted itself            plan names the multiplexer type and the
+     on the ADC clock path.                                south-strip clock buffers.
 ==== ============================================ ======== ============================================ ========================

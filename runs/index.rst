@@ -25,8 +25,9 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 10  86206a9 pdc_top  sign-off OPEN      +0.918    0        +0.124      19       0     6,998,485
 11  b6366e0 bench    workload, 12 seeds --        --       --          --       --    --
 12  86206a9 flat top flat timing        +1.071    0        -0.133      --       --    --
-13  a5fd1f3 pdc_top  sign-off, timing  +0.883    0        +0.101      --       --    --
+13  a5fd1f3 pdc_top  sign-off, timing   +0.883    0        +0.101      --       --    --
 14  3f78448 flat top flat timing        +1.163    0        +0.056      --       --    --
+15  49f0083 bench    workload, 12 seeds --        --       --          --       --    --
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -51,3 +52,4 @@ Records
    run12_flat_timing
    run13_shift_views
    run14_scan_clock
+   run15_coder_capacity_fix
