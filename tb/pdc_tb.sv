@@ -718,7 +718,8 @@ module pdc_tb;
     bit      lanes_random;
     int      lanes_value;
     int      lanes_left;
-    int      lanes_history [5];
+    int      lanes_up_edge [4];
+    int      word_edge [$];
     int      credit_target [QUADS];
     int      credit_extra [QUADS];
     int      credit_at_edge [QUADS];
@@ -761,6 +762,7 @@ module pdc_tb;
     function automatic void header_presented(bit [31:0] header, int vc);
         string problem;
         int cycles;
+        int window_start;
 
         frames_model[vc]++;
         frames_total++;
@@ -786,8 +788,18 @@ module pdc_tb;
                 fail($sformatf("VC%0d header %0d cycles after its credit, bound %0d", vc, cycles, LATENCY_BOUND));
         end
 
-        if (lanes_history[1] == 0 && lanes_history[2] == 0 && lanes_history[3] == 0 && lanes_history[4] == 0)
-            fail($sformatf("frame started on VC%0d with link_lanes at 0", vc));
+        // Retry stalls can hold the previous frame's last words long after the grant, so the lane
+        // count is looked for back to the first presentation of the fifth word before that frame's
+        // last word. After an idle link only the third edge before the header counts.
+        if (prev_valid !== 1'b1)
+            window_start = release_edge - 3;
+        else if (word_edge.size() >= 6)
+            window_start = word_edge[word_edge.size() - 6];
+        else
+            window_start = 1;
+        if (lanes_up_edge[3] < window_start)
+            fail($sformatf("frame started on VC%0d with link_lanes at 0 from edge %0d to %0d after the release",
+                           vc, window_start, release_edge - 3));
 
         problem = check_frame_header(header);
         if (problem != "")
@@ -948,8 +960,16 @@ module pdc_tb;
             prev_valid = 1'b0;
             prev_ready = 1'b0;
             in_frame = 1'b0;
+            lanes_up_edge = '{default: 0};
+            word_edge.delete();
             return;
         end
+
+        // Last edge with link_lanes not 0, as of this edge and the three before
+        for (int i = 3; i > 0; i--)
+            lanes_up_edge[i] = lanes_up_edge[i-1];
+        if (link_lanes != 2'd0)
+            lanes_up_edge[0] = release_edge;
 
         if (monitor_on) begin
             if ($isunknown(link_valid))
@@ -968,6 +988,11 @@ module pdc_tb;
             new_word = link_valid === 1'b1 && !(prev_valid === 1'b1 && prev_ready === 1'b0);
             if (new_word && link_sof === 1'b1)
                 header_presented(link_data, int'(link_vc));
+            if (new_word) begin
+                word_edge.push_back(release_edge);
+                if (word_edge.size() > 6)
+                    void'(word_edge.pop_front());
+            end
         end
 
         ready = choose_ready(link_valid);
@@ -975,9 +1000,6 @@ module pdc_tb;
         link_credit = choose_credits(release_edge + 1);
         lanes = choose_lanes();
         link_lanes = lanes[1:0];
-        for (int i = 4; i > 0; i--)
-            lanes_history[i] = lanes_history[i-1];
-        lanes_history[0] = (lanes == 0) ? 0 : 1;
 
         if (monitor_on) begin
             if (link_valid === 1'b1 && ready)
@@ -2193,8 +2215,8 @@ module pdc_tb;
         lanes_value = 2;
         lanes_left = 0;
         credit_percent = 100;
-        for (int i = 0; i < 5; i++)
-            lanes_history[i] = 1;
+        lanes_up_edge = '{default: 0};
+        word_edge.delete();
         for (int q = 0; q < QUADS; q++) begin
             epoch_count[q] = -1;
             adc_hold[q] = 1'b0;
