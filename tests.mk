@@ -9,7 +9,7 @@ CI_OUT := build/ci
         test-early-quad test-early-top
 CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan \
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
-             scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken
+             scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken
 
 # Every check runs, and the closing line counts them
 test:

@@ -65,6 +65,38 @@ $(eval $(call clock_rules,pdc_top))
 
 signoff-checks: flat-timing-slow flat-timing-fast clock-report-pdc_quad clock-report-pdc_top
 
+# The same checks on the parasitics that sign-off extracted, with its capacitance scaled for each
+# corner, from the sign-off runs of both levels in $(SIGNOFF_OUT). The flow balances the clocks on
+# its own nominal extraction, so these show what that scaling moves.
+SIGNOFF_OUT ?= build/signoff
+EXTRACTED = TOP_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef \
+    PARTITION_SPEF=$(SIGNOFF_OUT)/pdc_quad/parasitics/$(2).spef
+define extracted_rules
+flat-timing-$(1)-extracted:
+	@failed=0; \
+	$$(call run_check,STAGE=final CORNER=$(2) MODE=func $$(call EXTRACTED,pdc_top,$(2)) REPORT=build/pdc_top/flat/extracted_$(2).rpt,flow/flat_timing.tcl,build/pdc_top/flat/extracted_$(2).log,^FLAT .* PASS$$$$) || failed=1; \
+	$$(call run_check,STAGE=final CORNER=$(2) MODE=scan_shift $$(call EXTRACTED,pdc_top,$(2)) REPORT=build/pdc_top/flat/extracted_$(2)_scan_shift.rpt,flow/flat_timing.tcl,build/pdc_top/flat/extracted_$(2)_scan_shift.log,^FLAT .* PASS$$$$) || failed=1; \
+	exit $$$$failed
+.PHONY: flat-timing-$(1)-extracted
+endef
+$(eval $(call extracted_rules,slow,slow_1p08V_125C))
+$(eval $(call extracted_rules,fast,fast_1p32V_m40C))
+
+define clock_extracted_rules
+clock-report-$(1)-extracted:
+	@failed=0; \
+	$$(call run_check,STAGE=final LEVEL=$(1) CORNER=slow_1p08V_125C MODE=func $$(call EXTRACTED,$(1),slow_1p08V_125C) REPORT=build/$(1)/flat/extracted_clocks.rpt,flow/clock_report.tcl,build/$(1)/flat/extracted_clocks.log,^CLOCK ) || failed=1; \
+	$$(call run_check,STAGE=final LEVEL=$(1) CORNER=slow_1p08V_125C MODE=scan_shift $$(call EXTRACTED,$(1),slow_1p08V_125C) REPORT=build/$(1)/flat/extracted_clocks_scan_shift.rpt,flow/clock_report.tcl,build/$(1)/flat/extracted_clocks_scan_shift.log,^CLOCK ) || failed=1; \
+	exit $$$$failed
+.PHONY: clock-report-$(1)-extracted
+endef
+$(eval $(call clock_extracted_rules,pdc_quad))
+$(eval $(call clock_extracted_rules,pdc_top))
+
+signoff-checks-extracted: flat-timing-slow-extracted flat-timing-fast-extracted \
+    clock-report-pdc_quad-extracted clock-report-pdc_top-extracted
+.PHONY: signoff-checks signoff-checks-extracted
+
 # Bad inputs
 # The clock cases need a stage with a clock tree (final, or 8_cts on)
 BAD_FLAT := flat-short-clock flat-missing-spef flat-foreign-spef flat-missing-clock

@@ -758,6 +758,76 @@ module pdc_tb;
     bit          restart_bound_check;
     int          restart_max;
 
+`ifdef PDC_RESET_TREE_CHECK
+    // Partition reset trees
+    // The check reads the partitions' reset tree roots by name, so it runs on the RTL only, where
+    // PDC_RESET_TREE_CHECK is defined: the netlists are flat inside each partition.
+    // Each domain must hold every tree root low through edge 3 of its clock after the partition's
+    // rst_n pin rises and release all of them together after it. The roots are read at the next
+    // edge, ahead of its own updates, so they show the state that the previous edge left.
+    logic       quad_pin [QUADS];
+    logic [1:0] core_tree [QUADS];
+    logic [1:0] adc_tree [QUADS];
+    int         releases_checked;
+
+    assign quad_pin[0] = dut.u_quad0.rst_n;
+    assign quad_pin[1] = dut.u_quad1.rst_n;
+    assign quad_pin[2] = dut.u_quad2.rst_n;
+    assign quad_pin[3] = dut.u_quad3.rst_n;
+    assign core_tree[0] = {&dut.u_quad0.u_reset.core_rst_n, |dut.u_quad0.u_reset.core_rst_n};
+    assign core_tree[1] = {&dut.u_quad1.u_reset.core_rst_n, |dut.u_quad1.u_reset.core_rst_n};
+    assign core_tree[2] = {&dut.u_quad2.u_reset.core_rst_n, |dut.u_quad2.u_reset.core_rst_n};
+    assign core_tree[3] = {&dut.u_quad3.u_reset.core_rst_n, |dut.u_quad3.u_reset.core_rst_n};
+    assign adc_tree[0] = {&dut.u_quad0.u_reset.adc_rst_n, |dut.u_quad0.u_reset.adc_rst_n};
+    assign adc_tree[1] = {&dut.u_quad1.u_reset.adc_rst_n, |dut.u_quad1.u_reset.adc_rst_n};
+    assign adc_tree[2] = {&dut.u_quad2.u_reset.adc_rst_n, |dut.u_quad2.u_reset.adc_rst_n};
+    assign adc_tree[3] = {&dut.u_quad3.u_reset.adc_rst_n, |dut.u_quad3.u_reset.adc_rst_n};
+
+    // The trees start unknown, so counting begins with the pin low after the first power-up reset
+    function automatic void tree_edge(int q, string domain, logic pin, logic [1:0] tree, inout int edges);
+        if (!power_up_done || test_mode !== 1'b0) begin
+            edges = -1;
+            return;
+        end
+        if (pin !== 1'b1) begin
+            if (pin === 1'b0 && tree !== 2'b00)
+                fail($sformatf("partition %0d %s reset tree reads %b with its rst_n low", q, domain, tree));
+            edges = 0;
+            return;
+        end
+        if (edges < 0 || edges > 8)
+            return;
+        edges++;
+        if (edges <= 3 && tree !== 2'b00)
+            fail($sformatf("partition %0d %s reset tree reads %b after edge %0d of its release, expected 00 up to edge 3",
+                           q, domain, tree, edges - 1));
+        if (edges > 3 && tree !== 2'b11)
+            fail($sformatf("partition %0d %s reset tree reads %b after edge %0d of its release, expected 11 from edge 3",
+                           q, domain, tree, edges - 1));
+        if (edges == 4)
+            releases_checked++;
+    endfunction
+
+    for (genvar g = 0; g < QUADS; g++) begin : g_reset_tree
+        int core_edges = -1;
+        int adc_edges = -1;
+
+        always @(posedge core_clk)
+            tree_edge(g, "core", quad_pin[g], core_tree[g], core_edges);
+
+        always @(posedge adc_clk[g])
+            tree_edge(g, "adc", quad_pin[g], adc_tree[g], adc_edges);
+
+        // Assertion is asynchronous, so both trees must follow the pin at once
+        always @(negedge quad_pin[g])
+            if (power_up_done && test_mode === 1'b0) begin
+                #10ps;
+                if (core_tree[g] !== 2'b00 || adc_tree[g] !== 2'b00)
+                    fail($sformatf("partition %0d reset trees read core %b, adc %b just after rst_n fell",
+                                   g, core_tree[g], adc_tree[g]));
+            end
+    end
+`endif
 
     function automatic void header_presented(bit [31:0] header, int vc);
         string problem;
@@ -1361,6 +1431,10 @@ module pdc_tb;
         reg_expect(REG_CHAN_WATERMARK, reg_chan_watermark, "CHAN_WATERMARK");
         reg_expect(REG_VC_WATERMARK, reg_vc_watermark, "VC_WATERMARK");
         reg_expect(REG_FRAME_TIMEOUT, reg_frame_timeout, "FRAME_TIMEOUT");
+`ifdef PDC_RESET_TREE_CHECK
+        if (releases_checked < 2 * QUADS)
+            fail($sformatf("only %0d partition reset releases were checked", releases_checked));
+`endif
     endtask
 
     // FRAMES_VCv read during traffic lies between the frames seen before and shortly after the read
@@ -2181,6 +2255,9 @@ module pdc_tb;
         core_period = core_period_ps * 1ps;
 
         errors = 0;
+`ifdef PDC_RESET_TREE_CHECK
+        releases_checked = 0;
+`endif
         core_cycles = 0;
         release_edge = 0;
         reset_edges = 0;

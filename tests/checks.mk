@@ -4,7 +4,8 @@
 # and build/xcheck/; each check prints one line per chain or output and its count of passes and
 # fails, and exits non-zero on any fail.
 
-.PHONY: scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken xcheck-pdc_top xcheck-pdc_quad xcheck-broken
+.PHONY: scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken xcheck-pdc_top xcheck-pdc_quad xcheck-broken \
+        reset-tree reset-tree-broken
 
 # Netlists of the scan shift: SCAN_STAGE picks the stage of both levels (final for the routed
 # ones); the top's run reads the partition's netlist of the same stage as module pdc_quad.
@@ -71,3 +72,32 @@ xcheck-broken:
 	@mkdir -p build/xcheck/cases
 	python3 tests/cases/drop_reset.py rtl/quad/quad_packer.sv build/xcheck/cases/quad_packer.sv pkt_valid
 	$(call xcheck,pdc_quad,build/xcheck/broken,rtl/quad/quad_packer.sv=build/xcheck/cases/quad_packer.sv,--expect-x pkt_valid)
+
+# Reset tree check: the testbench's runs reset_chip and reset_quad on the RTL with the check of
+# every partition's reset tree roots, which reads them by name and so cannot run on the flat
+# netlists that sign-off simulates. Run $(2) in folder $(1), $(3) swaps RTL files for copies;
+# the verdict wants BENCH PASS, or with $(4) a failure of the check.
+define reset_tree
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 tests/xcheck/xcheck.py files designs/pdc_top.json $(1)/sim.f --before $(RTL_MODELS) \
+	    --after tb/pdc_model.sv tb/pdc_tb.sv $(if $(3),--replace $(3))
+	printf '%s\n' +define+PDC_RESET_TREE_CHECK $(2) >> $(1)/sim.f
+	$(call run_simulation,pdc_tb,$(1)/sim.f,$(1)/sim.log)
+	@grep -E 'CHECK FAIL .*reset tree|BENCH (PASS|FAIL)' $(1)/sim.log | head -3; \
+	if [ -n "$(4)" ]; then \
+	    grep -q 'CHECK FAIL .*reset tree reads' $(1)/sim.log && grep -q 'BENCH FAIL' $(1)/sim.log \
+	        || { echo "FAIL: the reset tree check passed on a design that leaves reset early"; exit 1; }; \
+	else \
+	    grep -q 'BENCH PASS' $(1)/sim.log || { echo "FAIL: $(2) (log $(1)/sim.log)"; exit 1; }; \
+	fi
+endef
+
+reset-tree:
+	$(call reset_tree,build/reset_tree/reset_chip,+test=reset_chip +seed=4)
+	$(call reset_tree,build/reset_tree/reset_quad,+test=reset_quad +seed=6)
+
+# The core release two edges early in every partition, as a stuck second synchronizer stage
+reset-tree-broken:
+	@mkdir -p build/reset_tree/cases
+	python3 tests/cases/early_release.py rtl/quad/quad_reset.sv build/reset_tree/cases/quad_reset.sv
+	$(call reset_tree,build/reset_tree/broken,+test=reset_quad +seed=6,rtl/quad/quad_reset.sv=build/reset_tree/cases/quad_reset.sv,expect)
