@@ -294,6 +294,7 @@ module pdc_tb;
     function automatic int next_sample(int q, int c);
         int value;
         int split;
+        int run;
         int mapped;
         case (adc_mode[q])
             ADC_NOISE:
@@ -307,11 +308,21 @@ module pdc_tb;
                 // the chosen split. The coder has to break such a run up when it does not fit.
                 if (adc_count[q][c] % BLOCK_SAMPLES == 0) begin
                     adc_level[q][c] = $urandom_range(8000, 8383);
-                    adc_pattern[q][c] = $urandom_range(0, 3);
+                    adc_pattern[q][c] = $urandom_range(0, 4);
                     split = $urandom_range(0, 9);
-                    mapped = ($urandom_range(16, 30) << split) + $urandom_range(0, (1 << split) - 1);
-                    adc_amplitude[q][c] = (mapped % 2 == 0) ? mapped / 2 : -(mapped + 1) / 2;
+                    run = $urandom_range(16, 30);
                     adc_step_at[q][c] = (adc_pattern[q][c] == 1) ? 1 : $urandom_range(1, 15);
+                    // A run of 28 to 30 at split 9, as residual 1 or 4, starts 14 or 12 bits into
+                    // a payload word. Its code still does not fit after the coder has sent 16 of
+                    // the zeros, so the rest of the run has to go out on its own first. Random
+                    // draws of the other patterns seldom give this case.
+                    if (adc_pattern[q][c] == 4) begin
+                        split = 9;
+                        run = $urandom_range(28, 30);
+                        adc_step_at[q][c] = ($urandom_range(0, 1) == 0) ? 1 : 4;
+                    end
+                    mapped = (run << split) + $urandom_range(0, (1 << split) - 1);
+                    adc_amplitude[q][c] = (mapped % 2 == 0) ? mapped / 2 : -(mapped + 1) / 2;
                     // A drop of 10 at the last sample gives a 48-bit payload, so the packer
                     // still holds half a word after the last residual
                     if (adc_pattern[q][c] == 2) begin
