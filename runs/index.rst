@@ -28,6 +28,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 13  a5fd1f3 pdc_top  sign-off, timing   +0.883    0        +0.101      --       --    --
 14  3f78448 flat top flat timing        +1.163    0        +0.056      --       --    --
 15  49f0083 bench    workload, 12 seeds --        --       --          --       --    --
+16  4c419af pdc_quad sign-off PASS      +1.424    0        +0.111      1        0     1,257,800
+16  4c419af pdc_top  sign-off PASS      +0.942    0        +0.066      4        0     6,998,486
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -53,3 +55,4 @@ Records
    run13_shift_views
    run14_scan_clock
    run15_coder_capacity_fix
+   run16_signoff_pass
