@@ -38,3 +38,11 @@ against = "pin"
 figure = "coded_samples_per_lane"  # each lane codes one sample per core cycle
 value = "bench_coded_samples_per_kcycle / bench_coder_lanes"
 min = 950
+
+# Outline at RTL freeze: a square partition at 52% starting utilization. Starting means the netlist
+# that enters global placement (scan flops in, before placement buffering, clock trees and hold
+# cells), SRAMs included; the window is about 51% to 53.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 1390000
+max = 1460000

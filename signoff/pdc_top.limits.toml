@@ -62,3 +62,9 @@ against = "mean"
 [[goal]]
 figure = "bench_link_words_per_kcycle"   # one word per core cycle on the link
 min = 980
+
+# Outline at RTL freeze: four partitions of the 52% outline in a row along the south side with
+# channels of at most 30 um, and the top's band and VC SRAMs above them.
+[[goal]]
+figure = "die_area_um2"
+max = 8100000
