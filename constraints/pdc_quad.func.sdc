@@ -58,8 +58,10 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_cl
 # The same crossing has no hold relation.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 
-# Gray read pointers cross from core_clk into synchronizers on adc_clk, bound to one ADC period.
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
+# Gray read pointers cross from core_clk into synchronizers on adc_clk. A pointer can step at
+# consecutive core edges, so each bit is bound to one core period, the shorter of the two, and the
+# ADC side never sees it torn by more than one count.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
 # The same crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 

@@ -81,9 +81,9 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 # The same crossing has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 
-# The acknowledge, the core domain's alive flag and the read snapshot cross back, bound to one pclk
-# period.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+# The acknowledge, the core domain's alive flag and the read snapshot cross back. The core domain
+# changes them, and its period is the shorter, so every path is bound to one core period.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 # The same crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 

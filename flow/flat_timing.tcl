@@ -10,13 +10,10 @@ if {[info commands set_thread_count] ne ""} { set_thread_count 4 } else { sta::s
 # Stages from 8_cts on have a clock tree
 set tree_built [expr {$stage eq "final" || ([regexp {^(\d+)_} $stage -> number] && $number >= 8)}]
 
-# A routed level has its extracted SPEF beside the database, one per corner or else one for all.
-# Any other stage gets the placement estimate in flat/, written by the ESTIMATE run below.
+# A routed level has its extracted SPEF of each RC corner beside the database. Any other stage
+# gets the placement estimate in flat/, written by the ESTIMATE run below.
 proc spef_file {name} {
     if {$::stage ne "final"} { return build/$name/flat/$::stage.spef }
-    if {![file exists build/$name/final_$::corner.spef] && [file exists build/$name/final.spef]} {
-        return build/$name/final.spef
-    }
     return build/$name/final_$::corner.spef
 }
 
@@ -100,7 +97,7 @@ if {$mode eq "func" && [llength $partitions] && $core ne ""} {
         if {$adc eq ""} continue
         set_max_delay $core_period -ignore_clock_latency -from $adc -to $core
         set_false_path -hold -from $adc -to $core
-        set_max_delay [get_property $adc period] -ignore_clock_latency -from $core -to $adc
+        set_max_delay [expr {min($core_period, [get_property $adc period])}] -ignore_clock_latency -from $core -to $adc
         set_false_path -hold -from $core -to $adc
         set_max_delay $core_period -ignore_clock_latency -through [get_pins $instance/rst_n]
     }
