@@ -5,9 +5,9 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan \
+.PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
         test-early-quad test-early-top
-CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan \
+CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan test-floorplan-broken \
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
              scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken
 
@@ -39,7 +39,17 @@ test-equivalence: build/pdc_quad/7_detail_place.odb build/pdc_quad/1_synth.f $(E
 	$(call run_equivalence,build/pdc_quad/1_synth.ref.v,build/pdc_quad/7_detail_place.v,pdc_quad,build/pdc_quad/equivalence_placed,build/pdc_quad/synth_stages,$(pdc_quad_CLOCKS),$(pdc_quad_RESETS),build/pdc_quad/1_synth.f,)
 
 test-floorplan: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py
-	python3 flow/check_floorplan.py pdc_quad build/pdc_quad/7_detail_place.def
+	python3 flow/check_floorplan.py pdc_quad build/pdc_quad/7_detail_place.def build/pdc_quad/4_power_grid.def
+
+# The starting netlist on an outline 5% wider and taller: the check must fail on its utilization
+test-floorplan-broken: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py tests/cases/grow_outline.py
+	@mkdir -p build/ci/cases
+	python3 tests/cases/grow_outline.py build/pdc_quad/4_power_grid.def build/ci/cases/grown.def 1.05
+	python3 flow/check_floorplan.py pdc_quad build/pdc_quad/7_detail_place.def build/ci/cases/grown.def \
+	    > build/ci/cases/grown.log 2>&1; status=$$?; cat build/ci/cases/grown.log; \
+	    grep -q 'FAIL: starting utilization' build/ci/cases/grown.log && test $$status -eq 1 \
+	        || { echo "FAIL: the floorplan check passed a starting utilization outside its window"; exit 1; }
+	@echo "PASS: the floorplan check fails the grown outline"
 
 test-early-quad: build/pdc_quad/6_scan_stitch.odb
 	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad

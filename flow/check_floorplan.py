@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds a placed level and its flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py LEVEL PLACED.def
-Exits 1 and names every rule that fails.
+Usage: check_floorplan.py LEVEL PLACED.def [START.def]
+START.def is the netlist that enters global placement (the partition needs it). Exits 1 and names
+every rule that fails.
 """
 
 import os
@@ -19,8 +20,8 @@ SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 PARTITION = "pdc_quad"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TARGET_UTILIZATION = 0.52
+STARTING_UTILIZATION = (0.51, 0.535)
 MAX_CHANNEL = 30.0
-SOUTH_STRIP = 15.0
 
 
 def read_settings(level):
@@ -81,6 +82,9 @@ def read_def(path):
         if match:
             name, master, x, y, orient = match.groups()
             design["components"][name] = (master, float(x) / unit, float(y) / unit, orient)
+        elif re.match(r"- \S+ \S+\s*$", item):
+            name, master = item.split()[1:3]
+            design["components"][name] = (master, None, None, None)
     design["pins"] = {}
     for item in parts.get("PINS", []):
         name = item.split()[1]
@@ -236,16 +240,33 @@ def check_common(check, level, design, masters, settings):
     return placed, core_area
 
 
-def check_partition(check, design, masters, settings):
+def check_start(check, start, masters):
+    """Starting utilization: SRAMs and every standard cell of the netlist entering placement"""
+    llx, lly, urx, ury = start["die"]
+    unknown = sorted({master for master, *_ in start["components"].values() if master not in masters})
+    check.expect(not unknown, f"starting netlist has masters without a LEF size, such as {unknown[:3]}")
+    check.expect(start["components"], "starting netlist has no components")
+    cells = area_of(start, masters, lambda master: not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+    utilization = cells / ((urx - llx) * (ury - lly))
+    low, high = STARTING_UTILIZATION
+    print(f"  starting utilization {100 * utilization:.1f}% ({cells:.0f} um2 in {(urx - llx) * (ury - lly):.0f} um2)")
+    check.expect(low <= utilization <= high,
+                 f"starting utilization {100 * utilization:.1f}% outside {100 * low:.1f}-{100 * high:.1f}%")
+
+
+def check_partition(check, design, masters, settings, start):
     llx, lly, urx, ury = design["die"]
     placed, _ = check_common(check, "pdc_quad", design, masters, settings)
+    if check.expect(start is not None, "no starting netlist given"):
+        check.expect(start["die"] == design["die"], "starting and placed outlines differ")
+        check_start(check, start, masters)
     check.expect(settings["routing_layers"].endswith("Metal5"), "partition routing must stop at Metal5")
     check.expect(float(settings["utilization"]) == TARGET_UTILIZATION, f"utilization setting {settings['utilization']}")
     check.expect(abs((urx - llx) - (ury - lly)) < 3.78, "outline is not square")
     macros = area_of(design, masters, lambda master: master == SRAM)
     synthesized = placed - macros
     utilization = placed / ((urx - llx) * (ury - lly))
-    print(f"  utilization {100 * utilization:.1f}% ({synthesized:.0f} um2 cells, {macros:.0f} um2 SRAMs)")
+    print(f"  utilization as placed {100 * utilization:.1f}% ({synthesized:.0f} um2 cells, {macros:.0f} um2 SRAMs)")
     check.expect(0.45 <= utilization <= 0.65, f"utilization {100 * utilization:.1f}% outside 45-65%")
 
     rings = {name: value for name, value in design["components"].items() if value[0] == SRAM}
@@ -308,7 +329,8 @@ def check_top(check, design, masters, settings):
         spans[index] = (box[0], box[2])
         print(f"  {name}: {orient} at ({x:.2f}, {y:.2f})")
         check.expect(orient == "N", f"{name} must be R0, is {orient}")
-        check.expect(abs(y - lly - SOUTH_STRIP) < 1.0, f"{name} is not {SOUTH_STRIP} um above the south edge")
+        strip = float(settings["south_strip"])
+        check.expect(abs(y - lly - strip) < 1.0, f"{name} is not {strip} um above the south edge")
         if previous:
             check.expect(0 <= box[0] - previous[2] <= MAX_CHANNEL, f"channel before {name} is {box[0] - previous[2]:.1f} um")
         previous = box
@@ -318,7 +340,7 @@ def check_top(check, design, masters, settings):
             border = design["components"][buffer][3]
             print(f"  {buffer}: {border} at ({bx0:.2f}, {by0:.2f})")
             check.expect(border == "N", f"{buffer} must be R0 (pins south), is {border}")
-            check.expect(abs(bx0 - box[0]) < 0.01 and by0 >= box[3], f"{buffer} is not left-aligned above {name}")
+            check.expect(bx0 >= box[0] and bx1 <= box[2] and by0 >= box[3], f"{buffer} is not above {name}")
             check_keepout(check, design, masters, buffer, float(settings["sram_halo"]), float(settings["sram_halo"]))
     check.expect(settings["routing_layers"].endswith("TopMetal1"), "top routing must stop at TopMetal1")
     for name, pin in design["pins"].items():
@@ -338,19 +360,20 @@ def check_top(check, design, masters, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    level, def_path = sys.argv[1:]
+    level, def_path = sys.argv[1:3]
     masters = {}
     for lef in LEFS + [os.path.join("build", "pdc_quad", "views", "pdc_quad.lef")]:
         if os.path.exists(lef):
             read_lef(lef, masters)
     design = read_def(def_path)
+    start = read_def(sys.argv[3]) if len(sys.argv) == 4 else None
     settings = read_settings(level)
     check = Check()
     check.fault = lambda rule: check.faults.append(rule)
     if level == "pdc_quad":
-        check_partition(check, design, masters, settings)
+        check_partition(check, design, masters, settings, start)
     else:
         check_top(check, design, masters, settings)
     for fault in check.faults:

@@ -7,12 +7,20 @@ link_design $level
 read_constraints
 set block [ord::get_db_block]
 
-# Outline from the synthesized area
+# Outline from the starting netlist
+# Placement starts from the scan netlist, so each flop counts at the area of the scan flop that
+# will replace it (3_scan_swap), not at its own.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sg13g2_dfrbp(q?)_(\d)$} [$master getName] -> q_only drive]} {
+        set master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
+        incr flops
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -24,13 +32,12 @@ foreach inst [$block getInsts] {
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set row_height [expr {[[find_site $site] getHeight] / 1000.0}]
 set site_width [expr {[[find_site $site] getWidth] / 1000.0}]
-set rows [expr {int(ceil($side / $row_height))}]
 set margin_rows [expr {int(ceil($core_margin / $row_height))}]
-set width [expr {($rows + 2 * $margin_rows) * $row_height}]
+set width [expr {round($side / $row_height) * $row_height}]
 set height $width
 set core_width [expr {floor(($width - $core_margin) / $site_width) * $site_width}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um" \
-    $cell_area $macro_area $width $height]
+puts [format "Floorplan: cells %.0f um2 with %d scan flops, macros %.0f um2, outline %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $flops $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # The margin keeps the edge rails and their via stacks inside the die. The west side has none,
 # so that the SRAMs stand flush with the die's edge.
