@@ -10,6 +10,11 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set_thread_count 4
 
+# Sign-off's RC corners scale the extracted capacitance, and estimates and extraction here follow
+# them, so that repair sees sign-off's parasitics.
+set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+set session_corners {}
+
 source [file dirname [info script]]/$level.settings.tcl
 
 # Options that only the layout tool in use takes, kept with the other tool files by step
@@ -28,6 +33,7 @@ proc tool_options {step} {
 # With more than one corner, each gets its own timing views, and repair works on all of them.
 proc read_views {{corners slow_1p08V_125C}} {
     global platform sram_views sram_master
+    set ::session_corners $corners
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $sram_views/lef/$sram_master.lef
@@ -69,6 +75,52 @@ proc read_constraints {} {
     global platform
     read_sdc $::env(SDC)
     source $platform/setRC.tcl
+    scale_wire_capacitance
+}
+
+# The platform's wire capacitances again, scaled for each corner of the session
+proc scale_wire_capacitance {} {
+    set channel [open $::platform/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach corner $::session_corners {
+        set scale [dict get $::capacitance_scale $corner]
+        set where [expr {[llength $::session_corners] > 1 ? [list -corner $corner] : {}}]
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s.*-capacitance\s+(\S+)} $line -> kind capacitance]} continue
+            regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}]" scaled
+            eval $scaled $where
+        }
+    }
+}
+
+# One extraction, written again for each corner with sign-off's capacitance scale in its header,
+# and read at the corners of the session
+proc extract_corners {name} {
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::results/$name.spef
+    set channel [open $::results/$name.spef]
+    set text [read $channel]
+    close $channel
+    dict for {corner scale} $::capacitance_scale {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "$name.spef has no *C_UNIT 1 PF line"
+        }
+        set channel [open $::results/${name}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+    }
+    if {[llength $::session_corners] > 1} {
+        foreach corner $::session_corners {
+            read_spef -corner $corner $::results/${name}_$corner.spef
+        }
+    } else {
+        read_spef $::results/${name}_[lindex $::session_corners 0].spef
+    }
 }
 
 # Cells that repair and buffering must leave alone

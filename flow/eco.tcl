@@ -12,12 +12,7 @@ set_thread_count $route_threads
 set block [ord::get_db_block]
 
 # Extracted parasitics at each repair corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $results/$stage.before.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $results/$stage.before.spef
-}
+extract_corners $stage.before
 tee -file $reports/$stage.before.rpt -quiet {report_worst_slack -min -digits 3}
 tee -file $reports/$stage.before.rpt -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
@@ -47,7 +42,9 @@ global_route -start_incremental
 # Scan clock balance on the extracted parasitics
 # The tree's estimate misjudges the long scan_clk wires of the top by up to 0.6 ns, so the shift-mode
 # ECO measures each entry again and adds the buffers that its shortfall needs at once, counted
-# from the mean delay of the balance buffers already in place.
+# from the mean delay of the balance buffers already in place. A long new chain comes out slower
+# than that mean (7 buffers at a partition pin gave 0.2 ns more), so a second shift-mode round
+# (11_eco_scan_clock) measures once more and evens out what the first left.
 if {$mode eq "scan_shift"} {
     source [file dirname [info script]]/scan_balance.tcl
     set delays {}
@@ -109,11 +106,7 @@ detailed_route -output_drc $reports/$stage.drc.rpt \
     -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 check_antennas -report_file $reports/$stage.antenna.rpt
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $results/$stage.after.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $results/$stage.after.spef
-}
+extract_corners $stage.after
 tee -file $reports/$stage.after.rpt -quiet {report_worst_slack -min -digits 3}
 tee -file $reports/$stage.after.rpt -append -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/$stage.after.rpt -append -quiet {report_check_types -max_slew -max_capacitance -violators}

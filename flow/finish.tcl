@@ -3,14 +3,11 @@ source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
 read_views
-read_db $results/11_eco_shift.odb
+read_db $results/11_eco_scan_clock.odb
 read_constraints
 
-# Parasitics from the kit's one set of extraction rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+# Parasitics from the kit's one set of extraction rules, one file for each RC corner
+extract_corners final
 
 report_stage 11_finish extracted
 tee -file $reports/11_finish.rpt -append -quiet {report_clock_skew -digits 3}

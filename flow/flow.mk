@@ -72,7 +72,7 @@ $(1)-floorplan: build/$(1)/4_power_grid.odb
 $(1)-place: build/$(1)/7_detail_place.odb
 $(1)-pictures: build/flow/$(1).5_global_place.png build/flow/$(1).7_detail_place.png
 $(1)-check: build/$(1)/7_detail_place.odb flow/check_floorplan.py
-	python3 flow/check_floorplan.py $(1) build/$(1)/7_detail_place.def
+	python3 flow/check_floorplan.py $(1) build/$(1)/7_detail_place.def build/$(1)/4_power_grid.def
 $(1)-equivalence: build/$(1)/equivalence/report.json build/$(1)/equivalence_placed/report.json
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-pictures $(1)-check $(1)-equivalence
 endef
@@ -105,7 +105,7 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
 endef
 
 define finish_rules
-build/$(1)/stamps/final.sum: build/$(1)/11_eco_shift.odb flow/finish.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
+build/$(1)/stamps/final.sum: build/$(1)/11_eco_scan_clock.odb flow/finish.tcl $$($(1)_FLOW) $$($(1)_VIEWS) FORCE
 	$$(write_stamp)
 
 build/$(1)/final.odb: build/$(1)/stamps/final.sum
@@ -136,6 +136,7 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call stage_rules,$(level),10_detail_route,flow/detail_route.tcl,9_global_route))\
     $(eval $(call eco_rules,$(level),11_eco_func,func,10_detail_route))\
     $(eval $(call eco_rules,$(level),11_eco_shift,scan_shift,11_eco_func))\
+    $(eval $(call eco_rules,$(level),11_eco_scan_clock,scan_shift,11_eco_shift))\
     $(eval $(call finish_rules,$(level))))
 
 # Partition views for the top: LEF abstract, and one timing view per mode and corner, each in a

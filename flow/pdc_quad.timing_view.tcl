@@ -12,7 +12,7 @@ set timing_view 1
 set ::clock_tree_built [expr {$stage eq "final"}]
 read_constraints
 if {$stage eq "final"} {
-    read_spef $results/final.spef
+    read_spef $results/final_$corner.spef
 } else {
     estimate_parasitics -placement
 }

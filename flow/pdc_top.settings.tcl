@@ -69,8 +69,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route_threads 8
 
-# Routed ECO: margins over the Liberty limits and the hold aim, for what the extraction at
-# sign-off adds over the flow's own
+# Routed ECO: margins over the Liberty limits and the hold aim. Extraction here matches sign-off's
+# RC corners, so they cover the detailed route after the repair and the flat netlist, in which a
+# partition's hold reads a few ps worse than alone.
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.1
