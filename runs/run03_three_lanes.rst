@@ -20,5 +20,5 @@ detailed placement::
     0.763    18      u_vc_fetch1.fetch_pointer[7]$_DFF_PP0_/Q   u_vc_fetch1.fetch_pointer[9]$_DFF_PP0_/D
     1.161    0       u_vcbuf1.u_macro/B_DOUT[27]                u_vc_fetch1.capture_data[27]$_DFF_P_/D
 
-The timing target of this milestone (WNS no worse than -0.43 ns after placement) is met at both
+The placement target (WNS no worse than -0.43 ns after placement, 5% of the period) is met at both
 levels. The clock tree and routing have not been run.
