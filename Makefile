@@ -6,6 +6,7 @@ include flow/flow.mk
 include tests.mk
 include tests/checks.mk
 include flow/signoff_checks.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := gds
 

@@ -1,0 +1,134 @@
+# Hand-off views of both levels for chip integration, and the accuracy of the partition's views
+
+.PHONY: handoff model-accuracy
+
+ifndef HANDOFF_RULES
+
+# Both targets run in a make of their own, which knows no rule for the layout. A missing database
+# then stops them, where a rule of the flow would start the layout again.
+handoff model-accuracy:
+	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_RULES=1 $@
+
+else
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE handoff-current
+FORCE:
+
+HANDOFF := build/handoff
+HANDOFF_LEVELS := pdc_quad pdc_top
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func scan_shift
+# The finish stage writes final_CORNER.spef beside each database. SPEF_ROOT can name another
+# folder for a trial run, and the manifest then says where they came from.
+SPEF_ROOT ?= build
+# The run record that the layout belongs to, named in the manifests (for example HANDOFF_RUN="run 17")
+HANDOFF_RUN ?=
+PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),build/pdc_quad/views/pdc_quad_$(corner).lib \
+    build/pdc_quad/views/pdc_quad_shift_$(corner).lib)
+
+# Inputs
+# Every input is made by the layout flow; here a missing one fails with its name.
+LAYOUT_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.odb build/$(level)/final.def \
+    build/$(level)/final.gds build/$(level)/final.spef build/$(level)/final.v) \
+    build/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)
+CORNER_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(SPEF_ROOT)/$(level)/final_%.spef))
+$(LAYOUT_INPUTS):
+	@echo "FAIL: $@ is missing; the layout flow writes it" >&2; exit 1
+$(CORNER_SPEFS):
+	@echo "FAIL: $@ is missing; the finish stage writes it" >&2; exit 1
+
+# The stage stamps of both levels must match this checkout, or the views would describe a layout
+# of other sources.
+handoff-current:
+	@python3 flow/handoff.py current $(HANDOFF_LEVELS)
+
+# One level's files
+define handoff_level
+$(1)_HANDOFF := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v \
+    $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_shift_%.lib) \
+    $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF)/$(1)/constraints/pdc_common.sdc \
+    $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/constraints/$(1).%.sdc)
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds | handoff-current
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: build/$(1)/final.odb \
+        flow/handoff_abstract.tcl flow/common.tcl flow/$(1).settings.tcl $(if $(filter pdc_top,$(1)),build/pdc_quad/views/pdc_quad.lef) \
+        | handoff-current
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).func.sdc HANDOFF=$(HANDOFF)/$(1) \
+	    $$(call run_layout,flow/handoff_abstract.tcl,$(HANDOFF)/logs/$(1).abstract.log) \
+	    || { tail -20 $(HANDOFF)/logs/$(1).abstract.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(SPEF_ROOT)/$(1)/final_%.spef | handoff-current
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/constraints/%.sdc: constraints/%.sdc | handoff-current
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF) build/$(1)/final.def build/$(1)/final.spef flow/handoff.py FORCE
+	python3 flow/handoff.py manifest $(1) $(HANDOFF)/$(1) --spef-root $(SPEF_ROOT) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The partition's timing views are the flow's, which the top was built and signed off with.
+$(HANDOFF)/pdc_quad/pdc_quad_%.lib: build/pdc_quad/views/pdc_quad_%.lib | handoff-current
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The top's are written one mode and corner a session, each from that mode's constraints as
+# copied into the hand-off, so that those are seen to read where they lie.
+define top_view
+$(HANDOFF)/pdc_top/pdc_top_$(3)$(2).lib: build/pdc_top/final.odb $(SPEF_ROOT)/pdc_top/final_$(2).spef \
+        build/pdc_quad/views/pdc_quad_$(3)$(2).lib flow/handoff_timing_view.tcl flow/common.tcl \
+        flow/pdc_top.settings.tcl $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).sdc \
+        $(HANDOFF)/pdc_top/constraints/pdc_common.sdc | handoff-current
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=pdc_top RESULTS=build/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.func.sdc \
+	    HANDOFF=$(HANDOFF)/pdc_top VIEW_MODE=$(1) CORNER=$(2) \
+	    $$(call run_layout,flow/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
+	    || { tail -20 $(HANDOFF)/logs/pdc_top_$(3)$(2).log; exit 1; }
+	@test -s $$@ || { echo "FAIL: no $$@"; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call top_view,func,$(corner),))\
+    $(eval $(call top_view,scan_shift,$(corner),shift_)))
+
+handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/MANIFEST.txt)
+
+# Accuracy of the partition's views
+# The top is timed twice at each corner and mode: once with the partition's views, as sign-off
+# reads it, and once flat with the partition's netlist. Both read each level's extraction at the
+# corner's RC scale, from which the views were written, so that what differs is the model alone.
+ACCURACY := build/model_accuracy
+ACCURACY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+ACCURACY_INPUTS := build/pdc_top/final.odb build/pdc_top/final.v build/pdc_quad/final.v $(PARTITION_LIBS) flow/model_accuracy.tcl flow/flat_timing.tcl flow/common.tcl \
+    flow/pdc_top.settings.tcl constraints/pdc_common.sdc $(HANDOFF_MODES:%=constraints/pdc_top.%.sdc)
+
+define accuracy_run
+$(ACCURACY)/$(1)_$(2)_$(3).tsv: $(ACCURACY_INPUTS) build/pdc_top/final_$(3).spef build/pdc_quad/final_$(3).spef \
+        | handoff-current
+	@mkdir -p $(ACCURACY)
+	LEVEL=pdc_top RESULTS=build/pdc_top VIEW=$(1) MODE=$(2) CORNER=$(3) TOP_SPEF=build/pdc_top/final_$(3).spef \
+	    PARTITION_SPEF=build/pdc_quad/final_$(3).spef PATHS=$$@ \
+	    $$(call run_layout,flow/model_accuracy.tcl,$(ACCURACY)/$(1)_$(2)_$(3).log) \
+	    || { tail -20 $(ACCURACY)/$(1)_$(2)_$(3).log; exit 1; }
+	@test -s $$@ || { echo "FAIL: no $$@"; exit 1; }
+endef
+ACCURACY_TABLES :=
+$(foreach view,model flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(ACCURACY_CORNERS),\
+    $(eval $(call accuracy_run,$(view),$(mode),$(corner)))\
+    $(eval ACCURACY_TABLES += $(ACCURACY)/$(view)_$(mode)_$(corner).tsv))))
+
+$(ACCURACY)/accuracy.rst: $(ACCURACY_TABLES) flow/model_accuracy.py
+	python3 flow/model_accuracy.py $(ACCURACY) --corners $(ACCURACY_CORNERS) --modes $(HANDOFF_MODES)
+
+model-accuracy: $(ACCURACY)/accuracy.rst
+
+endif

@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+"""Checks and manifest of the hand-off views of a routed level."""
+
+import argparse
+import datetime
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+import klayout.db
+
+# Corner: nominal voltage, temperature and the capacitance scale of its RC corner
+CORNERS = {
+    "slow_1p08V_125C": (1.08, 125.0, 1.12),
+    "typ_1p20V_25C": (1.20, 25.0, 1.0),
+    "fast_1p32V_m40C": (1.32, -40.0, 0.88),
+}
+MODES = ["func", "scan_shift"]
+PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)\w*|\w*tap\w*")
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def utc(seconds):
+    return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.rstrip()
+
+
+# Stage stamps hold the checksums of each stage's inputs. Where all of them still match, the
+# databases were made from the sources of this checkout.
+def stale_inputs(level):
+    folder = f"build/{level}/stamps"
+    if not os.path.isdir(folder):
+        return None, [f"{folder} is missing"]
+    checked = 0
+    changed = []
+    for stamp in sorted(os.listdir(folder)):
+        if not stamp.endswith(".sum"):
+            continue
+        with open(os.path.join(folder, stamp)) as file:
+            for line in file:
+                recorded, path = line.split(None, 1)
+                path = path.strip()
+                checked += 1
+                if not os.path.exists(path):
+                    changed.append(f"{path} (in {stamp}) is missing")
+                elif sha256(path) != recorded:
+                    changed.append(f"{path} (in {stamp}) has changed")
+    return checked, changed
+
+
+# Netlist
+
+def netlist_ports(path, module):
+    text = open(path).read()
+    body = re.search(rf"^module {module}\b(.*?)^endmodule", text, re.S | re.M)
+    if not body:
+        raise SystemExit(f"FAIL: {path} has no module {module}")
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);",
+                                              body.group(1), re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    return ports
+
+
+def netlist_instances(path, module):
+    text = open(path).read()
+    body = re.search(rf"^module {module}\b.*?\);(.*?)^endmodule", text, re.S | re.M).group(1)
+    instances = []
+    for statement in body.split(";"):
+        match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(", statement)
+        if match and match.group(1) not in ("input", "output", "inout", "wire", "assign"):
+            instances.append((match.group(1), match.group(2), statement))
+    return instances
+
+
+def def_components(path):
+    counts = {}
+    die = None
+    with open(path) as file:
+        inside = False
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                unit = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0]) / unit, (numbers[3] - numbers[1]) / unit
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                master = line.split()[2]
+                counts[master] = counts.get(master, 0) + 1
+    return counts, die
+
+
+# LEF abstract
+
+def read_lef(path):
+    macro = {"pins": {}, "obstructions": set()}
+    pin = None
+    section = None
+    with open(path) as file:
+        for line in file:
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = macro["pins"].setdefault(words[1], {"layers": set(), "shapes": 0})
+                section = "pin"
+            elif words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "END" and len(words) > 1 and pin is not None and section == "pin":
+                if words[1] != "PORT":
+                    section = None
+            elif words[0] == "DIRECTION" and section == "pin":
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE" and section == "pin":
+                pin["use"] = words[1]
+            elif words[0] == "LAYER" and section == "pin":
+                pin["layers"].add(words[1])
+            elif words[0] in ("RECT", "POLYGON") and section == "pin":
+                pin["shapes"] += 1
+            elif words[0] == "LAYER" and section == "obs":
+                macro["obstructions"].add(words[1])
+    return macro
+
+
+# Liberty timing view
+
+def read_liberty(path):
+    text = open(path).read()
+    view = {
+        "library": re.search(r"^library\s*\(\s*\"?([\w.]+)", text, re.M).group(1),
+        "cell": re.search(r"^\s*cell\s*\(\s*\"?(\w+)", text, re.M).group(1),
+        "voltage": float(re.search(r"nom_voltage\s*:\s*([-\d.]+)", text).group(1)),
+        "temperature": float(re.search(r"nom_temperature\s*:\s*([-\d.]+)", text).group(1)),
+        "supplies": set(re.findall(r"pg_pin\s*\(\s*\"?(\w+)", text)),
+        "pins": {},
+    }
+    braces = re.compile(r"[{}]")
+    for match in re.finditer(r"^\s*pin\s*\(\s*\"([^\"]+)\"\s*\)\s*\{", text, re.M):
+        depth = 1
+        at = match.end()
+        while depth:
+            brace = braces.search(text, at)
+            depth += 1 if brace.group() == "{" else -1
+            at = brace.end()
+        block = text[match.end():at]
+        view["pins"][match.group(1)] = {
+            "direction": re.search(r"direction\s*:\s*(\w+)", block).group(1),
+            "arcs": re.findall(r"timing_type\s*:\s*(\w+)", block),
+        }
+    return view
+
+
+# SPEF
+
+def read_spef(path):
+    header = {}
+    nets = 0
+    with open(path) as file:
+        for line in file:
+            if line.startswith("*D_NET"):
+                nets += 1
+            elif not nets and line.startswith(("*DESIGN ", "*C_UNIT ")):
+                key, value = line.split(None, 1)
+                header[key] = value.strip().strip('"')
+    return header, nets
+
+
+def compact(names):
+    """Bits of a bus in a row as one range, for example apb_pwdata[16:31]."""
+    buses = {}
+    for name in names:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        key, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses.setdefault(key, []).append(bit)
+    parts = []
+    for key in sorted(buses):
+        bits = sorted(bit for bit in buses[key] if bit is not None)
+        if not bits:
+            parts.append(key)
+            continue
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            parts.append(f"{key}[{start}]" if start == previous else f"{key}[{start}:{previous}]")
+            if bit is not None:
+                start = previous = bit
+    return ", ".join(parts)
+
+
+class Checks:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def judge(self, good, what, text):
+        self.lines.append(f"{'PASS' if good else 'FAIL'} {what}: {text}")
+        if not good:
+            self.failed += 1
+
+
+def check_level(level, folder, spef_sources):
+    checks = Checks()
+    notes = []
+    netlist = f"{folder}/{level}.v"
+    ports = netlist_ports(netlist, level)
+    signals = {name: direction for name, direction in ports.items() if name not in SUPPLIES}
+    components, die = def_components(f"build/{level}/final.def")
+
+    # Netlists
+    integration = netlist_instances(netlist, level)
+    lvs = netlist_instances(f"{folder}/{level}.lvs.v", level)
+    lvs_ports = netlist_ports(f"{folder}/{level}.lvs.v", level)
+    physical = sum(count for master, count in components.items() if PHYSICAL_ONLY.fullmatch(master))
+    leaked = sum(1 for cell, _, _ in integration if PHYSICAL_ONLY.fullmatch(cell))
+    supply_ports = sorted(set(SUPPLIES) & set(ports))
+    checks.judge(leaked == 0 and not supply_ports, f"{level}.v",
+                 f"{len(integration)} instances, {leaked} physical-only, {len(signals)} ports, "
+                 f"supply ports {', '.join(supply_ports) or 'none'}")
+    lvs_physical = sum(1 for cell, _, _ in lvs if PHYSICAL_ONLY.fullmatch(cell))
+    unsupplied = [name for _, name, text in lvs if not ("VDD" in text and "VSS" in text)]
+    checks.judge(len(lvs) == sum(components.values()) and lvs_physical == physical
+                 and len(lvs) - len(integration) == physical and not unsupplied
+                 and set(SUPPLIES) <= set(lvs_ports),
+                 f"{level}.lvs.v",
+                 f"{len(lvs)} instances as the DEF's {sum(components.values())} components, of which "
+                 f"{lvs_physical} physical-only (DEF {physical}), {len(lvs) - len(integration)} more than "
+                 f"{level}.v, {len(unsupplied)} without VDD and VSS, ports VDD and VSS")
+
+    # Abstract
+    lef = read_lef(f"{folder}/{level}.lef")
+    lef_signals = {name: pin for name, pin in lef["pins"].items() if pin.get("use") == "SIGNAL"}
+    missing = sorted(set(signals) - set(lef_signals))
+    extra = sorted(set(lef_signals) - set(signals))
+    turned = sorted(name for name in set(signals) & set(lef_signals)
+                    if lef_signals[name].get("direction") != signals[name])
+    bare = sorted(name for name, pin in lef["pins"].items() if not pin["shapes"])
+    layers = sorted({layer for pin in lef_signals.values() for layer in pin["layers"]})
+    checks.judge(not (missing or extra or turned or bare), f"{level}.lef pins",
+                 f"{len(lef_signals)} signal pins on {', '.join(layers)}, against {len(signals)} netlist ports"
+                 + "".join(f"; {label} {', '.join(names[:5])}" for label, names in
+                           (("missing", missing), ("extra", extra), ("direction differs", turned),
+                            ("without shapes", bare)) if names))
+    for supply, use in SUPPLIES.items():
+        pin = lef["pins"].get(supply, {})
+        checks.judge(pin.get("use") == use and pin.get("shapes", 0) > 0, f"{level}.lef {supply}",
+                     f"USE {pin.get('use', 'none')}, {pin.get('shapes', 0)} shapes on "
+                     f"{', '.join(sorted(pin.get('layers', []))) or 'no layer'}")
+    checks.judge(lef.get("name") == level and lef.get("size") == die and lef["obstructions"],
+                 f"{level}.lef outline",
+                 f"MACRO {lef.get('name')}, SIZE {lef.get('size')[0]:g} by {lef.get('size')[1]:g} um "
+                 f"(DEF die {die[0]:g} by {die[1]:g}), obstructions on {', '.join(sorted(lef['obstructions']))}")
+
+    # The top was built and signed off with the partition's abstract of the flow, so the hand-off
+    # must carry the same one.
+    flow_lef = f"build/{level}/views/{level}.lef"
+    if os.path.exists(flow_lef):
+        same = [line for line in open(flow_lef) if not line.startswith("#")] == \
+               [line for line in open(f"{folder}/{level}.lef") if not line.startswith("#")]
+        checks.judge(same, f"{level}.lef source", f"{'the same as' if same else 'differs from'} {flow_lef}")
+
+    # Timing views
+    unconstrained = {}
+    for mode in MODES:
+        for corner, (voltage, temperature, _) in CORNERS.items():
+            name = f"{level}_{corner}" if mode == "func" else f"{level}_shift_{corner}"
+            view = read_liberty(f"{folder}/{name}.lib")
+            arcs = {}
+            for pin in view["pins"].values():
+                for arc in pin["arcs"]:
+                    arcs[arc] = arcs.get(arc, 0) + 1
+            missing = sorted(set(signals) - set(view["pins"]))
+            extra = sorted(set(view["pins"]) - set(signals))
+            turned = sorted(name for name in set(signals) & set(view["pins"])
+                            if view["pins"][name]["direction"] != signals[name])
+            without = sorted(name for name, pin in view["pins"].items() if not pin["arcs"])
+            good = (view["library"] == name and view["cell"] == level and view["supplies"] == set(SUPPLIES)
+                    and abs(view["voltage"] - voltage) < 1e-6 and abs(view["temperature"] - temperature) < 1e-6
+                    and not (missing or extra or turned)
+                    and arcs.get("setup_rising", 0) and arcs.get("hold_rising", 0) and arcs.get("rising_edge", 0))
+            counts = ", ".join(f"{count} {arc}" for arc, count in sorted(arcs.items()))
+            checks.judge(good, f"{name}.lib",
+                         f"cell {view['cell']} at {view['voltage']:g} V and {view['temperature']:g} C, "
+                         f"{len(view['pins'])} pins as the netlist's ports, supplies {', '.join(sorted(view['supplies']))}; "
+                         f"arcs {counts}; {len(without)} pins without arcs"
+                         + "".join(f"; {label} {', '.join(names[:5])}" for label, names in
+                                   (("missing", missing), ("extra", extra), ("direction differs", turned)) if names))
+            if without:
+                unconstrained.setdefault((mode, compact(without)), []).append(corner)
+
+    for (mode, names), corners in unconstrained.items():
+        notes.append(f"Pins without arcs in the {mode} views ({', '.join(corners)}): {names}")
+
+    # Parasitics
+    _, nominal_nets = read_spef(f"build/{level}/final.spef")
+    for corner, (_, _, scale) in CORNERS.items():
+        header, nets = read_spef(f"{folder}/{level}_{corner}.spef")
+        unit = header.get("*C_UNIT", "")
+        words = unit.split()
+        scaled = len(words) == 2 and words[1] == "PF" and re.fullmatch(r"\d+(\.\d*)?", words[0]) and float(words[0]) == scale
+        good = header.get("*DESIGN") == level and scaled and nets == nominal_nets
+        checks.judge(good, f"{level}_{corner}.spef",
+                     f"DESIGN {header.get('*DESIGN')}, C_UNIT {unit}, {nets} nets (final.spef {nominal_nets}), "
+                     f"from {spef_sources[corner]}")
+    if any(not source.startswith(f"build/{level}/") for source in spef_sources.values()):
+        notes.append(f"The SPEF files were taken from {os.path.dirname(spef_sources[corner])}, "
+                     f"not from the finish stage in build/{level}.")
+
+    # Layout
+    layout = klayout.db.Layout()
+    layout.read(f"{folder}/{level}.gds")
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.top_cell().dbbox()
+    checks.judge(tops == [level] and box.left <= 0 and box.bottom <= 0
+                 and box.right >= die[0] and box.top >= die[1], f"{level}.gds",
+                 f"top cell {', '.join(tops)}, extent ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um "
+                 f"over the die of {die[0]:g} by {die[1]:g}")
+    if box.left < 0 or box.bottom < 0 or box.right > die[0] or box.top > die[1]:
+        notes.append(f"{level}.gds reaches beyond the die outline: ({box.left:g}, {box.bottom:g}) to "
+                     f"({box.right:g}, {box.top:g}) um")
+
+    # Constraints
+    common = f"{folder}/constraints/pdc_common.sdc"
+    same = sha256(common) == sha256("constraints/pdc_common.sdc")
+    checks.judge(same, "constraints/pdc_common.sdc", f"{'as' if same else 'differs from'} constraints/pdc_common.sdc")
+    for mode in MODES:
+        copy = f"{folder}/constraints/{level}.{mode}.sdc"
+        same = sha256(copy) == sha256(f"constraints/{level}.{mode}.sdc")
+        sources = []
+        unresolved = []
+        for source in re.findall(r"^\s*source\s+(.*)$", open(copy).read(), re.M):
+            beside = re.search(r"\]\s+(\S+)\]\s*$", source)
+            path = os.path.join(os.path.dirname(copy), beside.group(1)) if beside else source.strip()
+            sources.append(f"{beside.group(1)} beside it" if beside else path)
+            if not os.path.exists(path):
+                unresolved.append(path)
+        checks.judge(same and not unresolved, f"constraints/{level}.{mode}.sdc",
+                     f"{'as' if same else 'differs from'} constraints/{level}.{mode}.sdc; sources "
+                     f"{', '.join(sources) or 'nothing'}" + (f"; missing {', '.join(unresolved)}" if unresolved else ""))
+    return checks, notes
+
+
+CORNER_NAMES = "|".join(CORNERS)
+DESCRIPTIONS = [
+    (r"\.gds$", "layout"),
+    (r"\.lef$", "abstract: pins, obstructions, supply pins"),
+    (r"\.lvs\.v$", "netlist for LVS, with fillers, antenna diodes and supplies"),
+    (r"\.v$", "netlist for integration, without physical-only cells"),
+    (rf"_shift_({CORNER_NAMES})\.lib$", "timing view, shift mode, {0}"),
+    (rf"_({CORNER_NAMES})\.lib$", "timing view, functional mode, {0}"),
+    (rf"_({CORNER_NAMES})\.spef$", "parasitics, RC corner of {0}"),
+    (r"pdc_common\.sdc$", "constraints common to both modes, sourced by the others"),
+    (r"\.(\w+)\.sdc$", "constraints of mode {0}"),
+]
+
+
+def describe(name):
+    for pattern, text in DESCRIPTIONS:
+        match = re.search(pattern, name)
+        if match:
+            return text.format(*match.groups())
+    return ""
+
+
+def manifest(level, folder, spef_sources, run=""):
+    checks, notes = check_level(level, folder, spef_sources)
+    head = git("rev-parse", "HEAD").strip()
+    changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
+    checked, stale = stale_inputs(level)
+    database = f"build/{level}/final.odb"
+    lines = [f"{level} hand-off", "=" * len(f"{level} hand-off"), ""]
+    lines.append(f"Commit {head}" + (f", with uncommitted changes in {', '.join(changed)}" if changed
+                                    else ", clean working tree"))
+    lines.append(f"Written {utc(datetime.datetime.now().timestamp())} by make handoff.")
+    lines.append("")
+    lines.append("Layout run" + (f" ({run})" if run else ""))
+    lines.append(f"    {database} of {utc(os.path.getmtime(database))}, from the finish stage "
+                 f"(build/{level}/11_finish.log)")
+    if stale:
+        lines.extend(f"    FAIL {item}" for item in stale)
+    else:
+        lines.append(f"    All {checked} inputs recorded in build/{level}/stamps match this checkout.")
+    lines.append("")
+    lines.append("Files")
+    files = []
+    for root, _, names in os.walk(folder):
+        for name in names:
+            if name != "MANIFEST.txt":
+                files.append(os.path.relpath(os.path.join(root, name), folder))
+    width = max(len(name) for name in files)
+    for name in sorted(files):
+        path = os.path.join(folder, name)
+        lines.append(f"    {name:<{width}}  {os.path.getsize(path):>10}  {sha256(path)}  {describe(name)}")
+    lines.append("")
+    lines.append("Checks")
+    lines.extend(f"    {line}" for line in checks.lines)
+    if notes:
+        lines.append("")
+        lines.append("Notes")
+        lines.extend(f"    {note}" for note in notes)
+    lines.append("")
+    lines.append("Constraints")
+    lines.append(f"    Read constraints/{level}.MODE.sdc from its folder here, so that it finds pdc_common.sdc")
+    lines.append("    beside it. It also sources /opt/signoff/sdc.tcl for at_mean_arrival, which measures the")
+    lines.append("    clock tree: read the parasitics first and set ::clock_tree_built to 1 before read_sdc.")
+    with open(f"{folder}/MANIFEST.txt", "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print("\n".join(checks.lines))
+    failed = checks.failed + len(stale)
+    print(f"{level}: {len(checks.lines) - checks.failed} passed, {failed} failed; {folder}/MANIFEST.txt")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    current = commands.add_parser("current", help="fail unless the databases come from this checkout")
+    current.add_argument("levels", nargs="+")
+    written = commands.add_parser("manifest", help="check a level's views and write its manifest")
+    written.add_argument("level")
+    written.add_argument("folder")
+    written.add_argument("--spef-root", default="build")
+    written.add_argument("--run", default="", help="name of the run record, as in runs/index.rst")
+    args = parser.parse_args()
+
+    if args.command == "current":
+        status = 0
+        for level in args.levels:
+            checked, stale = stale_inputs(level)
+            for item in stale:
+                print(f"FAIL: {level}: {item}; rerun the layout flow (make gds) first")
+            if stale:
+                status = 1
+            else:
+                print(f"{level}: all {checked} stage inputs match this checkout")
+        return status
+
+    sources = {corner: f"{args.spef_root}/{args.level}/final_{corner}.spef" for corner in CORNERS}
+    return manifest(args.level, args.folder, sources, args.run)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,23 @@
+# Abstract and netlists of a routed level for chip integration
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage final
+set out $::env(HANDOFF)
+file mkdir $out
+write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+# Integration takes the netlist without fillers and antenna diodes, LVS the one with them and the
+# supplies. The kit has no tap cells and the flow places no decap, but their patterns stay in the
+# list, so that a new fill list never brings them into the integration netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        foreach pattern {sg13g2_fill_* sg13g2_decap_* sg13g2_antenna* *tap*} {
+            if {[string match $pattern $name]} { lappend physical_only $name }
+        }
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $out/$level.v
+write_verilog -include_pwr_gnd $out/$level.lvs.v
