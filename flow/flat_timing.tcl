@@ -258,6 +258,39 @@ if {!$propagated} {
     puts $out "\nClocks are ideal before the tree, so hold is reported but not judged."
 }
 
+# Reset release
+# Recovery and removal of each clock's registers from its own release registers, with the arrival
+# at the worst reset pin and the cells between the release register and that pin. Paths from the
+# reset of another domain are its asynchronous assertion, which the crossings bound.
+if {$mode eq "func"} {
+    puts $out "\nReset release by clock: slack, arrival at the reset pin and cells on the path"
+    puts $out "   clock      check     slack  arrival  cells  startpoint -> endpoint"
+    foreach clock [all_clocks] {
+        set pins [all_registers -clock $clock -async_pins]
+        if {![llength $pins]} continue
+        foreach side {max min} check {recovery removal} {
+            set paths [find_timing_paths -path_delay $side -from $clock -to $pins -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} {
+                puts $out [format "   %-10s %-8s  none" [get_name $clock] $check]
+                continue
+            }
+            set path [lindex $paths 0]
+            set points [get_property $path points]
+            set cells {}
+            foreach point $points {
+                set instance [[get_property $point pin] instance]
+                if {$instance ne "NULL"} { lappend cells [get_full_name $instance] }
+            }
+            set cells [lsort -unique $cells]
+            set ends [expr {[get_property [get_property $path startpoint] is_port] ? 1 : 2}]
+            puts $out [format "   %-10s %-8s %7.3f %8.3f %6d  %s -> %s" [get_name $clock] $check \
+                [get_property $path slack] [get_property [lindex $points end] arrival] \
+                [expr {[llength $cells] - $ends}] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
 # Partition boundary
 # Register to register paths out of each partition into the top and back, which neither level
 # times alone: the packet, event and configuration pins and the reset. The clock, scan, test and

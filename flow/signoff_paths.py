@@ -5,7 +5,8 @@ Usage: signoff_paths.py SIGNOFF_FOLDER [COUNT]
 
 Reads timing/MODE/CORNER/setup.rpt and hold.rpt under SIGNOFF_FOLDER (build/signoff/LEVEL) and
 prints, per mode, the COUNT (default 5) worst setup and hold paths over all corners, then the
-worst recovery and removal slack per capture clock and corner, as reStructuredText tables.
+worst recovery and removal slack per capture clock and corner, with the data arrival time of
+that path from the launching edge (clock latency included), as reStructuredText tables.
 Logic depth counts the cells between the launching register (or input port) and the endpoint,
 and in brackets those that are not buffers, inverters or delay cells. Exits 1 if a folder, a
 report or a path cannot be read.
@@ -43,6 +44,9 @@ def parse_path(text, where):
     cells = [CELL.search(line) for line in lines[first + 1:]]
     cells = [match.group(2) for match in cells if match][:-1]
     capture = re.search(r"clock (\S+)", kind.group(1))
+    arrival_time = re.search(r"^\s*(-?\d+\.\d+)\s+data arrival time", text, re.M)
+    if not arrival_time:
+        fail(f"{where}: a path without data arrival time")
     return {
         "start": start.group(1),
         "end": end.group(1),
@@ -52,6 +56,7 @@ def parse_path(text, where):
         "slack": float(slack.group(1)),
         "depth": len(cells),
         "logic": sum(1 for cell in cells if not REPEATERS.match(cell)),
+        "arrival": float(arrival_time.group(1)),
     }
 
 
@@ -111,11 +116,11 @@ def main(argv):
                     if key not in worst or path["slack"] < worst[key]["slack"]:
                         worst[key] = path
             if worst:
-                rows = [(capture, corner, f"{path['slack']:.3f}", f"{path['depth']} ({path['logic']})", path["start"], path["end"])
-                        for (capture, corner), path in sorted(worst.items())]
+                rows = [(capture, corner, f"{path['slack']:.3f}", f"{path['arrival']:.3f}", f"{path['depth']} ({path['logic']})",
+                         path["start"], path["end"]) for (capture, corner), path in sorted(worst.items())]
                 print(f"Worst {word} per clock and corner")
                 print()
-                print(table(("Clock", "Corner", "Slack", "Depth", "Start", "End"), rows))
+                print(table(("Clock", "Corner", "Slack", "Arrival", "Depth", "Start", "End"), rows))
                 print()
     return 0
 
