@@ -30,7 +30,7 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 15  49f0083 bench    workload, 12 seeds --        --       --          --       --    --
 16  4c419af pdc_quad sign-off PASS      +1.424    0        +0.111      1        0     1,257,800
 16  4c419af pdc_top  sign-off PASS      +0.942    0        +0.066      4        0     6,998,486
-17  a225841 pdc_quad sign-off PASS      +1.193    0        +0.118      1        0     1,388,100
+17  a225841 pdc_quad sign-off PASS      +1.193    0        +0.118      1        0     1,388,125
 17  a225841 pdc_top  sign-off PASS      +0.695    0        +0.088      4        0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
