@@ -2,12 +2,12 @@ Rosebud-PDC interface specification
 ===================================
 
 Rosebud-PDC takes the samples of four detector quadrants, each with eight
-column-ADC channels, codes them losslessly in blocks of 16 samples and sends
-the packets as frames on four virtual channels (VCs) of a two-lane SpaceFibre
-link. VC ``q`` carries the packets of quadrant ``q``. This page defines what is
-seen at the ports and in the registers of the top ``pdc_top`` and of the
-partition ``pdc_quad``, fully enough to build a testbench from it. The plan
-(doc/plan.rst) gives the structure behind it.
+column-ADC channels, codes them losslessly in blocks of 16 samples and sends the
+packets as frames on four virtual channels (VCs) of a two-lane SpaceFibre link.
+VC ``q`` carries the packets of quadrant ``q``. This page defines what is seen
+at the ports and in the registers of the top ``pdc_top`` and of the partition
+``pdc_quad``, fully enough to build a testbench from it. The structure behind it
+is described in the Rosebud-PDC plan.
 
 Times are given in rising edges of the named clock. "Edge k" of a clock is its
 k-th rising edge, counted from the edge named in the text. All ports are
@@ -104,8 +104,8 @@ scan_out[3:0]       out scan   chain outputs
 =================== === ====== ===========================================
 
 Every ``pkt_``, ``cfg_`` and ``evt_`` signal is registered on both sides of the
-boundary. A word is transferred at every edge at which ``pkt_valid`` is 1: the
-top never stalls a word once presented. Flow control is by ``pkt_ready``,
+boundary. A word is transferred at every edge at which ``pkt_valid`` is 1. The
+top never stalls a word once it is presented. Flow control is by ``pkt_ready``,
 which the partition registers. The partition presents a new word at edge
 ``t + 1`` only if ``pkt_ready`` was 1 at edge ``t``, so at most two words
 follow the edge at which ``pkt_ready`` falls. The top holds ``pkt_ready`` at 1
@@ -119,12 +119,12 @@ ADC input
 A word is taken at every ``adc_clk`` edge at which ``adc_valid`` is 1. It
 holds two consecutive samples of channel ``adc_channel``, ``adc_sample0``
 first. A channel's words form blocks of 8 words (16 samples) in arrival
-order: the first word of a channel after its partition's reset opens block 0,
+order. The first word of a channel after its partition's reset opens block 0,
 and every 8th word after it opens the next block. Words of different channels
 may interleave in any order.
 
 Each channel has a ring of 16 blocks. At the first word of a block the
-partition decides whether the block is admitted: it is admitted only if the
+partition decides whether the block is admitted. It is admitted only if the
 channel's ring has a free block slot, which is the case while fewer than 16
 blocks of that channel are waiting or being read. A block that is not
 admitted is dropped whole (all 8 words), and its block number is still used.
@@ -145,14 +145,14 @@ For ``i`` = 1 to 15 the prediction is ``p = x[i-1]``, the residual
 
 which lies in 0 to 16383. For a split ``k`` (0 to 13) the block costs
 ``C(k) = sum over i of ((m[i] >> k) + 1 + k)`` bits, and without compression
-210 bits. The option is the smallest ``k`` with the least ``C(k)``; if that
+210 bits. The option is the smallest ``k`` with the least ``C(k)``. If that
 ``C(k)`` is 210 or more, the block is sent without compression (option 15).
 Option 14 is never sent. For example, a block whose samples all equal 5000
 has every ``m[i]`` = 0, ``C(0)`` = 15, and goes out with option 0 in a
 29-bit payload.
 
 The payload is a bit string sent from bit 31 of the first payload word
-downwards and zero-padded to a whole word: the 14-bit reference, most
+downwards and zero-padded to a whole word. It holds the 14-bit reference, most
 significant bit first, then for each ``i`` in order either ``m[i] >> k``
 zeros, a one and the ``k`` low bits of ``m[i]`` (most significant first), or,
 without compression, the 14 bits of ``m[i]``. The payload is
@@ -193,7 +193,7 @@ but for the ring exception below, a watermark of 0 always serves the fullest
 channel first and a watermark of 17 or more never does. Round-robin takes the
 lowest-numbered eligible channel above the channel last given to a lane, or
 else the lowest-numbered eligible channel, and starts from channel 0 after
-reset. The choice has no ageing: while other channels stay at or above the
+reset. The choice has no ageing. While other channels stay at or above the
 watermark, a channel below it can wait without bound.
 
 The ring ports add one exception. Channels 0 to 3 are read through one port
@@ -209,7 +209,7 @@ alone. For example, with ``cfg_watermark`` = 8, 12 blocks waiting in channel
 of channels 1 and 3 with no further block given to them, the lane is given a
 block of channel 5. With fewer than three lanes the exception never applies.
 
-A channel's blocks may be coded by several lanes at once; their packets
+A channel's blocks may be coded by several lanes at once, and their packets
 still leave in order. The waiting counts, the lanes and their order are not
 seen at the ports, so at the ports the channel choice shows only in the
 coded rate and in which channels overflow. The testbench checks the order of
@@ -250,7 +250,7 @@ A word is transferred at every ``core_clk`` edge at which ``link_valid`` and
 ``link_valid`` is 1 and ``link_ready`` is 0, and loads the next word, or
 ``link_valid`` = 0, at every edge at which ``link_ready`` is 1 or
 ``link_valid`` is 0. So ``link_ready`` may wait for ``link_valid``. Words of one
-frame are contiguous: from a frame's header to its last word ``link_valid``
+frame are contiguous. From a frame's header to its last word ``link_valid``
 stays 1 and only that frame's words are presented. A low ``link_ready`` is a
 retry stall and holds the presented word for as long as it lasts.
 
@@ -263,27 +263,29 @@ Credits and grant
 -----------------
 
 A 1 on ``link_credit[v]`` at an edge gives VC ``v`` one frame credit. Credit
-counts are 8 bits, start at 0 after chip reset and saturate at 255; strobes on
+counts are 8 bits, start at 0 after chip reset and saturate at 255. Strobes on
 several VCs in one cycle all count. Starting a frame takes one credit. A
 strobe and a grant of the same VC in one cycle leave the count unchanged.
 
-A VC is granted its next frame when it has a frame ready and a credit, the
-frame builder has passed the last word of the previous frame to the link
-port, ``link_lanes`` is not 0, and no retry stall was seen at the previous
-edge. The link port holds up to four words ahead of the output register, so
-without retry stalls the grant comes while the previous frame's last words
-are still on their way, and the next header follows its last word without a
-gap. Retry stalls hold those words, and the grant can then come many cycles
-before the previous frame's last word is presented.
-Among the VCs that qualify, a VC with its restart flag set wins first; then a
-VC whose buffer holds at least ``VC_WATERMARK`` words; ties go round-robin
-from the last VC granted. Lane count 0 means the link is down: no frame is
-granted, and a frame already granted finishes as ``link_ready`` allows, even
-if the lane count fell to 0 before its header was presented. At the ports,
-``link_lanes`` was therefore not 0 at some edge from the first presentation
-of the fifth link word before the previous frame's last word up to the third
-edge before the header is presented. After an idle link that is the third
-edge before the header.
+A VC is granted its next frame when it has a frame ready and a credit, the frame
+builder has passed the last word of the previous frame to the link port,
+``link_lanes`` is not 0, and no retry stall was seen at the previous edge. The
+link port holds up to four words ahead of the output register, so without retry
+stalls the grant comes while the previous frame's last words are still on their
+way, and the next header follows its last word without a gap. Retry stalls hold
+those words, and the grant can then come many cycles before the previous frame's
+last word is presented.
+
+Among the VCs that qualify, a VC with its restart flag set wins first, then a
+VC whose buffer holds at least ``VC_WATERMARK`` words. Ties go round-robin from
+the last VC granted.
+
+A lane count of 0 means the link is down. No frame is then granted, and a frame
+already granted finishes as ``link_ready`` allows, even if the lane count fell
+to 0 before its header was presented. At the ports, ``link_lanes`` was therefore
+not 0 at some edge from the first presentation of the fifth link word before the
+previous frame's last word up to the third edge before the header is presented.
+After an idle link that is the third edge before the header.
 
 The grant is made in the cycle after a credit is registered. With a credit
 strobe sampled at edge ``k`` into the port register, a frame ready and the
@@ -309,8 +311,8 @@ rst_n           top core domain, and     everything but the APB slave: control
 presetn         pclk domain              APB slave only: ``apb_prdata`` and
                                          ``apb_pslverr`` to 0. Control registers,
                                          counters and streams are untouched
-quad_rst_n[q]   core and adc domain of   partition ``q`` flushes; see Quadrant
-(internal)      partition ``q``          enable
+quad_rst_n[q]   core and adc domain of   partition ``q`` flushes (see Quadrant
+(internal)      partition ``q``          enable)
 =============== ======================== =========================================
 
 Release latencies, counted as above:
@@ -324,7 +326,7 @@ ADC word after ``rst_n`` rises          ``adc_clkQ`` edge 4 after the partition'
                                         after ``rst_n``
 ADC word after a quadrant restart       ``adc_clkQ`` edge 4 after ``quad_rst_n[q]``
                                         rises
-APB transfer after ``presetn`` rises    ``pclk`` edge 4; a transfer started earlier
+APB transfer after ``presetn`` rises    ``pclk`` edge 4. A transfer started earlier
                                         waits with ``apb_pready`` low
 APB transfer during ``rst_n`` low       waits with ``apb_pready`` low and is carried
                                         out once the core domain is out of reset
@@ -344,7 +346,7 @@ Writing 0 to ``QUAD_ENABLE[q]`` stops quadrant ``q`` in this order:
    and ``evt_`` pulses of partition ``q``. A packet whose words were partly
    taken is discarded.
 2. Two edges later ``quad_rst_n[q]`` falls, and partition ``q`` is reset.
-3. VC ``q`` is flushed at its next frame boundary: a frame of VC ``q`` already
+3. VC ``q`` is flushed at its next frame boundary. A frame of VC ``q`` already
    started on the link completes from the buffer, and every other word of VC
    ``q`` (whole packets, the open frame, the prefetched words) is discarded.
    With no frame of VC ``q`` started, the flush happens at once.
@@ -375,12 +377,12 @@ APB registers
 -------------
 
 The slave follows APB (AMBA 3). Address bits 1:0 are ignored, and so are write
-data bits 31:16, since no writable register is wider than 16 bits. Every transfer
-is carried out in the core domain, so ``apb_pready`` stays low for about four
-to eight ``pclk`` cycles; a read returns the register's value in the core
-domain at the moment the core carries it out, so a 32-bit counter is read
-whole. An address that no register has returns ``apb_pslverr`` = 1 and read
-data 0. A write to a read-only register is ignored without error.
+data bits 31:16, since no writable register is wider than 16 bits. Every
+transfer is carried out in the core domain, so ``apb_pready`` stays low for
+about four to eight ``pclk`` cycles. A read returns the register's value in the
+core domain at the moment the core carries it out, so a 32-bit counter is read
+whole. An address that no register has returns ``apb_pslverr`` = 1 and
+read data 0. A write to a read-only register is ignored without error.
 
 ====== ================ ==== ============ ======================================
 Offset Register         Type Reset        Contents
@@ -390,7 +392,7 @@ Offset Register         Type Reset        Contents
 0x008  CHAN_WATERMARK   RW   8            bits 4:0, blocks (``cfg_watermark``)
 0x00C  VC_WATERMARK     RW   128          bits 8:0, words
 0x010  FRAME_TIMEOUT    RW   512          bits 15:0, core cycles
-0x014  QUAD_STATUS      RO   0            bits 3:0 ``quad_rst_n``; bits 11:8
+0x014  QUAD_STATUS      RO   0            bits 3:0 ``quad_rst_n``, bits 11:8
                                           flush pending for each VC
 0x020  PACKETS_Q0..3    RO   0            packets taken from partition q
                                           (0x020 + 4q), 32 bits, wrapping
@@ -420,14 +422,14 @@ two lanes finish blocks of         order free
 different channels
 two channels with equal waiting    round-robin
 counts
-QUAD_ENABLE cleared during a frame frame completes; flush at its end
+QUAD_ENABLE cleared during a frame frame completes, flush at its end
 of that VC on the link
 QUAD_ENABLE set while the flush is release waits for the flush
 pending
 APB write and chip reset           the write is carried out after the core
                                    domain leaves reset, or before it entered
 APB reset during a transfer        the transfer is either carried out whole or
-                                   not at all; the core registers never take a
+                                   not at all. The core registers never take a
                                    partial or reset value from it
 ``evt_`` pulse of a partition      not counted
 being disabled

@@ -78,15 +78,15 @@ Clocking
 domain and the whole top except the APB slave. Each ``adc_clkQ`` enters on the
 south edge under partition Q and goes straight into that partition's
 ``adc_clk`` pin. ``pclk`` clocks only the APB slave. In ``scan_shift`` every
-clock root switches to ``scan_clk`` with one ``pdc_clock_mux``: ``top_clock``
-for the top's core and pclk domains, ``quad_clock`` in each partition for its
-core and adc domains, fed by the partition's own ``scan_clk`` pin. The adc
-multiplexer sits inside the partition, because between the top's ``adc_clkQ``
-port and the partition's ``adc_clk`` pin the top has only the clock buffers of
-its south strip. ``pdc_clock_mux`` is a plain static multiplexer
-(``sg13g2_mux2_2``), not a glitch-free one, because its select
-``test_mode`` only changes while the clocks are stopped, and a stopped
-``adc_clk`` can therefore never hold it.
+clock root switches to ``scan_clk`` through one ``pdc_clock_mux``. The
+multiplexers of the top's core and pclk domains are in ``top_clock``. Those of
+a partition's core and adc domains are in its ``quad_clock`` and are fed by the
+partition's ``scan_clk`` pin. The adc multiplexer sits inside the partition,
+because between the top's ``adc_clkQ`` port and the partition's ``adc_clk`` pin
+the top has only the clock buffers of its south strip. ``pdc_clock_mux`` is a
+plain static multiplexer (``sg13g2_mux2_2``), not a glitch-free one, because
+its select ``test_mode`` only changes while the clocks are stopped, and a
+stopped ``adc_clk`` can therefore never hold it.
 
 In ``scan_shift`` the registers of every tree shift on ``scan_clk``, which is
 one domain for the 0.6 ns skew target. The trees' own latencies differ (in the
@@ -143,14 +143,15 @@ pin. SRAM input hold at the slow corner is up to 1.03 ns on DIN and BM and
 0.85 ns on ADDR, which takes two or three delay cells on each of about 500
 such pins (about 15,000 um2).
 
-ADC. 11 ns maximum and 2 ns minimum input delay against the ``adc_clk`` pin.
-The capture registers sit at the south edge. With 2 ns of minimum input
-delay, an adc insertion delay above about 2 ns needs hold delay on the ADC
-inputs.
+ADC. The ADC bus has 11 ns maximum and 2 ns minimum input delay against the
+``adc_clk`` pin. The capture registers sit at the south edge. With 2 ns of
+minimum input delay, an adc insertion delay above about 2 ns needs hold delay
+on the ADC inputs.
 
-APB. 20 ns each way against pclk. Partition boundary: every ``pkt_``,
-``cfg_`` and ``evt_`` signal is registered on both sides, and each side gets
-half the period.
+APB. The APB budget is 20 ns each way against pclk.
+
+Partition boundary. Every ``pkt_``, ``cfg_`` and ``evt_`` signal is registered
+on both sides, and each side gets half the period.
 
 IR drop. 3% per rail, shared as 1.5% in the partition and 1.5% at the top,
 since their drops add.
@@ -158,31 +159,38 @@ since their drops add.
 Floorplan
 ---------
 
-Partition. The macros take 2 x 685.49 x 219.77 = 301,300 um2. With standard
-cells of about 410,000 um2 after scan, tree and repair, 52% utilization gives
-a square of about 1.17 mm a side. ``u_ring0`` sits in the north-west corner
-in R0 with its pins facing south, ``u_ring1`` in the south-west corner in MX
-with its pins facing north, both flush with the west edge. Logic fills the
-band between them and the east column. The ADC pins are on the east part of
-the south edge, beside the capture logic, and the ``pkt_``, ``cfg_``, ``evt_``
-and scan pins on the east part of the north edge, beside the packer. Signals
-route on Metal1 to Metal5. Only Metal5 crosses the SRAMs, so no north-south
-signal crosses them. The grid has Metal1 rails, Metal5 straps across the SRAMs
-to their Metal4 supply pins, and TopMetal1 vertical straps as the partition's
+Partition. The macros take 2 x 685.49 x 219.77 = 301,300 um2. Utilization is
+counted on the netlist that enters placement, scan flops included and before
+buffering, trees and repair. Synthesis gives 425,079 um2 once each flop is
+counted as the scan flop that replaces it, so 52% utilization gives a die of
+(425,079 + 301,300) / 0.52 = 1.397 mm2, a square of 1,183.14 um a side in
+whole rows. Trees and repair then add about 16% of cell area (495,155 um2 as
+placed in run 17). ``u_ring0`` sits in the north-west corner in R0
+with its pins facing south, and ``u_ring1`` in the south-west corner in MX with
+its pins facing north. Both are flush with the west edge. Logic fills the band
+between them and the east column. The ADC pins are on the east part of the
+south edge, beside the capture logic, and the ``pkt_``, ``cfg_``, ``evt_`` and
+scan pins on the east part of the north edge, beside the packer. Signals route
+on Metal2 to Metal5. Only Metal5 crosses the SRAMs, so no north-south signal
+crosses them. The grid has Metal1 rails, Metal5 straps across the SRAMs to
+their Metal4 supply pins, and TopMetal1 vertical straps as the partition's
 supply pins.
 
-Top. 4614 x 1535 um. The four partitions sit in a row along the south side
-with 20 um channels, each above its own ADC pins, with a 30 um strip between
-the die's south edge and the partitions. The strip holds the ADC port buffers
-and the ADC clock buffers, so that the ADC ports route straight up into the
-partitions' pins and nothing needs the channels. Each VC SRAM sits on the north
-core edge above its partition in R0, with its pins facing south. The top's
-logic fills the 150 um band between the partitions' north edge (``pkt_`` and
-``cfg_`` pins) and the SRAMs' pins, and the link pins sit on the east edge
+Top. The die is 4840.64 x 1591.38 um (7.70 mm2, against at most 8.1 mm2): four
+partitions, three 20 um channels and two 20 um edge margins wide, and the 30 um
+strip, a partition, the 150 um band and a VC SRAM high, with 4 um core margins.
+The four partitions sit in a row along the south side with 20 um channels, each above its own ADC pins, with a 30 um strip
+between the die's south edge and the partitions. The strip holds the ADC port
+buffers and the ADC clock buffers, so that the ADC ports route straight up into
+the partitions' pins and nothing needs the channels. Each VC SRAM sits on the
+north core edge above its partition in R0, with its pins facing south. The
+top's logic fills the 150 um band between the partitions' north edge (``pkt_``
+and ``cfg_`` pins) and the SRAMs' pins, and the link pins sit on the east edge
 beside that band. We first placed the SRAMs directly above the partitions,
 which split the band, and the global route overflowed in a third of the die
-(runs/run05). The top routes up to TopMetal1, with TopMetal2 horizontal straps
-joining the partitions' TopMetal1 pins. No signal crosses a partition.
+(run 05 of the run records). The top routes up to TopMetal1, with TopMetal2
+horizontal straps joining the partitions' TopMetal1 pins. No signal crosses a
+partition.
 
 Partition structure
 -------------------
@@ -207,9 +215,16 @@ Instance             Module               Function
 
 Each ring port A is written on ``adc_clk`` and port B read on ``core_clk``. The
 ring address is ``{channel[1:0], block_slot[3:0], word[2:0]}``, so a channel
-holds 16 blocks of 8 words. A ring word holds sample 0 in bits 13:0, sample 1
-in bits 27:14, and a block-number nibble in bits 31:28: words 0 to 2 carry
-block-number bits 3:0, 7:4 and 11:8, and the others 0.
+holds 16 blocks of 8 words. A ring word holds these fields:
+
+======== ===============================================================
+Bits     Ring word field
+======== ===============================================================
+13:0     sample 0
+27:14    sample 1
+31:28    block-number bits 3:0, 7:4 and 11:8 in words 0 to 2, and 0 in
+         the other words
+======== ===============================================================
 
 The arbiter hands a lane a block with ``blk_start`` and ``blk_channel`` while
 the lane shows ``blk_ready``, then the block's 8 words in order with
@@ -232,4 +247,4 @@ Every flop is either cleared asynchronously by its unit's reset from
 ``quad_reset`` or is a data register without reset (sample and packet
 buffers). Wide register banks load through ``pdc_clock_gate``, whose test
 enable is ``scan_en``. The scan ports are in the RTL with ``scan_out`` tied
-low; the flow swaps the flops and stitches the chains.
+low. The flow swaps the flops and stitches the chains.

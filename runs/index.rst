@@ -1,12 +1,12 @@
 Runs
 ====
 
-Every run that decided something is listed here, with its record. Up to run 05, slack is at
-the slow corner (1.08 V, 125 C) with 5% derates and the locked uncertainty, from the flow's own
-stage report; before the clock tree the clocks are ideal, so hold is shown only as a guide. From
-run 06 on, the figures are sign-off's, the worst over both modes and all three corners with
-extracted parasitics, and overflow is that of the last global route (the detailed router
-cleared the top's few overflowing gcell edges). Overflow counts overflowing gcell edges.
+Every run that decided something is listed here, with its record. Up to run 05, slack comes
+from the flow's own stage report at the slow corner (1.08 V, 125 C), with 5% derates and the
+specification's uncertainty. Before the clock tree the clocks are ideal, so hold is shown only as
+a guide. From run 06 on, the figures are sign-off's, the worst over both modes and all three
+corners with extracted parasitics. Overflow is that of the last global route (the detailed
+router cleared the top's few overflowing gcell edges) and counts overflowing gcell edges.
 
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow DRC   Area (um2)

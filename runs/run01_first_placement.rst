@@ -1,13 +1,13 @@
 Run 01: first placement of both levels
 ======================================
 
-Commit 0993486, two coder lanes. Both levels were synthesized at full size and placed on the
-floorplan of the plan, with scan flops swapped in after the floorplan and chains stitched by
-location after global placement.
+Commit 0993486, with two coder lanes. Both levels were synthesized at full size and placed on
+the first floorplan. Scan flops were swapped in after the floorplan, and the chains were
+stitched by location after global placement.
 
 The first synthesis gave 11,540 cells (4,151 registers) for the partition and 10,061 cells
-(3,289 registers) for the top's own logic. The partition came out at 1039.5 um a side, smaller
-than the plan's 1.17 mm, because its cell area is smaller than estimated.
+(3,289 registers) for the top's own logic. The partition came out at 1039.5 um a side, below
+the 1.17 mm estimate, because its cell area is smaller than estimated.
 
 =============== ================== ================== ========
 Level           Global placement   Detailed placement Cells
@@ -23,7 +23,7 @@ The worst paths at both levels are SRAM reads, ``B_DOUT`` straight into its capt
 
 At the top after global placement the worst path ran from ``link_ready`` through 10 cells into
 the link data register (+0.926 ns). The RTL has only the hold multiplexer there, but synthesis
-merged it with the candidate selection. It meets timing, but the structure is not the one the
-plan asks for. This stays open.
+merged it with the candidate selection. It meets timing, but it is not the structure that
+the link budget calls for. This stays open.
 
-The cell count was far below the planned 16,000 per partition, which led to run 03.
+The cell count was far below the target of 16,000 per partition, which led to run 03.

@@ -1,10 +1,12 @@
 Run 02: placement gate
 ======================
 
-Commit 483982c. The gate that CI runs on the stitched partition checks that every endpoint is
-constrained, that the constraints name nothing that is missing, that the SRAMs lie inside the
-die on the grid, fixed and apart, and that every supply pin is on a supply net with each grid in
-one piece.
+Commit 483982c. CI runs a gate on the stitched partition, which checks that:
+
+- every endpoint is constrained
+- the constraints name nothing that is missing
+- the SRAMs lie inside the die on the grid, fixed and apart
+- every supply pin is on a supply net, with each grid in one piece
 
 Its first run on the placed partition failed::
 

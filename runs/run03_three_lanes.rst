@@ -1,9 +1,9 @@
 Run 03: three coder lanes
 =========================
 
-Commit 6af990d. The plan accepts 1 to 3 coder lanes and asks for the count that comes nearest
-16,000 cells per partition. At the first synthesis two lanes gave 11,540 cells and three gave
-14,623 (5,263 registers), so the partition is built with three.
+Commit 6af990d. The partition can have 1 to 3 coder lanes, and we use the count that comes nearest
+16,000 cells per partition. At the first synthesis two lanes gave 11,540 cells and three gave 14,623
+(5,263 registers), so the partition is built with three.
 
 =============== ================== ================== ======== ================
 Level           Global placement   Detailed placement Cells    Die (um)

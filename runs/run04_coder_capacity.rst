@@ -1,8 +1,8 @@
 Run 04: coder capacity measurement
 ==================================
 
-The plan measures coder capacity in a backlogged window: credits are withheld until the rings
-are full, then one VC is released and its coded rate is counted on the link. With three lanes
+Coder capacity is measured in a backlogged window. Credits are withheld until the rings are
+full, then one VC is released and its coded rate is counted on the link. With three lanes
 the first version of this measurement read 5,250 samples per 1000 cycles, more than three lanes
 can code, because the link first drains the words that the VC buffer filled with while credits
 were withheld.
@@ -14,4 +14,4 @@ frame starts follow the coder's output. Sign-off's bench run at the landing comm
 
 That is 959 samples per 1000 cycles per lane, against the goal of 950, with little margin. A
 run that feeds one quadrant from a faster ADC clock (so the VC buffer stays empty) read 2,961
-in a local trial; it is not part of the bench.
+in a local trial. That run is not part of the bench.

@@ -20,15 +20,18 @@ facing south, and gave the logic a whole 150 um band between the partitions' nor
 SRAMs' pins. The link pins are held to that band's height on the east edge. The global route
 demand fell from 830,545 to 280,258 tracks, but 5% of the die still overflowed, now in the
 20 um channels between partitions. Those channels held 85 ADC input buffers, 38 hold buffers and
-the ADC clock buffers: the 15 um south strip had no row left under the partitions' halo, so the
+the ADC clock buffers. The 15 um south strip had no row left under the partitions' halo, so the
 buffers of the ADC ports were legalized into the channels. The ADC clock buffers also sat at the
 partitions' north edge, because the tree builder places a buffer from the centre of a block
-sink, which gave the ADC clocks 1.39 ns of latency to the partitions' pins and 84 hold misses on
+sink. This gave the ADC clocks 1.39 ns of latency to the partitions' pins and 84 hold misses on
 the ADC inputs.
 
-Three changes followed: a 30 um south strip with rows under the partitions, a clock buffer that
-drives one block pin alone moved beside that pin, and no fixed buffer spacing in the tree
-builder (100 um had given the top's core_clk a chain of 25 buffers and 4.7 ns of insertion).
+Three changes followed:
+
+- a 30 um south strip with rows under the partitions
+- a clock buffer that drives one block pin alone is moved beside that pin
+- no fixed buffer spacing in the tree builder (100 um had given the top's core_clk a chain of
+  25 buffers and 4.7 ns of insertion)
 
 ========================== ============== ============ ============
 Top, global route          first          SRAMs north  south strip

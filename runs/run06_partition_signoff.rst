@@ -15,13 +15,13 @@ the whole sign-off. The first run failed four checks::
 
 The crossings were the ring pointers and the reset, now listed with their reasons. The nets
 without parasitics were the eight that touch the scan output buffers, whose names held brackets
-(``scan_out[0]_scan_buffer``); the stitch now names its buffers without them. The scan inputs
-are unused in the RTL, so the port buffering passed them by; the stitch buffers them and marks
-the buffers don't-touch, because setup repair took them out again in the second run.
+(``scan_out[0]_scan_buffer``). The stitch now names its buffers without them. The scan inputs
+are unused in the RTL, so the port buffering passed them by. The stitch now buffers them and
+marks the buffers don't-touch, because setup repair took them out again in the second run.
 
-Hold in shift mode failed on paths that are false in functional mode: both domains run on
-``scan_clk`` in shift mode, each through its own tree, and the flow had repaired hold only under
-the functional constraints at the slow corner. Repair now works on the slow and fast corners at
+Hold in shift mode failed on paths that are false in functional mode. In shift mode both domains
+run on ``scan_clk``, each through its own tree, and the flow had repaired hold only under the
+functional constraints at the slow corner. Repair now works on the slow and fast corners at
 once, and a stage after the tree repairs hold under the scan_shift constraints (95 buffers).
 
 ================================ ========== ========== ==========
@@ -35,8 +35,23 @@ Verdict                          FAIL       FAIL       PASS
 ================================ ========== ========== ==========
 
 The third run ends ``SIGNOFF PASS pdc_quad: 29 passed`` and wrote ``runs/signoff.csv``. Its
-figures: 14,621 cells after synthesis, 19,348 placed (fillers aside), standard-cell area
-476,599 um2 and SRAM area 301,300 um2 in a 1126.44 um square (62% of the core), DRC 0, IR drop
-0.71 mV (0.06%), 11.7 mW in the workload, clock skew 0.42 ns, mutants 93% (control 100%),
-coverage 100% of lines and 99.2% of branches. The bench of that run included testbench changes
-that were committed afterwards.
+other figures:
+
+================================ =======================
+Figure                           Third run
+================================ =======================
+Cells after synthesis            14,621
+Cells placed (fillers aside)     19,348
+Standard-cell area               476,599 um2
+SRAM area                        301,300 um2
+Die                              1126.44 um square
+Utilization of the core          62%
+DRC                              0
+IR drop                          0.71 mV (0.06%)
+Power in the workload            11.7 mW
+Clock skew                       0.42 ns
+Mutants caught                   93% (control 100%)
+Coverage, lines / branches       100% / 99.2%
+================================ =======================
+
+The bench of that run included testbench changes that were committed afterwards.

@@ -17,20 +17,20 @@ and the levels check among them, and failed five::
                        u_quad0/core_clk ...
 
 The unread inputs are the APB byte address bits and the upper half of the write data, which no
-register uses; they are listed with that reason, and the interface specification now says so.
+register uses. They are listed with that reason, and the interface specification now says so.
 
 The antenna faults were all on APB inputs. Their pins were spread over the north edge, above
 the SRAM row, while their buffers stood in the logic band below it, so each input ran a long
 TopMetal1 wire straight to a buffer's gate, and the router's diodes did not cure ratios near
 1,000. The host-side pins now sit in the middle gap of the SRAM row, right above their buffers.
 
-The slew misses are a reset net that repair had left at the limit with estimated wires, and the
-hold misses are APB crossing paths, false in functional mode, that both run on scan_clk in shift
-mode, where the clock routes moved the skew by about 0.15 ns after the tree. Two routed ECO
+The slew misses are on a reset net that repair had left at the limit with estimated wires. The
+hold misses are APB crossing paths, false in functional mode, that run on scan_clk at both ends
+in shift mode. There the clock routes moved the skew by about 0.15 ns after the tree. Two routed ECO
 stages now repair slew, capacitance and hold on the extracted parasitics under each mode's
 constraints, at both corners, with 10% slew margin and 0.1 ns hold margin, and route again only
 the nets whose pins changed or moved.
 
-The last failure is the partition's shift-mode view: a hardened block takes one Liberty a
+The last failure is the partition's shift-mode view. A hardened block takes one Liberty a
 corner, so the top cannot see the partitions' registers shift on scan_clk. It stands in
 ``signoff/pending`` as a tool row.

@@ -3,8 +3,8 @@ Run 08: partition with the routed ECO
 
 The routed ECO stages (run 07) run at both levels, so the partition was rebuilt with them from
 commit 22545ac and signed off again. The functional ECO found one endpoint under the 0.1 ns hold
-aim at the fast corner and added 39 hold buffers, rerouting 71 nets; the shift-mode ECO rerouted
-18. Both routed with no violations.
+margin at the fast corner and added 39 hold buffers, rerouting 71 nets. The shift-mode ECO
+rerouted 18. Both routed with no violations.
 
 ====================== ============= =============
 Partition sign-off     run 06        run 08
@@ -18,4 +18,4 @@ Verdict                PASS          PASS
 ====================== ============= =============
 
 ``SIGNOFF PASS pdc_quad: 29 passed``. The bench of both runs included testbench changes that
-were committed afterwards; the layout and timing figures do not depend on them.
+were committed afterwards. The layout and timing figures do not depend on them.

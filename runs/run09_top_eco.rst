@@ -10,8 +10,8 @@ the SRAM row and the unread APB inputs listed. Its sign-off passed 27 checks and
                    u_apb_regs.u_handshake.request$_DFFE_PP0P_/CLK at 1.395, mean 2.795;
                    30 of 113 port registers over
 
-Slew, structure and hold were clean: setup +1.052 ns and hold +0.125 ns over both modes and all
-corners, against +1.089 and -0.064 ns in run 07.
+Slew, structure and hold were clean. Setup slack was +1.052 ns and hold slack +0.125 ns over
+both modes and all corners, against +1.089 and -0.064 ns in run 07.
 
 The antenna fault lies on a partition input. The partition's abstract gives the gate area
 behind each input pin but has no diode, so the top's own repair counted the wire as safe while

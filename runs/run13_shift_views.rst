@@ -31,5 +31,5 @@ func, fast         +0.132     +0.132     hold WNS (ns)
 ================== ========== ========== ==================
 
 Both tool rows for ``clock/scan_shift`` and the ``flat_timing`` row left ``signoff/pending``.
-The fast-corner shift hold had only 3 ps in hand here; run 14 changed the scan clock and
+The fast-corner shift hold had only 3 ps in hand here. Run 14 changed the scan clock and
 brought it to +0.056 ns.

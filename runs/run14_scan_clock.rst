@@ -23,7 +23,8 @@ measured in its shift-mode view session (2.03 ns at the slow corner). The placem
 the top's long wires was up to 0.6 ns off, so the shift-mode ECO measures the entries again on
 extracted parasitics and adds the missing buffers in one step (3 at ``u_quad0``, 2 at
 ``u_quad3`` and 1 at the ``pclk`` multiplexer, 0.158 ns each). The partition needed 2 buffers
-at its ``adc_clk`` multiplexer and none in its ECO; the top 41 after the tree and 6 in the ECO.
+at its ``adc_clk`` multiplexer and none in its ECO. The top needed 41 after the tree and 6 in the
+ECO.
 
 Flat clock report and timing on commit 3f78448, slow corner:
 

@@ -4,9 +4,9 @@ Run 16: both levels signed off
 With the shift-mode views (run 13), the scan clock balance (run 14), the ring-aware channel
 choice (run 15), the input-port diodes and the third design review's changes, we rebuilt both
 levels from the RTL to GDS and ran the whole sign-off of each, then the project's own checks.
-The partition's last full run and the top's were on commit 4c419af; the layout was built at
-commit f3399e4 and has not changed since, since later commits touched only the testbench, the
-checks and the documents.
+The last full runs of both levels were on commit 4c419af. The layout was built at commit
+f3399e4 and has not changed since, because later commits touched only the testbench, the checks
+and the documents. The two sign-off verdicts::
 
     SIGNOFF PASS pdc_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pdc_top: 30 passed; not applicable: frozen, rebuilt, faults
@@ -31,10 +31,14 @@ Coverage, lines / branches            100% / 99.2% 100% / 98.8%
 
 The top's hold slack is in shift mode at the fast corner. ``all_levels_cells`` is 65,917.
 
-The project's own checks on the same layout all pass: scan shift through the 4 chains of the
-partition and the 20 of the top, the four-state reset check of both levels, the reset tree
-check (``reset_chip``, ``reset_quad``) and its failing case, and the flat checks on the flow's
-parasitics and on sign-off's (``make signoff-checks-extracted``):
+The project's own checks on the same layout all pass:
+
+- scan shift through the 4 chains of the partition and the 20 of the top
+- the four-state reset check of both levels
+- the reset tree check (``reset_chip``, ``reset_quad``) and its failing case
+- the flat checks on the flow's parasitics and on sign-off's (``make signoff-checks-extracted``)
+
+The flat checks gave:
 
 ============================= ================= ==================
 Flat, ``pdc_top``             flow parasitics   sign-off's
@@ -59,20 +63,20 @@ Mutants
 The partition's draw left 6 (the core reset synchronizer's second stage stuck at 1) and 26
 (``active[1]`` stuck at 0 in the arbiter's ``start_want``). With 6 the core domain leaves reset
 two edges early, which no chip port shows because the core domain's inputs are quiet during
-reset; the new reset tree check catches it on the RTL (``make reset-tree-broken``), but sign-off
+reset. The new reset tree check catches it on the RTL (``make reset-tree-broken``), but sign-off
 cannot run that check on its netlists. With 26, lane 2's block start slips by one cycle in 2
-cycles of the workload; the bench's logs were byte-identical to the true RTL's in every run, and
-the specification gives no limit that such a slip breaks. The control draw left 100
+cycles of the workload. The bench's logs were byte-identical to the original RTL's in every run,
+and the specification gives no limit that such a slip breaks. The control draw left 100
 (``packet_pop`` stuck at 1 in a coder lane's ``packet_done``), which we have not analysed.
 
 The top's draw left 19 (a write-pointer synchronizer's first stage without reset) and 25
-(``item_run_short`` inverted after a coder lane's run advance). 19 cannot show: the
-synchronizer's source is reset by the same partition reset and is 0 while the synchronizer is
-in reset. For 25 and the control mutant 94 we added step blocks with one long-run outlier to the
-workload (commit 4c419af). 94 is now caught. 25 failed the workload in a reproduction in the RTL
-of the one lane instance, with both simulators, but sign-off's netlist mutant of it passed the
-same run; we have not traced the difference. The control draw also left 90 (``apb_penable``
-stuck at 1 in the APB slave's completion), which only an APB access without its enable phase,
-outside the protocol, would show, and 104 (``pkt_sop`` stuck at 0 in one packer), which has no
-effect at the ports because the top's packet word count already returns to 0 at every packet
-end, flush and reset.
+(``item_run_short`` inverted after a coder lane's run advance). Mutant 19 cannot show, because the
+synchronizer's source is reset by the same partition reset and is 0 while the synchronizer is in
+reset. For 25 and the control mutant 94 we added step blocks with one long-run outlier to the
+workload (commit 4c419af). Mutant 94 is now caught. Mutant 25 failed the workload in a reproduction
+in the RTL of the one lane instance, with both simulators, but sign-off's netlist mutant of it
+passed the same run. We have not traced the difference. The control draw also left 90
+(``apb_penable`` stuck at 1 in the APB slave's completion) and 104 (``pkt_sop`` stuck at 0 in one
+packer). Mutant 90 would show only on an APB access without its enable phase, which is outside
+the protocol. Mutant 104 has no effect at the ports because the top's packet word count already
+returns to 0 at every packet end, flush and reset.
