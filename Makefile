@@ -25,7 +25,7 @@ summary: place
 # Sign-off of both levels from the routed layouts, then the project's own checks; every check
 # runs, and the closing line counts them
 SIGNOFF_CHECKS := signoff-pdc_quad signoff-pdc_top scan-shift-pdc_quad scan-shift-pdc_top \
-                  xcheck-pdc_quad xcheck-pdc_top reset-tree flat-timing-slow flat-timing-fast \
+                  xcheck-pdc_quad xcheck-pdc_top reset-tree partition-ports flat-timing-slow flat-timing-fast \
                   clock-report-pdc_quad clock-report-pdc_top signoff-checks-extracted
 signoff: gds
 	@mkdir -p build/signoff

@@ -9,7 +9,8 @@ CI_OUT := build/ci
         test-early-quad test-early-top
 CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan test-floorplan-broken \
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
-             scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken
+             scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken \
+             partition-ports partition-ports-broken
 
 # Every check runs, and the closing line counts them
 test:

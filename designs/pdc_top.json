@@ -112,7 +112,9 @@
    "+test=overflow +seed=7",
    "+test=latency +seed=8",
    "+test=stalls +seed=9",
-   "+test=apb +seed=10"
+   "+test=apb +seed=10",
+   "+test=six_words +seed=11",
+   "+test=slow_channel +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

@@ -31,7 +31,7 @@ module pdc_tb;
     localparam bit [11:0] REG_GAPS           = 12'h030;
     localparam bit [11:0] REG_FRAMES         = 12'h040;
     localparam bit [11:0] REG_CREDITS        = 12'h050;
-    localparam bit [31:0] ID_VALUE           = 32'h5044_4302;
+    localparam bit [31:0] ID_VALUE           = 32'h5044_4303;
 
     // ADC data and channel order
     localparam int ADC_IDLE   = 0;
@@ -39,6 +39,7 @@ module pdc_tb;
     localparam int ADC_SMOOTH = 2;
     localparam int ADC_VARIED = 3;
     localparam int ADC_STEPS  = 4;
+    localparam int ADC_ROUGH  = 5;
     localparam int ORDER_ROUND_ROBIN = 0;
     localparam int ORDER_RANDOM      = 1;
     localparam int ORDER_SKEWED      = 2;
@@ -162,6 +163,11 @@ module pdc_tb;
         return seed * 32 + stream;
     endfunction
 
+    // Core edge n comes at n core periods, so the last edge at or before a time follows from it
+    function automatic longint core_edge_at(realtime t);
+        return longint'($floor(t / core_period + 1.0e-6));
+    endfunction
+
     // Clocks
     initial begin
         core_clk = 1'b0;
@@ -242,6 +248,16 @@ module pdc_tb;
         if (presetn === 1'b1)
             pclk_release_edge++;
 
+`ifdef PDC_PARTITION_PORTS
+    // Last rise of each partition's reset pin, and the ADC word at adc_clk edge 4 after it
+    longint  release_seen [QUADS];
+    int      release_count [QUADS];
+    bit      release_arm [QUADS];
+    int      release_arm_edges [QUADS];
+    int      release_start_log [QUADS];
+    int      ep_release_index [QUADS][MAX_EPOCHS];
+`endif
+
     // Scoreboard of the partitions: one epoch per partition reset
     int      epoch_count [QUADS];
     bit      ep_exact [QUADS][MAX_EPOCHS];
@@ -261,6 +277,7 @@ module pdc_tb;
     realtime flush_done [QUADS];
     bit      flushed_since_reset [QUADS];
     longint  packets_rx [QUADS];
+    longint  packet_sizes [QUADS][FRAME_MAX];
     longint  gaps_rx [QUADS];
     longint  packets_total;
     longint  gaps_total;
@@ -277,6 +294,9 @@ module pdc_tb;
     int adc_pattern [QUADS][CHANNELS];
     int adc_step_at [QUADS][CHANNELS];
     int adc_count [QUADS][CHANNELS];
+    int adc_slow_channel [QUADS];
+    int adc_slow_every [QUADS];
+    int adc_slow_turn [QUADS];
 
     realtime log_time [QUADS][$];
     int      log_sample0 [QUADS][$];
@@ -301,6 +321,18 @@ module pdc_tb;
                 value = $urandom_range(0, SAMPLE_MAX);
             ADC_SMOOTH: begin
                 adc_level[q][c] = clamp_sample(adc_level[q][c] + int'($urandom_range(0, 4)) - 2);
+                value = adc_level[q][c];
+            end
+            ADC_ROUGH: begin
+                // Steps of 32 to 64 either way map to residuals of 64 to 127, whose best splits
+                // cost 120 bits, so every block has a payload of 134 bits in 6 packet words.
+                // The walk stays away from the ends, where the mapping folds.
+                mapped = $urandom_range(64, 127);
+                if (adc_level[q][c] > 15000)
+                    mapped = mapped | 1;
+                else if (adc_level[q][c] < 1000)
+                    mapped = mapped & ~1;
+                adc_level[q][c] += (mapped % 2 == 0) ? mapped / 2 : -(mapped + 1) / 2;
                 value = adc_level[q][c];
             end
             ADC_STEPS: begin
@@ -387,6 +419,15 @@ module pdc_tb;
                 adc_arm[q] = 1'b0;
             end
         end
+`ifdef PDC_PARTITION_PORTS
+        if (release_arm[q]) begin
+            release_arm_edges[q]++;
+            if (release_arm_edges[q] == 4) begin
+                release_start_log[q] = log_time[q].size();
+                release_arm[q] = 1'b0;
+            end
+        end
+`endif
         if (adc_valid[q] === 1'b1) begin
             chan_log[q][adc_channel[q]].push_back(log_time[q].size());
             log_time[q].push_back($realtime);
@@ -406,6 +447,12 @@ module pdc_tb;
         end
         if (send) begin
             c = next_channel(q);
+            if (c == adc_slow_channel[q]) begin
+                send = adc_slow_turn[q] % adc_slow_every[q] == 0;
+                adc_slow_turn[q]++;
+            end
+        end
+        if (send) begin
             adc_channel[q] = c[2:0];
             adc_sample0[q] = next_sample(q, c);
             adc_sample1[q] = next_sample(q, c);
@@ -575,6 +622,14 @@ module pdc_tb;
                            q, c, word_time(q, c, found - 1), release_limit(q, e)));
         ep_chan_pos[q][e][c] = found;
 
+`ifdef PDC_PARTITION_PORTS
+        // The reset pin gives the first word to the edge
+        if (release_count[q] == ep_release_index[q][e] && release_start_log[q] >= 0 &&
+            found != first_position_from(q, c, release_start_log[q]))
+            fail($sformatf("quadrant %0d channel %0d: first word taken at %0t, expected the one from adc_clk edge 4 after the partition's reset rose",
+                           q, c, t));
+`endif
+
         // Every channel must start at the same ADC edge
         start = inferred_start(q, e);
         for (int other = 0; other < CHANNELS; other++)
@@ -617,6 +672,7 @@ module pdc_tb;
         number = packet_block(packet[0]);
         packets_total++;
         packets_rx[q]++;
+        packet_sizes[q][packet.size()]++;
 
         position = ep_chan_pos[q][e][c];
         if (position < 0) begin
@@ -769,6 +825,15 @@ module pdc_tb;
     bit          restart_bound_check;
     int          restart_max;
 
+    typedef struct {
+        int     quad;
+        int     epoch;
+        longint write_edge;
+        longint header_edge;
+        longint release_edge;
+    } restart_t;
+    restart_t    restarts [$];
+
 `ifdef PDC_RESET_TREE_CHECK
     // Partition reset trees
     // The check reads the partitions' reset tree roots by name, so it runs on the RTL only, where
@@ -840,6 +905,173 @@ module pdc_tb;
     end
 `endif
 
+`ifdef PDC_PARTITION_PORTS
+    // Partition ports
+    // The partition's ports are a specified interface, so with PDC_PARTITION_PORTS defined the
+    // bench reads them at each instance: the packet port against its rules, the wait of every
+    // block, and the reset pin. Sign-off's runs leave this out, since its rules keep a bench out
+    // of the design and its netlists are flat.
+    logic        part_rst_n [QUADS];
+    logic        part_valid [QUADS];
+    logic        part_sop [QUADS];
+    logic        part_eop [QUADS];
+    logic [31:0] part_data [QUADS];
+    logic        part_ready [QUADS];
+    logic        part_packet [QUADS];
+    logic        part_gap [QUADS];
+
+    assign {part_rst_n[0], part_valid[0], part_sop[0], part_eop[0], part_ready[0], part_packet[0], part_gap[0]} =
+        {dut.u_quad0.rst_n, dut.u_quad0.pkt_valid, dut.u_quad0.pkt_sop, dut.u_quad0.pkt_eop,
+         dut.u_quad0.pkt_ready, dut.u_quad0.evt_packet, dut.u_quad0.evt_gap};
+    assign {part_rst_n[1], part_valid[1], part_sop[1], part_eop[1], part_ready[1], part_packet[1], part_gap[1]} =
+        {dut.u_quad1.rst_n, dut.u_quad1.pkt_valid, dut.u_quad1.pkt_sop, dut.u_quad1.pkt_eop,
+         dut.u_quad1.pkt_ready, dut.u_quad1.evt_packet, dut.u_quad1.evt_gap};
+    assign {part_rst_n[2], part_valid[2], part_sop[2], part_eop[2], part_ready[2], part_packet[2], part_gap[2]} =
+        {dut.u_quad2.rst_n, dut.u_quad2.pkt_valid, dut.u_quad2.pkt_sop, dut.u_quad2.pkt_eop,
+         dut.u_quad2.pkt_ready, dut.u_quad2.evt_packet, dut.u_quad2.evt_gap};
+    assign {part_rst_n[3], part_valid[3], part_sop[3], part_eop[3], part_ready[3], part_packet[3], part_gap[3]} =
+        {dut.u_quad3.rst_n, dut.u_quad3.pkt_valid, dut.u_quad3.pkt_sop, dut.u_quad3.pkt_eop,
+         dut.u_quad3.pkt_ready, dut.u_quad3.evt_packet, dut.u_quad3.evt_gap};
+    assign part_data[0] = dut.u_quad0.pkt_data;
+    assign part_data[1] = dut.u_quad1.pkt_data;
+    assign part_data[2] = dut.u_quad2.pkt_data;
+    assign part_data[3] = dut.u_quad3.pkt_data;
+
+    int       part_words_left [QUADS];
+    bit [1:0] part_ready_history [QUADS];
+    int       part_last_block [QUADS][CHANNELS];
+    int       part_full_block [QUADS][CHANNELS];
+    longint   wait_longest [QUADS][CHANNELS];
+    longint   wait_total [QUADS][CHANNELS];
+    longint   wait_blocks [QUADS][CHANNELS];
+
+    // Wait of a block from the ADC word that completes it to its header on the packet port.
+    // Only epochs that start at a known ADC edge place the header's block among the words.
+    function automatic void block_wait(int q, bit [31:0] header);
+        int e;
+        int c;
+        int position;
+        int full;
+        int index;
+        longint cycles;
+        e = epoch_count[q];
+        c = packet_channel(header);
+        if (!ep_exact[q][e] || ep_start_log[q][e] < 0)
+            return;
+        if (part_full_block[q][c] < 0)
+            full = packet_block(header);
+        else
+            full = part_full_block[q][c] + ((packet_block(header) - part_full_block[q][c]) & 4095);
+        part_full_block[q][c] = full;
+        position = known_position(q, e, c);
+        index = position + 8 * full + 7;
+        if (position < 0 || index >= chan_log[q][c].size())
+            return;
+        cycles = core_edge_at($realtime) - core_edge_at(word_time(q, c, index));
+        wait_blocks[q][c]++;
+        wait_total[q][c] += cycles;
+        if (cycles > wait_longest[q][c])
+            wait_longest[q][c] = cycles;
+    endfunction
+
+    // Read at the edge, so each port shows what that edge transfers
+    function automatic void partition_edge(int q);
+        int c;
+        int block;
+        bit gap;
+        if (!power_up_done || test_mode !== 1'b0)
+            return;
+        if (part_rst_n[q] !== 1'b1) begin
+            if (part_rst_n[q] === 1'b0 && part_valid[q] !== 1'b0)
+                fail($sformatf("partition %0d: pkt_valid is %b with its rst_n low", q, part_valid[q]));
+            part_words_left[q] = 0;
+            part_ready_history[q] = 2'b00;
+            for (int i = 0; i < CHANNELS; i++) begin
+                part_last_block[q][i] = -1;
+                part_full_block[q][i] = -1;
+            end
+            return;
+        end
+
+        if ($isunknown({part_valid[q], part_packet[q], part_gap[q]}))
+            fail($sformatf("partition %0d: pkt_valid, evt_packet or evt_gap unknown", q));
+        else if (part_valid[q]) begin
+            if ($isunknown({part_data[q], part_sop[q], part_eop[q]}))
+                fail($sformatf("partition %0d: packet word with unknown bits", q));
+            if (!part_ready_history[q][1])
+                fail($sformatf("partition %0d: word %08h presented although pkt_ready was 0 at the edge before",
+                               q, part_data[q]));
+            if (part_words_left[q] == 0) begin
+                c = packet_channel(part_data[q]);
+                block = packet_block(part_data[q]);
+                gap = block != ((part_last_block[q][c] + 1) & 4095);
+                if (part_sop[q] !== 1'b1)
+                    fail($sformatf("partition %0d: header %08h without pkt_sop", q, part_data[q]));
+                if (part_packet[q] !== 1'b1)
+                    fail($sformatf("partition %0d: header %08h without evt_packet", q, part_data[q]));
+                if (part_gap[q] !== gap)
+                    fail($sformatf("partition %0d: evt_gap %b with block %0d of channel %0d after block %0d",
+                                   q, part_gap[q], block, c, part_last_block[q][c]));
+                part_last_block[q][c] = block;
+                part_words_left[q] = packet_words(part_data[q]) - 1;
+                if (part_words_left[q] < 0) begin
+                    fail($sformatf("partition %0d: malformed packet header %08h", q, part_data[q]));
+                    part_words_left[q] = 0;
+                end
+                block_wait(q, part_data[q]);
+            end else begin
+                if (part_sop[q] !== 1'b0 || part_packet[q] !== 1'b0 || part_gap[q] !== 1'b0)
+                    fail($sformatf("partition %0d: pkt_sop, evt_packet or evt_gap on payload word %08h", q, part_data[q]));
+                part_words_left[q]--;
+            end
+            if (part_eop[q] !== (part_words_left[q] == 0))
+                fail($sformatf("partition %0d: pkt_eop %b with %0d words of the packet left", q, part_eop[q],
+                               part_words_left[q]));
+        end else if (part_packet[q] || part_gap[q]) begin
+            fail($sformatf("partition %0d: evt_packet %b, evt_gap %b with no word", q, part_packet[q], part_gap[q]));
+        end
+        part_ready_history[q] = {part_ready_history[q][0], part_ready[q] === 1'b1};
+    endfunction
+
+    for (genvar g = 0; g < QUADS; g++) begin : g_partition
+        always @(posedge core_clk)
+            partition_edge(g);
+
+        always @(posedge part_rst_n[g]) begin
+            release_seen[g] = core_edge_at($realtime);
+            release_count[g]++;
+            release_arm[g] = 1'b1;
+            release_arm_edges[g] = 0;
+            release_start_log[g] = -1;
+        end
+    end
+`endif
+
+    // Longest block waits, from the partition ports
+    function automatic void report_waits(int slow_quad, int slow_channel);
+`ifdef PDC_PARTITION_PORTS
+        longint others;
+        for (int q = 0; q < QUADS; q++)
+            for (int c = 0; c < CHANNELS; c++)
+                if (wait_blocks[q][c] > 0)
+                    $display("MEASURE block_wait quad=%0d channel=%0d longest=%0d mean=%0d blocks=%0d",
+                             q, c, wait_longest[q][c], wait_total[q][c] / wait_blocks[q][c], wait_blocks[q][c]);
+        if (slow_quad >= 0) begin
+            others = 0;
+            for (int c = 0; c < CHANNELS; c++)
+                if (c != slow_channel && wait_longest[slow_quad][c] > others)
+                    others = wait_longest[slow_quad][c];
+            $display("MEASURE slow_channel_wait quad=%0d channel=%0d longest=%0d blocks=%0d others_longest=%0d",
+                     slow_quad, slow_channel, wait_longest[slow_quad][slow_channel],
+                     wait_blocks[slow_quad][slow_channel], others);
+            if (wait_blocks[slow_quad][slow_channel] == 0)
+                fail($sformatf("no block of quadrant %0d channel %0d reached the packet port", slow_quad, slow_channel));
+        end
+`else
+        note("block waits not measured: the partition ports are read only with PDC_PARTITION_PORTS defined");
+`endif
+    endfunction
+
     function automatic void header_presented(bit [31:0] header, int vc);
         string problem;
         int cycles;
@@ -901,13 +1133,23 @@ module pdc_tb;
             for (int c = 0; c < CHANNELS; c++)
                 rx_time[vc][c].delete();
             if (restart_probe[vc]) begin
+                restart_t record;
                 restart_probe[vc] = 1'b0;
-                cycles = int'(($realtime - restart_probe_start[vc]) / core_period);
+                record.quad = vc;
+                record.epoch = epoch_count[vc];
+                record.write_edge = core_edge_at(restart_probe_start[vc]);
+                record.header_edge = core_edge_at($realtime);
+                record.release_edge = -1;
+`ifdef PDC_PARTITION_PORTS
+                if (release_seen[vc] > record.write_edge)
+                    record.release_edge = release_seen[vc];
+`endif
+                restarts.push_back(record);
+                cycles = int'(record.header_edge - record.write_edge);
                 if (cycles > restart_max)
                     restart_max = cycles;
-                note($sformatf("VC%0d restarted: first frame %0d cycles after the enabling write", vc, cycles));
                 if (restart_bound_check && cycles > RESTART_BOUND)
-                    fail($sformatf("VC%0d restart took %0d cycles, bound %0d", vc, cycles, RESTART_BOUND));
+                    fail($sformatf("VC%0d restart took %0d cycles from the enabling write, bound %0d", vc, cycles, RESTART_BOUND));
             end
         end else if (frame_restart(header)) begin
             fail($sformatf("VC%0d: restart = 1 on a frame that is not the first after a reset", vc));
@@ -1107,6 +1349,7 @@ module pdc_tb;
     // APB master: every signal changes at a falling pclk edge
     realtime apb_start_time;
     realtime apb_end_time;
+    longint  apb_start_words;
     bit [31:0] reg_chan_watermark;
     bit [31:0] reg_vc_watermark;
     bit [31:0] reg_frame_timeout;
@@ -1131,6 +1374,7 @@ module pdc_tb;
         apb_paddr = address;
         apb_pwdata = wdata;
         apb_start_time = $realtime;
+        apb_start_words = words_total;
         @(negedge pclk);
         if (presetn !== 1'b1) begin
             apb_psel = 1'b0;
@@ -1238,11 +1482,15 @@ module pdc_tb;
         bit [3:0] new_value;
         realtime start;
         int min_log [QUADS];
+        int releases [QUADS];
         old_value = reg_quad_enable;
         new_value = value[3:0];
         start = $realtime;
         for (int q = 0; q < QUADS; q++) begin
             min_log[q] = log_time[q].size();
+`ifdef PDC_PARTITION_PORTS
+            releases[q] = release_count[q];
+`endif
             if (old_value[q] && !new_value[q]) begin
                 disable_window[q] = 1'b1;
                 disable_start[q] = start;
@@ -1272,6 +1520,9 @@ module pdc_tb;
                 new_epoch(q, 1'b0);
                 e = epoch_count[q];
                 ep_min_log[q][e] = min_log[q];
+`ifdef PDC_PARTITION_PORTS
+                ep_release_index[q][e] = releases[q] + 1;
+`endif
                 ep_lo_time[q][e] = ((start > disable_start[q] + 10 * core_period) ? start
                                     : disable_start[q] + 10 * core_period) + 3 * ADC_PERIOD - 1ns;
                 ep_hi_time[q][e] = ((apb_end_time > disable_end[q] + 8 * core_period) ? apb_end_time
@@ -1307,6 +1558,7 @@ module pdc_tb;
             credit_probe_edge[q] = -1;
             frames_model[q] = 0;
             packets_rx[q] = 0;
+            packet_sizes[q] = '{default: 0};
             gaps_rx[q] = 0;
             flushed_since_reset[q] = 1'b0;
             vc_frame_open[q] = 1'b0;
@@ -1480,10 +1732,9 @@ module pdc_tb;
         previous = data;
     endtask
 
-    // ID carries the built CODER_LANES in bits 3:0
     function automatic void check_id(bit [31:0] id);
-        if (id[31:4] !== ID_VALUE[31:4] || id[3:0] < 1 || id[3:0] > 3)
-            fail($sformatf("ID reads %08h, expected %07hX with CODER_LANES 1 to 3", id, ID_VALUE[31:4]));
+        if (id !== ID_VALUE)
+            fail($sformatf("ID reads %08h, expected %08h", id, ID_VALUE));
     endfunction
 
     // Length of a round-robin burst of at least the given words after which every channel of
@@ -1510,23 +1761,18 @@ module pdc_tb;
         return ragged ? words : total;
     endfunction
 
-    // Coder capacity from the PACKETS_Q0 reads of the backlog's drain. Every channel dropped its
+    // Drain window from the PACKETS_Q0 reads of quadrant 0's backlog. Every channel dropped its
     // last blocks before the release, so the rings were full and the last CHANNELS * RING_BLOCKS
     // packets of the drain are blocks that no lane had read before it. The window skips the
     // packets ahead of them and WINDOW_MARGIN more while the lanes start, and it ends
     // WINDOW_MARGIN packets before the drain does, while every lane still has work. Reads are
     // timed from their setup phase, since each one samples the counter at the same point.
-    function automatic void coder_window(int lanes, longint taken, input realtime poll_time [$],
-                                         input longint poll_value [$]);
+    function automatic bit drain_window(longint taken, input longint poll_value [$], output int first,
+                                        output int last);
         int e;
         int position;
         int dropped;
         longint last_value;
-        int first;
-        int last;
-        longint samples;
-        longint span;
-        longint ceiling;
 
         e = epoch_count[0];
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1549,10 +1795,35 @@ module pdc_tb;
         if (last_value - taken < CHANNELS * RING_BLOCKS || first < 0 || last < first + 2) begin
             fail($sformatf("PACKETS_Q0 rose from %0d to %0d in %0d reads after the release, short of the %0d blocks in the rings",
                            taken, last_value, poll_value.size(), CHANNELS * RING_BLOCKS));
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // A lane codes one residual a cycle and sends the reference as it is, so it codes at most 16
+    // samples in 15 cycles. One packet a lane is allowed on top, for where the two reads fall
+    // between packets.
+    function automatic void window_ceiling(int lanes, longint samples, longint span);
+        longint ceiling;
+        ceiling = lanes * (BLOCK_SAMPLES * span / (BLOCK_SAMPLES - 1) + BLOCK_SAMPLES);
+        if (samples > ceiling)
+            fail($sformatf("drain window reads %0d samples in %0d cycles, more than %0d lanes can code (%0d per 1000 cycles), so it counts packets coded outside it",
+                           samples, span, lanes, lanes * BLOCK_SAMPLES * 1000 / (BLOCK_SAMPLES - 1)));
+    endfunction
+
+    function automatic void coder_window(int lanes, longint taken, input realtime poll_time [$],
+                                         input longint poll_value [$]);
+        longint last_value;
+        int first;
+        int last;
+        longint samples;
+        longint span;
+
+        if (!drain_window(taken, poll_value, first, last)) begin
             $display("FIGURE coded_samples_per_kcycle 0");
             return;
         end
-
+        last_value = poll_value[$];
         samples = BLOCK_SAMPLES * (poll_value[last] - poll_value[first]);
         span = longint'((poll_time[last] - poll_time[first]) / core_period);
         note($sformatf("coder window: %0d samples in %0d cycles, %0d packets after the release, %0d of them read from the rings before it",
@@ -1561,14 +1832,74 @@ module pdc_tb;
         if (samples * 1000 / span < CODED_PER_LANE * lanes)
             fail($sformatf("coder drained %0d samples per 1000 cycles, %0d lanes need %0d",
                            samples * 1000 / span, lanes, CODED_PER_LANE * lanes));
+        window_ceiling(lanes, samples, span);
+    endfunction
 
-        // A lane codes one residual a cycle and sends the reference as it is, so it codes at most
-        // 16 samples in 15 cycles. One packet a lane is allowed on top, for where the two reads
-        // fall between packets.
-        ceiling = lanes * (BLOCK_SAMPLES * span / (BLOCK_SAMPLES - 1) + BLOCK_SAMPLES);
-        if (samples > ceiling)
-            fail($sformatf("coder window reads %0d samples in %0d cycles, more than %0d lanes can code (%0d per 1000 cycles), so it counts packets coded outside it",
-                           samples, span, lanes, lanes * BLOCK_SAMPLES * 1000 / (BLOCK_SAMPLES - 1)));
+    // The same window for 6-word packets, where the link sets the rate. Nothing limits it, so it
+    // is printed only.
+    function automatic void six_words_window(int lanes, longint taken, input realtime poll_time [$],
+                                             input longint poll_value [$], input longint poll_words [$]);
+        int first;
+        int last;
+        longint samples;
+        longint span;
+        longint words;
+
+        if (!drain_window(taken, poll_value, first, last))
+            return;
+        samples = BLOCK_SAMPLES * (poll_value[last] - poll_value[first]);
+        span = longint'((poll_time[last] - poll_time[first]) / core_period);
+        words = poll_words[last] - poll_words[first];
+        note($sformatf("six-word window: %0d samples and %0d link words in %0d cycles, %0d packets after the release",
+                       samples, words, span, poll_value[$] - taken));
+        $display("MEASURE six_words_drain samples_per_kcycle=%0d per_lane=%0d lanes=%0d",
+                 samples * 1000 / span, samples * 1000 / span / lanes, lanes);
+        $display("MEASURE six_words_link words_per_kcycle=%0d", words * 1000 / span);
+        window_ceiling(lanes, samples, span);
+    endfunction
+
+    // PACKETS_Q0 read back to back until it stops rising after the release
+    task automatic poll_packets(input longint taken, output realtime poll_time [$], output longint poll_value [$],
+                                output longint poll_words [$]);
+        bit [31:0] value;
+        poll_time.delete();
+        poll_value.delete();
+        poll_words.delete();
+        for (int i = 0; i < 200; i++) begin
+            reg_read(REG_PACKETS, value);
+            poll_time.push_back(apb_start_time);
+            poll_value.push_back(value);
+            poll_words.push_back(apb_start_words);
+            if (i > 2 && value == poll_value[i-1] && value == poll_value[i-2] && value > taken)
+                break;
+        end
+    endtask
+
+    // Restart times of the run. The partition takes its first ADC word at adc_clk edge 4 after
+    // its reset pin rises, so without the pin the rise lies between 3 ADC periods before the
+    // last word it ignored and 3 before the first it took.
+    function automatic void report_restarts(string bound);
+        int start;
+        longint latest;
+        longint earliest;
+        string from_release;
+        foreach (restarts[i]) begin
+            if (restarts[i].release_edge >= 0) begin
+                from_release = $sformatf("%0d", restarts[i].header_edge - restarts[i].release_edge);
+            end else begin
+                start = inferred_start(restarts[i].quad, restarts[i].epoch);
+                if (start <= 0) begin
+                    from_release = "unknown";
+                end else begin
+                    latest = core_edge_at(log_time[restarts[i].quad][start] - 3 * ADC_PERIOD);
+                    earliest = core_edge_at(log_time[restarts[i].quad][start - 1] - 3 * ADC_PERIOD);
+                    from_release = $sformatf("%0d..%0d", restarts[i].header_edge - latest,
+                                             restarts[i].header_edge - earliest);
+                end
+            end
+            $display("MEASURE restart_cycles quad=%0d from_release=%s from_write=%0d bound=%s", restarts[i].quad,
+                     from_release, restarts[i].header_edge - restarts[i].write_edge, bound);
+        end
     endfunction
 
     // Tests
@@ -1578,9 +1909,9 @@ module pdc_tb;
         realtime from_time;
         int words;
         bit [31:0] taken;
-        bit [31:0] value;
         realtime poll_time [$];
         longint poll_value [$];
+        longint poll_words [$];
 
         reg_read(REG_ID, id);
         check_id(id);
@@ -1614,15 +1945,7 @@ module pdc_tb;
 
         // The buffered words keep the link busy for most of the drain, so the coder's output is
         // counted where it leaves the partition, in PACKETS_Q0, until the count stops
-        poll_time.delete();
-        poll_value.delete();
-        for (int i = 0; i < 200; i++) begin
-            reg_read(REG_PACKETS, value);
-            poll_time.push_back(apb_start_time);
-            poll_value.push_back(value);
-            if (i > 2 && value == poll_value[i-1] && value == poll_value[i-2] && value > taken)
-                break;
-        end
+        poll_packets(taken, poll_time, poll_value, poll_words);
         drain(20000);
         coder_window(id[3:0], taken, poll_time, poll_value);
 
@@ -1638,6 +1961,7 @@ module pdc_tb;
             wait_cycles(400);
         end
         drain(20000);
+        report_waits(-1, -1);
     endtask
 
     task automatic test_restart();
@@ -1674,6 +1998,7 @@ module pdc_tb;
         end
         wait_cycles(800);
         drain(20000);
+        report_restarts($sformatf("%0d", RESTART_BOUND));
     endtask
 
     task automatic test_disable();
@@ -1738,6 +2063,7 @@ module pdc_tb;
         wait_restart_frame(3, 3000);
         wait_cycles(600);
         drain(20000);
+        report_restarts("none");
     endtask
 
     task automatic test_reset_chip();
@@ -2117,7 +2443,70 @@ module pdc_tb;
         lanes_value = 3;
         wait_cycles(1000);
         credit_percent = 100;
+
+        // Every quadrant backlogged with packets of about 3 words, then released together. Each
+        // VC's buffer stays full while its backlog lasts, so pkt_ready falls a fixed time after
+        // each of its frames closes, which with packets this short is often while a lane waits
+        // on its last word.
+        adc_all(ADC_SMOOTH, ORDER_RANDOM, 100);
+        credits_all(0);
+        wait_cycles(4000);
+        credits_all(4);
+        wait_cycles(3000);
+
+        // Step blocks under back-pressure. A lane then often waits on the packer with a zero run
+        // in hand that it has to break up, and the run must come out the same however long it
+        // waits. Each channel's pattern count restarts on a block boundary.
+        for (int q = 0; q < QUADS; q++)
+            for (int c = 0; c < CHANNELS; c++)
+                adc_count[q][c] = 2 * (chan_log[q][c].size() - known_position(q, epoch_count[q], c));
+        adc_all(ADC_STEPS, ORDER_ROUND_ROBIN, 100);
+        credits_all(1);
+        credit_percent = 50;
+        wait_cycles(6000);
+        credits_all(4);
+        credit_percent = 100;
+        wait_cycles(2000);
         drain(30000);
+    endtask
+
+    // Design review T1: data whose packets take 6 words, drained from a full backlog
+    task automatic test_six_words();
+        bit [31:0] id;
+        int words;
+        bit [31:0] taken;
+        realtime poll_time [$];
+        longint poll_value [$];
+        longint poll_words [$];
+
+        reg_read(REG_ID, id);
+        check_id(id);
+        credits_all(0);
+        words = whole_block_words(0, 2400);
+        burst(0, words, ADC_ROUGH, ORDER_ROUND_ROBIN, 0);
+        wait_adc_words(0, words);
+        adc_mode[0] = ADC_IDLE;
+        wait_cycles(40);
+        reg_read(REG_PACKETS, taken);
+        credit_target[0] = 4;
+        poll_packets(taken, poll_time, poll_value, poll_words);
+        drain(20000);
+        six_words_window(id[3:0], taken, poll_time, poll_value, poll_words);
+        if (packet_sizes[0][6] != packets_rx[0])
+            fail($sformatf("%0d of the %0d packets of VC0 took other than 6 words",
+                           packets_rx[0] - packet_sizes[0][6], packets_rx[0]));
+    endtask
+
+    // Design review T3: one channel fed at an eighth of the others' rate while the link is full
+    task automatic test_slow_channel();
+        reg_write(REG_FRAME_TIMEOUT, 128);
+        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        adc_slow_channel[1] = 5;
+        adc_slow_every[1] = 8;
+        credits_all(4);
+        wait_cycles(24000);
+        drain(30000);
+        report_waits(1, 5);
     endtask
 
     task automatic test_apb();
@@ -2316,6 +2705,16 @@ module pdc_tb;
             adc_arm_edges[q] = 0;
             adc_next_channel[q] = 0;
             adc_fixed_channel[q] = 0;
+            adc_slow_channel[q] = -1;
+            adc_slow_every[q] = 8;
+            adc_slow_turn[q] = 0;
+`ifdef PDC_PARTITION_PORTS
+            release_seen[q] = -1;
+            release_count[q] = 0;
+            release_arm[q] = 1'b0;
+            release_arm_edges[q] = 0;
+            release_start_log[q] = -1;
+`endif
             set_adc(q, ADC_IDLE, ORDER_ROUND_ROBIN, 100);
             for (int c = 0; c < CHANNELS; c++) begin
                 adc_level[q][c] = 2000 + 1500 * c + 300 * q;
@@ -2378,17 +2777,19 @@ module pdc_tb;
         end
 
         case (test_name)
-            "workload":   test_workload();
-            "restart":    test_restart();
-            "disable":    test_disable();
-            "reset_chip": test_reset_chip();
-            "reset_apb":  test_reset_apb();
-            "reset_quad": test_reset_quad();
-            "overflow":   test_overflow();
-            "latency":    test_latency();
-            "stalls":     test_stalls();
-            "apb":        test_apb();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload":     test_workload();
+            "restart":      test_restart();
+            "disable":      test_disable();
+            "reset_chip":   test_reset_chip();
+            "reset_apb":    test_reset_apb();
+            "reset_quad":   test_reset_quad();
+            "overflow":     test_overflow();
+            "latency":      test_latency();
+            "stalls":       test_stalls();
+            "apb":          test_apb();
+            "six_words":    test_six_words();
+            "slow_channel": test_slow_channel();
+            default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
         final_checks();

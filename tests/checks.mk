@@ -101,3 +101,40 @@ reset-tree-broken:
 	@mkdir -p build/reset_tree/cases
 	python3 tests/cases/early_release.py rtl/quad/quad_reset.sv build/reset_tree/cases/quad_reset.sv
 	$(call reset_tree,build/reset_tree/broken,+test=reset_quad +seed=6,rtl/quad/quad_reset.sv=build/reset_tree/cases/quad_reset.sv,expect)
+
+# Partition port check: the testbench's runs with PDC_PARTITION_PORTS defined, which read each
+# partition's packet, event and reset pins at the instance. It checks the packet port against the
+# partition's rules (sop, eop and events on the right words, no word without pkt_ready, evt_gap
+# against the block numbers) and measures the wait of every block and the restart time from the
+# partition's reset pin. Like the reset tree check it runs on the RTL only. Run $(2) in folder
+# $(1), $(3) swaps RTL files for copies; the verdict wants BENCH PASS, or with $(4) a failure of
+# the port check.
+define partition_ports
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 tests/xcheck/xcheck.py files designs/pdc_top.json $(1)/sim.f --before $(RTL_MODELS) \
+	    --after tb/pdc_model.sv tb/pdc_tb.sv $(if $(3),--replace $(3))
+	printf '%s\n' +define+PDC_PARTITION_PORTS $(2) >> $(1)/sim.f
+	$(call run_simulation,pdc_tb,$(1)/sim.f,$(1)/sim.log)
+	@grep -E '^MEASURE|CHECK FAIL .*partition [0-9]|BENCH (PASS|FAIL)' $(1)/sim.log | head -40; \
+	if [ -n "$(4)" ]; then \
+	    grep -q 'CHECK FAIL .*partition [0-9]: header .* without pkt_sop' $(1)/sim.log && grep -q 'BENCH FAIL' $(1)/sim.log \
+	        || { echo "FAIL: the partition port check passed a partition that never raises pkt_sop"; exit 1; }; \
+	else \
+	    grep -q 'BENCH PASS' $(1)/sim.log || { echo "FAIL: $(2) (log $(1)/sim.log)"; exit 1; }; \
+	fi
+endef
+
+partition-ports:
+	$(call partition_ports,build/partition_ports/workload,+test=workload +seed=1)
+	$(call partition_ports,build/partition_ports/restart,+test=restart +seed=2)
+	$(call partition_ports,build/partition_ports/disable,+test=disable +seed=3)
+	$(call partition_ports,build/partition_ports/reset_quad,+test=reset_quad +seed=6)
+	$(call partition_ports,build/partition_ports/slow_channel,+test=slow_channel +seed=12)
+
+# The packer with pkt_sop held at 0 in every partition
+partition-ports-broken:
+	@mkdir -p build/partition_ports/cases
+	python3 tests/cases/drop_sop.py rtl/quad/quad_packer.sv build/partition_ports/cases/quad_packer.sv
+	$(call partition_ports,build/partition_ports/broken,+test=workload +seed=1,rtl/quad/quad_packer.sv=build/partition_ports/cases/quad_packer.sv,expect)
+
+.PHONY: partition-ports partition-ports-broken
