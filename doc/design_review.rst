@@ -88,19 +88,20 @@ Third review
 ==== ============================================ ======== ============================================ ========================
 Case Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ========================
-T1   The plan's full-rate condition for three     medium   The plan states the condition as packets of  ``workload`` on its own
-     lanes (10.7 bits a sample with headers)               at most 5 words. No change to the design,    data; the 6-word case
-     ignored padding to whole words and frame              because the link, not the coder, limits      is not in the bench
-     headers: a 134-bit payload takes 6 words,             such data.
+T1   The plan's full-rate condition for three     medium   The plan states the condition as packets of  ``six_words`` run: 870
+     lanes (10.7 bits a sample with headers)               at most 5 words. No change to the design,    samples a lane per 1000
+     ignored padding to whole words and frame              because the link, not the coder, limits      cycles, link at 1000
+     headers: a 134-bit payload takes 6 words,             such data.                                   words (run 18)
      and such data drains at 874 samples a lane.
 T2   A lane reading the last words of a block on  low      Outstanding reads count on both rings at a   ``workload``, seeds 1
      one ring while holding a block of the other           block change, in the RTL and the interface   to 12
      counted only once, so a third reader could            specification.
      still land on the busy port.
-T3   A channel below the watermark can wait       medium   No change to the rule, whose strict          not tested
-     without bound while others stay at or above           priority is intended. The interface
-     it.                                                   specification now says that there is no
-                                                           bound.
+T3   A channel below the watermark can wait       medium   No change to the rule, whose strict          ``slow_channel`` run and
+     without bound while others stay at or above           priority is intended. The interface          block waits measured at
+     it.                                                   specification now says that there is no      the partition ports
+                                                           bound.                                       (run 18), no bound
+                                                                                                        to check
 T4   Balancing the mean scan_clk latencies of     medium   The balance aligns the midpoints of each     flat clock report of
      trees of different skew does not bound their          entry's earliest and latest arrival, and     ``pdc_top``
      union; a 0.55 ns and a 0.45 ns tree could             the clock report holds all registers to

@@ -176,8 +176,10 @@ SRAM clock pin, measured from the block's clock pin at the slow corner with the 
 on the layout's slow-corner parasitics. They come from the flat clock reports of the top, in
 which each partition is timed from its own netlist
 (``build/pdc_top/flat/clocks_slow_1p08V_125C.rpt`` for ``func`` and
-``build/pdc_top/flat/clocks_slow_1p08V_125C_scan_shift.rpt`` for ``scan_shift``). These are
-figures of the current layout. The reports cover the slow corner only.
+``build/pdc_top/flat/clocks_slow_1p08V_125C_scan_shift.rpt`` for ``scan_shift``), on the flow's
+parasitics of run 17. Sign-off's extraction of the same layout reads about 2% later (latest
+``core_clk`` arrival 2.631 ns, ``scan_clk`` spread 0.426 ns). The reports cover the slow corner
+only.
 
 ==================== ====== ========= ========= ========= ========= ======================
 Clock, tree          Sinks  Min (ns)  Max (ns)  Mean (ns) Skew (ns) Limits (ns)
@@ -423,17 +425,14 @@ Open items
 ----------
 
 - The channel choice has no ageing. A channel below the watermark can wait without bound while
-  others stay at or above it (design review, section Third review, case T3). No test covers
-  it.
-- The workload codes to packets of at most 5 words. Data whose packets take 6 words drains at
-  about 874 samples per 1000 cycles a lane, limited by the link (case T1 of the same review).
-  No run uses such data.
-- Mutation runs at sign-off left survivors at both levels (see the record of run 16). The
-  early release of the partition's core reset is caught only by the reset tree check on the
-  RTL, because no port shows it.
-- Hold in the top's ``scan_shift`` mode at the fast corner is the thinnest margin, +0.066 ns at
-  sign-off in run 16. The flat timing of the current layout at that corner gives +0.100 ns
-  (``build/pdc_top/flat/flat_fast_1p32V_m40C_scan_shift.log``).
-- After synthesis ``link_ready`` reaches the link data registers through about 10 cells, where
-  the RTL has only the hold multiplexer. Its worst setup slack in the flat timing of the current
-  layout at the slow corner is +0.769 ns (``build/pdc_top/flat/flat_slow_1p08V_125C.rpt``).
+  others stay at or above it (the interface specification, section Channel choice). With one
+  channel fed at an eighth of the rate its longest wait was 12,959 core cycles (run 18).
+- Data whose packets take 6 words drains at 870 samples a lane per 1000 cycles, limited by the
+  link (run 18).
+- The thinnest timing margin is hold in ``scan_shift`` at the fast corner on the link inputs,
+  +0.088 ns at sign-off and +0.066 ns flat (runs 17 and 18). It is set against the mean
+  ``scan_clk`` arrival, so the chip's scan clock must reach ``scan_clk`` as the constraints
+  assume.
+- The constraints source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``.
+- ``link_ready`` reaches the link data registers through up to 8 cells after synthesis, with
+  +0.695 ns of setup slack at sign-off (run 18).

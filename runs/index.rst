@@ -32,6 +32,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 16  4c419af pdc_top  sign-off PASS      +0.942    0        +0.066      4        0     6,998,486
 17  a225841 pdc_quad sign-off PASS      +1.193    0        +0.118      1        0     1,388,125
 17  a225841 pdc_top  sign-off PASS      +0.695    0        +0.088      4        0     7,616,741
+18  c434319 pdc_quad sign-off PASS      +1.193    0        +0.118      1        0     1,388,125
+18  c434319 pdc_top  sign-off PASS      +0.695    0        +0.088      4        0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -59,3 +61,4 @@ Records
    run15_coder_capacity_fix
    run16_signoff_pass
    run17_outline
+   run18_release

@@ -1,0 +1,211 @@
+Rosebud-PDC results
+===================
+
+These are the measured results of the design as released, each with the run that made it. The
+run records hold the reports behind them. Sign-off figures are the worst over its corners and
+modes, with extracted parasitics at sign-off's RC corners, 5% derates and the specification's
+uncertainty. "Flat" figures come from the project's own scripts, which time the top with each
+partition linked from its own netlist, on sign-off's extracted parasitics.
+
+Sign-off
+--------
+
+Run 18 (the layout of run 17 with the final testbench), both levels ``SIGNOFF PASS``:
+
+=================================== ================== ================== ==================
+Figure                              Limit              ``pdc_quad``       ``pdc_top``
+=================================== ================== ================== ==================
+Die (um)                            --                 1183.14 square     4840.64 x 1591.38
+Die area (mm2)                      1.39 to 1.46 /     1.400              7.703
+                                    at most 8.1
+Starting utilization                51% to 53.5%       51.9%              --
+Setup slack (ns)                    0 or better        +1.193             +0.695
+Hold slack (ns)                     0 or better        +0.118             +0.088 (shift)
+IR drop                             1.5% each          0.06%              0.07%
+DRC, LVS, antennas                  clean              clean              clean
+Power in the workload (mW)          --                 12.0               58.9
+Mutants caught (all / control)      85%, 70%           93% / 100%         93% / 90%
+Coverage, lines / branches          90%                100% / 99.2%       100% / 98.8%
+=================================== ================== ================== ==================
+
+Throughput
+----------
+
+Sign-off's workload run (run 18) with all four quadrants saturating the link, and the coder's
+capacity in the backlogged window of quadrant 0:
+
+====================================== ============ ==========================================
+Figure                                 Limit        Measured
+====================================== ============ ==========================================
+Link words per 1000 cycles             980          1,000
+Coded samples per lane, 1000 cycles    950          1,063 (3,188 on 3 lanes)
+Credit to first word                   6 cycles     3 cycles
+====================================== ============ ==========================================
+
+Twelve seeds of the workload gave 3,188 to 3,217 coded samples per 1000 cycles (run 15). A lane
+codes at most 16 samples in 15 cycles (1,067).
+
+Data whose packets take 6 words (design review T1, the ``six_words`` run): every packet of
+quadrant 0 took 6 words, and its backlog drained at 2,610 samples per 1000 cycles (870 a lane)
+with the link at 1,000 words per 1000 cycles. The link sets that rate, and the specification
+defines full rate only for packets of at most 5 words.
+
+Stop and restart
+----------------
+
+Each quadrant was stopped in mid-frame and restarted while the other three saturated the link
+(``restart`` run), and the other three streams stayed bit-exact against the reference model.
+Core cycles from the rise of the partition's reset (read at the partition's ``rst_n`` by the
+``partition-ports`` check) and from the start of the enabling APB write to the restarted VC's
+first header on the link:
+
+======== ================== =================== =======
+Quadrant From reset release From enabling write Bound
+======== ================== =================== =======
+0        274                286                 400
+1        249                261                 400
+2        255                266                 400
+3        286                298                 400
+======== ================== =================== =======
+
+The worst is 286 cycles from the release (quadrant 3). In the ``disable`` run, where each
+quadrant is disabled while its frame is on the link, the first fresh header came 224 to 298
+cycles after the release.
+
+Resets
+------
+
+Each reset is applied alone in mid-traffic, and the testbench makes the access that counts in
+the first cycle after its release and in the cycle before (the interface specification, section
+Resets, gives edge 4 as the first that counts):
+
+============== ============ ============================================================================
+Reset          Run          What the testbench checks
+============== ============ ============================================================================
+``rst_n``      reset_chip   Asserted in the middle of a frame and again during a retry stall. A credit
+                            strobe at ``core_clk`` edge 3 (VC 2) must be ignored and one at edge 4 (VC 3)
+                            must give exactly one frame. An APB write started during the reset must wait
+                            with ``apb_pready`` low and complete after the release. Registers read back
+                            their reset values, and each stream restarts exactly at the ADC word of
+                            ``adc_clkQ`` edge 4 after its partition's reset rises.
+``presetn``    reset_apb    An APB transfer with its setup phase at ``pclk`` edge 3 must wait and then
+                            complete, one at edge 4 and one at edge 1 must complete. ``presetn`` in the
+                            middle of ten writes leaves each register written whole or untouched, while
+                            frames keep flowing.
+quadrant reset reset_quad,  Each quadrant disabled and enabled again in mid-traffic, also with the enable
+               restart,     written right after the disable. Credits are unchanged while the quadrant is
+               disable      in reset. The first ADC word taken must come no earlier than the partition can
+                            leave reset, and no word may be ignored once it must be out of reset. With
+                            the partition ports read (``partition-ports``), the first word taken must be
+                            exactly the one at ``adc_clkQ`` edge 4 after the partition's ``rst_n`` rose.
+============== ============ ============================================================================
+
+The core domain of a partition has no input that the chip can drive in the first cycles after
+its release (see the surviving mutant 6 in run 18). The RTL reset tree check holds each
+partition's tree roots low through edge 3 of each domain and high from then on.
+
+Release timing, the worst path from each domain's own release registers to a reset pin of that
+domain (flat on sign-off's parasitics of run 17, and for the partition alone sign-off's report):
+
+=================== ===== ======== ======== ===== =========== ======== ======== =====
+Domain              Limit Recovery Arrival  Cells Removal     Recovery Removal
+                    (ns)  slow     slow           slow        fast     fast
+=================== ===== ======== ======== ===== =========== ======== ======== =====
+core_clk, top       8.695 +3.092   7.496    18    +0.634      +6.342   +0.218
+core_clk, partition 8.695 +4.730   5.065    15    +0.860      +6.971   +0.305
+adc_clk (each)      25.0  +20.876  4.248    10    +0.881      +22.899  +0.314
+pclk                40.0  +35.052  5.706    10    +0.814      +37.320  +0.287
+=================== ===== ======== ======== ===== =========== ======== ======== =====
+
+Arrival is the time at the reset pin from the launching clock edge, clock latency included, so
+the release reaches every flop of each domain within one cycle with at least 3.09 ns to spare.
+The cells are those between the release register and the pin, nearly all buffers.
+
+Clocks
+------
+
+Flat clock report of run 17 at the slow corner, on sign-off's parasitics:
+
+================================== ========= ================ ================
+Figure                             Limit     Functional       Shift
+================================== ========= ================ ================
+core_clk, worst tree skew          0.6 ns    0.356 (top)      --
+core_clk, tree means apart         0.8 ns    0.182            --
+core_clk insertion, latest         5.1 ns    2.631            --
+adc_clk skew, insertion            0.6, 4.6  0.329, 1.300     --
+pclk skew                          0.6 ns    0.106            --
+scan_clk over all 24,462 registers 0.6 ns    --               0.426
+================================== ========= ================ ================
+
+Flat timing of run 17: functional setup +0.591 ns and hold +0.351 ns at the slow corner, +0.111
+ns hold at the fast corner; shift-mode hold +0.174 ns (slow) and +0.066 ns (fast). The last is
+the thinnest margin of the design, on ``link_lanes`` and ``link_credit`` into the link port in
+shift mode, set against the mean ``scan_clk`` arrival.
+
+Timing views
+------------
+
+``make model-accuracy`` compares the top timed with the partition's Liberty views against flat
+timing of the same layout (run 17), on the worst path through each partition pin. Slack with the
+views minus flat slack, in ns:
+
+=============== ========== ===== ================ ======================= ===================
+Corner          Mode       Check Register paths   Port paths, reference   Reset (``rst_n``)
+                                 (172)            shift taken out (160)
+=============== ========== ===== ================ ======================= ===================
+slow_1p08V_125C func       setup -0.003 to +0.000 -0.002 to +0.003        +0.939
+slow_1p08V_125C func       hold  -0.003 to +0.001 -0.004 to +0.002        flat only
+slow_1p08V_125C scan_shift setup -0.008 to +0.000 -0.006 to +0.000        +3.277 to +3.278
+slow_1p08V_125C scan_shift hold  -0.005 to +0.001 -0.004 to +0.001        --
+fast_1p32V_m40C func       setup -0.001 to +0.000 -0.002 to +0.002        +0.384
+fast_1p32V_m40C func       hold  -0.001 to +0.001 -0.002 to +0.001        flat only
+fast_1p32V_m40C scan_shift setup -0.002 to +0.001 -0.001 to +0.001        +1.241
+fast_1p32V_m40C scan_shift hold  -0.002 to +0.001 -0.001 to +0.001        --
+=============== ========== ===== ================ ======================= ===================
+
+The largest difference on a register path is 8 ps. Each view is written by
+``write_timing_model`` from the routed partition at one corner, in a session of its own, with
+that mode's constraints and the corner's SPEF. An input gets setup and hold checks against the
+clock pin whose registers capture it, an output a clock-to-output arc, each the worst internal
+path with the clock tree and wires folded in. The views leave out the paths inside the
+partition, exceptions given with ``-through`` or ``-to``, and any hold or removal check on
+``rst_n``. The partition's own reset path therefore shows only flat, which is why the reset rows
+differ. Port paths differ by up to 1.25 ns before the reference shift is taken out, because the
+mean clock arrival that port delays are set against includes the partition's registers only
+when timed flat.
+
+Size
+----
+
+=========================== ============ ============ ==================== ==============
+Instances                   ``pdc_quad`` ``pdc_top``  Block                Estimate
+=========================== ============ ============ ==================== ==============
+Cells at synthesis          14,629       10,041       68,557 (4 x + top)   16,000 / 14,000
+Placed, fillers aside       21,548       16,958       103,150              about 78,000
+SRAMs                       2            4            12                   12
+=========================== ============ ============ ==================== ==============
+
+From run 17 (``flow/count_instances.py``). The placed count includes clock trees, hold and
+slew repair, scan balance buffers and antenna diodes. The kit has no tap cells.
+
+Design review cases
+-------------------
+
+Design review T3 (no ageing in the channel choice): the specification states that a channel
+below the watermark can wait without bound, so there is no bound to check. The wait of a block,
+from the ADC word that completes it to its header on the partition's packet port, was measured
+by the ``partition-ports`` check:
+
+================================================ ============ ============ =============
+Run                                              Longest wait Mean waits   Blocks
+                                                 (cycles)     (cycles)     a channel
+================================================ ============ ============ =============
+``workload``, all 32 channels                    4,128        295 to 736   about 111
+``slow_channel``, quadrant 1 channel 5 fed at    12,959       4,528        16
+an eighth of the rate
+``slow_channel``, the other 31 channels          5,076        1,798 to     124 to 127
+                                                              2,716
+================================================ ============ ============ =============
+
+The slow channel waits about three times as long as the others, because its count stays below
+the watermark while the others are above it. Design review T1 is covered under Throughput.
