@@ -103,9 +103,27 @@ Hold  Corner       Depth Start                                        End
 0.131 fast         0 (0) g_lane[2].u_lane.g_bank[0].rows[211]         u_arbiter.ring_address[6]
 ===== ============ ===== ============================================ ==============================================
 
-``pdc_quad``, shift mode: setup has 17.2 ns in hand on every path (scan and ADC inputs at half
-the scan period). The worst hold is +0.118 ns from ``scan_in[0]`` (3 cells) and then the same
-scan neighbours as in functional mode, +0.128 to +0.131 ns.
+``pdc_quad``, shift mode (setup on the ports is against half the scan period):
+
+====== =============== ===== ================ ============================================
+Slack  Corner          Depth Start            End
+====== =============== ===== ================ ============================================
+17.219 slow_1p08V_125C 1 (0) scan_in[3]       u_capture.g_channel[1].block[10]$_DFF_PP0_
+17.221 slow_1p08V_125C 5 (0) scan_in[2]       g_lane[0].u_lane.g_bank[2].rows[125]$_DFF_P_
+17.226 slow_1p08V_125C 1 (0) pkt_ready        u_packer.ready_seen$_DFF_PP0_
+17.230 slow_1p08V_125C 3 (0) adc_sample0[5]   u_capture.port_sample0[5]$_DFF_P_
+17.241 slow_1p08V_125C 2 (0) cfg_watermark[0] u_arbiter.watermark[0]$_DFF_P_
+====== =============== ===== ================ ============================================
+
+===== =============== ===== ============================================ ===========================================
+Slack Corner          Depth Start                                        End
+===== =============== ===== ============================================ ===========================================
+0.118 fast_1p32V_m40C 3 (0) scan_in[0]                                   u_arbiter.write_seen[34]$_DFF_PP0_
+0.128 fast_1p32V_m40C 0 (0) g_lane[2].u_lane.snapshot[16]$_DFF_P_        g_lane[2].u_lane.bit_count[4]$_DFFE_PP0P_
+0.129 fast_1p32V_m40C 0 (0) g_lane[2].u_lane.snapshot[5]$_DFF_P_         g_lane[2].u_lane.bit_count[8]$_DFFE_PP0P_
+0.130 fast_1p32V_m40C 0 (0) g_lane[2].u_lane.snapshot[53]$_DFF_P_        g_lane[2].u_lane.select_step[1]$_DFFE_PP0P_
+0.131 fast_1p32V_m40C 0 (0) g_lane[1].u_lane.g_bank[2].rows[165]$_DFF_P_ g_lane[1].u_lane.bit_count[20]$_DFFE_PP0P_
+===== =============== ===== ============================================ ===========================================
 
 ``pdc_top``, functional mode:
 
@@ -129,11 +147,32 @@ Hold  Corner       Depth Start                              End
 0.118 fast         0 (0) u_vc_buffer2.age[3]                u_vc_buffer1.age[2]
 ===== ============ ===== ================================== ================================
 
-``pdc_top``, shift mode: setup has 14.97 ns in hand (``apb_penable`` into the APB result gate).
-The worst hold paths are the same register pairs as above, +0.088 to +0.099 ns at the fast
-corner.
+``pdc_top``, shift mode:
+
+====== ========== ===== =========== ===========================================
+Slack  Corner     Depth Start       End
+====== ========== ===== =========== ===========================================
+14.971 shift_slow 3 (2) apb_penable u_apb_regs.u_handshake.u_result_gate.u_cell
+15.116 shift_slow 5 (4) apb_penable u_apb_regs.u_handshake.request$_DFFE_PP0P_
+15.303 shift_slow 2 (0) scan_in[15] u_quad3
+15.338 shift_slow 3 (2) apb_penable u_apb_regs.u_handshake.apb_pready$_DFF_PP0_
+15.382 shift_slow 4 (0) scan_in[11] u_quad2
+====== ========== ===== =========== ===========================================
+
+===== ========== ===== ================================== ================================
+Slack Corner     Depth Start                              End
+===== ========== ===== ================================== ================================
+0.088 shift_fast 0 (0) u_vc_buffer2.age[9]$_DFF_PP0_      u_vc_buffer1.age[9]$_DFF_PP0_
+0.092 shift_fast 0 (0) u_vc_buffer2.age[7]$_DFF_PP0_      u_vc_buffer1.age[7]$_DFF_PP0_
+0.094 shift_fast 0 (0) u_vc_buffer2.age[5]$_DFF_PP0_      u_vc_buffer1.age[6]$_DFF_PP0_
+0.095 shift_fast 0 (0) u_vc_buffer2.age[3]$_DFF_PP0_      u_vc_buffer1.age[2]$_DFF_PP0_
+0.099 shift_fast 0 (0) u_vc_buffer1.word_data[17]$_DFF_P_ u_vc_buffer1.pkt_ready$_DFF_PP0_
+===== ========== ===== ================================== ================================
 
 What limits each:
+
+- Shift-mode setup has 15 ns or more in hand everywhere. Its worst paths run from ports, whose
+  budget is half the 40 ns scan period, so a faster shift would meet the port budgets first.
 
 - Partition setup is the ring SRAMs' read. The data register sits one or two buffers from
   ``B_DOUT``, so the 1.19 ns that is left is the SRAM's clock-to-output at the slow corner against
