@@ -34,6 +34,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 17  a225841 pdc_top  sign-off PASS      +0.695    0        +0.088      4        0     7,616,741
 18  c434319 pdc_quad sign-off PASS      +1.193    0        +0.118      1        0     1,388,125
 18  c434319 pdc_top  sign-off PASS      +0.695    0        +0.088      4        0     7,616,741
+19  63b9bfa pdc_quad release, PASS      +1.193    0        +0.118      1        0     1,388,125
+19  63b9bfa pdc_top  release, PASS      +0.695    0        +0.088      4        0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -62,3 +64,4 @@ Records
    run16_signoff_pass
    run17_outline
    run18_release
+   run19_release_1_0
