@@ -201,6 +201,18 @@ scan_clk, scan_shift 24,462 5.601     6.039     5.909     0.438     skew 0.6
 The means of the five ``core_clk`` trees lie within 0.143 ns of each other (limit 0.8 ns). A
 two-port SRAM counts once for each clock, so the sinks include the SRAM clock pins.
 
+At the other corners we give sign-off's figure, the mean clock arrival at the top's registers
+as the top is timed with the partitions' views (run 18). It is also the reference that the port
+budgets below are set against:
+
+========== =============== ============= ===============
+Clock      slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+========== =============== ============= ===============
+core_clk   2.441 ns        1.575 ns      1.074 ns
+pclk       2.329 ns        1.456 ns      0.975 ns
+scan_clk   5.727 ns        --            2.380 ns
+========== =============== ============= ===============
+
 Port budgets
 ------------
 
