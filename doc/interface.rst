@@ -384,6 +384,16 @@ core domain at the moment the core carries it out, so a 32-bit counter is read
 whole. An address that no register has returns ``apb_pslverr`` = 1 and
 read data 0. A write to a read-only register is ignored without error.
 
+The core carries a transfer out at a known edge when the slave is idle, that is
+when no transfer has been on the bus for six ``pclk`` cycles. The request then
+rises at the first rising ``pclk`` edge of the access phase, passes two
+synchronizer flops in the core domain, and the core carries the transfer out at
+``core_clk`` edge 3 after that ``pclk`` edge. A write to ``QUAD_ENABLE`` thus
+sets ``quad_rst_n[q]`` at edge 5, unless a flush holds it (see Quadrant
+enable), and the restarted quadrant takes its first ADC word at ``adc_clkQ``
+edge 4 after that. In silicon a synchronizer can take one edge more, so these
+edges hold for simulation with ideal flops.
+
 ====== ================ ==== ============ ======================================
 Offset Register         Type Reset        Contents
 ====== ================ ==== ============ ======================================

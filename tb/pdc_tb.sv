@@ -267,6 +267,25 @@ module pdc_tb;
     realtime ep_hi_time [QUADS][MAX_EPOCHS];
     int      ep_chan_pos [QUADS][MAX_EPOCHS][CHANNELS];
     int      ep_last_block [QUADS][MAX_EPOCHS][CHANNELS];
+
+    // Rise of quad_rst_n[q] after an enabling write: the write is carried out at core_clk edge 3
+    // after its request edge, and the reset rises two edges later. A restart whose write found
+    // the slave idle and no flush pending is checked to the ADC edge of its first word.
+    realtime apb_request_time;
+    bit      apb_request_seen;
+    int      apb_idle_edges;
+    int      apb_idle_before;
+    bit      restart_watch [QUADS];
+    int      restart_countdown [QUADS];
+    bit      restart_arm [QUADS];
+    int      restart_arm_edges [QUADS];
+    int      restart_start_log [QUADS];
+    int      restart_serial [QUADS];
+    longint  restart_rise_edge [QUADS];
+    bit      ep_restart_exact [QUADS][MAX_EPOCHS];
+    bit      ep_restart_checked [QUADS][MAX_EPOCHS];
+    int      ep_restart_serial [QUADS][MAX_EPOCHS];
+    int      restarts_exact;
     int      rx_epoch [QUADS];
     realtime rx_time [QUADS][CHANNELS][$];
     bit      quad_on [QUADS];
@@ -419,6 +438,13 @@ module pdc_tb;
                 adc_arm[q] = 1'b0;
             end
         end
+        if (restart_arm[q]) begin
+            restart_arm_edges[q]++;
+            if (restart_arm_edges[q] == 4) begin
+                restart_start_log[q] = log_time[q].size();
+                restart_arm[q] = 1'b0;
+            end
+        end
 `ifdef PDC_PARTITION_PORTS
         if (release_arm[q]) begin
             release_arm_edges[q]++;
@@ -497,6 +523,9 @@ module pdc_tb;
         end
         e = epoch_count[q];
         ep_exact[q][e] = exact;
+        ep_restart_exact[q][e] = 1'b0;
+        ep_restart_checked[q][e] = 1'b0;
+        ep_restart_serial[q][e] = -1;
         ep_start_log[q][e] = -1;
         ep_min_log[q][e] = log_time[q].size();
         ep_lo_time[q][e] = 0;
@@ -621,6 +650,17 @@ module pdc_tb;
             fail($sformatf("quadrant %0d channel %0d: word at %0t ignored, the partition must be out of reset by %0t",
                            q, c, word_time(q, c, found - 1), release_limit(q, e)));
         ep_chan_pos[q][e][c] = found;
+
+        // The enabling write gives the first word to the edge
+        if (ep_restart_exact[q][e] && restart_serial[q] == ep_restart_serial[q][e] && restart_start_log[q] >= 0) begin
+            if (found != first_position_from(q, c, restart_start_log[q]))
+                fail($sformatf("quadrant %0d channel %0d: first word taken at %0t, expected the one from adc_clk edge 4 after quad_rst_n rose at core_clk edge 5 after the enabling write's request",
+                               q, c, t));
+            else if (!ep_restart_checked[q][e]) begin
+                ep_restart_checked[q][e] = 1'b1;
+                restarts_exact++;
+            end
+        end
 
 `ifdef PDC_PARTITION_PORTS
         // The reset pin gives the first word to the edge
@@ -1140,9 +1180,15 @@ module pdc_tb;
                 record.write_edge = core_edge_at(restart_probe_start[vc]);
                 record.header_edge = core_edge_at($realtime);
                 record.release_edge = -1;
+                if (ep_restart_exact[vc][record.epoch] && restart_serial[vc] == ep_restart_serial[vc][record.epoch])
+                    record.release_edge = restart_rise_edge[vc];
 `ifdef PDC_PARTITION_PORTS
-                if (release_seen[vc] > record.write_edge)
+                if (release_seen[vc] > record.write_edge) begin
+                    if (record.release_edge >= 0 && record.release_edge != release_seen[vc])
+                        fail($sformatf("partition %0d: rst_n rose at core_clk edge %0d, the enabling write gives edge %0d",
+                                       vc, release_seen[vc], record.release_edge));
                     record.release_edge = release_seen[vc];
+                end
 `endif
                 restarts.push_back(record);
                 cycles = int'(record.header_edge - record.write_edge);
@@ -1355,6 +1401,58 @@ module pdc_tb;
     bit [31:0] reg_frame_timeout;
     bit [3:0]  reg_quad_enable;
 
+    // Request edge of a transfer: the first rising pclk edge of its access phase. With the slave
+    // idle, the request rises there.
+    always @(posedge pclk) begin
+        if (apb_psel !== 1'b1) begin
+            apb_request_seen = 1'b0;
+            apb_idle_edges++;
+        end else if (apb_penable === 1'b1 && !apb_request_seen) begin
+            apb_request_seen = 1'b1;
+            apb_request_time = $realtime;
+            for (int q = 0; q < QUADS; q++)
+                if (restart_watch[q]) begin
+                    restart_watch[q] = 1'b0;
+                    restart_countdown[q] = 5;
+                end
+        end
+    end
+
+    for (genvar g = 0; g < QUADS; g++) begin : g_restart_edge
+        always @(posedge core_clk)
+            if (restart_countdown[g] > 0) begin
+                restart_countdown[g]--;
+                if (restart_countdown[g] == 0) begin
+                    restart_rise_edge[g] = core_edge_at($realtime);
+                    restart_arm[g] = 1'b1;
+                    restart_arm_edges[g] = 0;
+                    restart_start_log[g] = -1;
+                    restart_serial[g]++;
+                end
+            end
+    end
+
+    // presetn clears the read data and error at once, and they stay 0 until the next transfer
+    // completes
+    bit apb_cleared;
+
+    always @(negedge presetn) begin
+        #1ns;
+        if (power_up_done && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
+            fail($sformatf("apb_prdata %08h and apb_pslverr %b with presetn low", apb_prdata, apb_pslverr));
+        apb_cleared = 1'b1;
+    end
+
+    always @(negedge pclk) begin
+        if (apb_pready === 1'b1)
+            apb_cleared = 1'b0;
+        else if (apb_cleared && power_up_done && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0)) begin
+            fail($sformatf("apb_prdata %08h and apb_pslverr %b after presetn, before any transfer completed",
+                           apb_prdata, apb_pslverr));
+            apb_cleared = 1'b0;
+        end
+    end
+
     task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                 output bit [31:0] rdata, output bit slverr, output bit done,
                                 input int setup_edge = -1);
@@ -1373,6 +1471,8 @@ module pdc_tb;
         apb_pwrite = write;
         apb_paddr = address;
         apb_pwdata = wdata;
+        apb_idle_before = apb_idle_edges;
+        apb_idle_edges = 0;
         apb_start_time = $realtime;
         apb_start_words = words_total;
         @(negedge pclk);
@@ -1496,6 +1596,7 @@ module pdc_tb;
                 disable_start[q] = start;
                 quad_on[q] = 1'b0;
             end
+            restart_watch[q] = !old_value[q] && new_value[q];
         end
 
         reg_write(REG_QUAD_ENABLE, value);
@@ -1527,6 +1628,12 @@ module pdc_tb;
                                     : disable_start[q] + 10 * core_period) + 3 * ADC_PERIOD - 1ns;
                 ep_hi_time[q][e] = ((apb_end_time > disable_end[q] + 8 * core_period) ? apb_end_time
                                     : disable_end[q] + 8 * core_period) + 4 * core_period + 4 * ADC_PERIOD + 1ns;
+                // Idle for 6 pclk cycles, the slave takes the transfer at the end of its setup
+                // phase. The flush must be over and the reset low for 8 edges before the write.
+                ep_restart_exact[q][e] = apb_idle_before >= 6 && !flush_wait[q] &&
+                                         flush_done[q] + 4 * core_period < apb_request_time &&
+                                         disable_end[q] + 12 * core_period < apb_request_time;
+                ep_restart_serial[q][e] = restart_serial[q];
                 quad_on[q] = 1'b1;
                 restart_probe[q] = 1'b1;
                 restart_probe_start[q] = apb_start_time;
@@ -1900,6 +2007,7 @@ module pdc_tb;
             $display("MEASURE restart_cycles quad=%0d from_release=%s from_write=%0d bound=%s", restarts[i].quad,
                      from_release, restarts[i].header_edge - restarts[i].write_edge, bound);
         end
+        note($sformatf("restarts whose first ADC word was checked to its edge: %0d of %0d", restarts_exact, restarts.size()));
     endfunction
 
     // Tests
@@ -2162,19 +2270,33 @@ module pdc_tb;
         reg_frame_timeout = 301;
         reg_expect(REG_FRAME_TIMEOUT, 301, "FRAME_TIMEOUT written from edge 3");
 
+        // An error held from the last transfer, which presetn clears
+        apb_transfer(1'b0, 12'h018, 32'd0, data, slverr, done);
+        if (!done || !slverr)
+            fail("read of unmapped 018 returned no pslverr");
+
         // Setup phase at the first edge that counts
         apb_reset(2);
         apb_transfer(1'b0, REG_CHAN_WATERMARK, 32'd0, data, slverr, done, 4);
         if (!done || slverr || data !== 32'd6)
             fail($sformatf("read started at pclk edge 4 returned %08h (pslverr %b)", data, slverr));
 
-        // Setup during the synchronizer
+        // Setup during the synchronizer, with an error held from the last transfer
+        apb_transfer(1'b0, 12'h7F0, 32'd0, data, slverr, done);
+        if (!done || !slverr)
+            fail("read of unmapped 7F0 returned no pslverr");
         apb_reset(4);
         apb_transfer(1'b1, REG_VC_WATERMARK, 32'd151, data, slverr, done, 1);
         if (!done || slverr)
             fail("write started at pclk edge 1 after presetn rose failed");
         reg_vc_watermark = 151;
         reg_expect(REG_VC_WATERMARK, 151, "VC_WATERMARK written from edge 1");
+
+        // A read set up in the first cycle after presetn ends
+        apb_reset(3);
+        apb_transfer(1'b0, REG_VC_WATERMARK, 32'd0, data, slverr, done, 1);
+        if (!done || slverr || data !== 32'd151)
+            fail($sformatf("read started at pclk edge 1 returned %08h (pslverr %b)", data, slverr));
         frames_read_check(1, frames_seen);
 
         // presetn in the middle of a write: the register is either written whole or untouched
@@ -2685,6 +2807,12 @@ module pdc_tb;
         latency_max = 0;
         restart_bound_check = 1'b0;
         restart_max = 0;
+        restarts_exact = 0;
+        apb_request_time = 0;
+        apb_request_seen = 1'b0;
+        apb_idle_edges = 0;
+        apb_idle_before = 0;
+        apb_cleared = 1'b0;
         ready_mode = READY_ALWAYS;
         ready_low_percent = 0;
         stall_force = 1'b0;
@@ -2703,6 +2831,13 @@ module pdc_tb;
             adc_phase_ps[q] = 3101 + 6600 * q;
             adc_arm[q] = 1'b0;
             adc_arm_edges[q] = 0;
+            restart_watch[q] = 1'b0;
+            restart_countdown[q] = 0;
+            restart_arm[q] = 1'b0;
+            restart_arm_edges[q] = 0;
+            restart_start_log[q] = -1;
+            restart_serial[q] = 0;
+            restart_rise_edge[q] = -1;
             adc_next_channel[q] = 0;
             adc_fixed_channel[q] = 0;
             adc_slow_channel[q] = -1;

@@ -138,3 +138,33 @@ partition-ports-broken:
 	$(call partition_ports,build/partition_ports/broken,+test=workload +seed=1,rtl/quad/quad_packer.sv=build/partition_ports/cases/quad_packer.sv,expect)
 
 .PHONY: partition-ports partition-ports-broken
+
+# Bench checks without the partition ports, as sign-off runs the bench: run $(2) in folder $(1)
+# with RTL files swapped for copies ($(3)); the run must fail with a line that matches $(4).
+define bench_case
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 tests/xcheck/xcheck.py files designs/pdc_top.json $(1)/sim.f --before $(RTL_MODELS) \
+	    --after tb/pdc_model.sv tb/pdc_tb.sv --replace $(3)
+	printf '%s\n' $(2) >> $(1)/sim.f
+	$(call run_simulation,pdc_tb,$(1)/sim.f,$(1)/sim.log)
+	@grep -E 'CHECK FAIL|BENCH (PASS|FAIL)' $(1)/sim.log | head -4; \
+	grep -qE '$(4)' $(1)/sim.log && grep -q 'BENCH FAIL' $(1)/sim.log \
+	    || { echo "FAIL: $(2) passed a design with $(3)"; exit 1; }
+endef
+
+# The ADC release one edge late in every partition: the first word after a quadrant restart
+# must be seen to come one ADC edge late
+restart-edge-broken:
+	@mkdir -p build/bench_cases
+	python3 tests/cases/late_release.py rtl/quad/quad_reset.sv build/bench_cases/quad_reset.sv
+	$(call bench_case,build/bench_cases/late_release,+test=disable +seed=3,rtl/quad/quad_reset.sv=build/bench_cases/quad_reset.sv,expected the one from adc_clk edge 4 after quad_rst_n rose)
+
+# The APB read data, and then the error, left out of presetn: both must be seen to survive it
+apb-reset-broken:
+	@mkdir -p build/bench_cases
+	python3 tests/cases/drop_reset.py rtl/top/top_apb_handshake.sv build/bench_cases/top_apb_handshake_prdata.sv apb_prdata
+	$(call bench_case,build/bench_cases/prdata,+test=reset_apb +seed=5,rtl/top/top_apb_handshake.sv=build/bench_cases/top_apb_handshake_prdata.sv,apb_prdata [0-9a-f]*[1-9a-f][0-9a-f]* and apb_pslverr . with presetn low)
+	python3 tests/cases/drop_reset.py rtl/top/top_apb_handshake.sv build/bench_cases/top_apb_handshake_pslverr.sv apb_pslverr
+	$(call bench_case,build/bench_cases/pslverr,+test=reset_apb +seed=5,rtl/top/top_apb_handshake.sv=build/bench_cases/top_apb_handshake_pslverr.sv,apb_pslverr 1 with presetn low)
+
+.PHONY: restart-edge-broken apb-reset-broken

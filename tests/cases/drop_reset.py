@@ -19,7 +19,7 @@ def main(argv):
     source, copy, register = argv[1:]
     text = open(source).read()
     found = []
-    for branch in re.finditer(r"if\s*\(\s*!\s*rst_n\s*\)\s*begin(.*?)end\s+else", text, re.S):
+    for branch in re.finditer(r"if\s*\(\s*!\s*\w*rst_n\s*\)\s*begin(.*?)end\s+else", text, re.S):
         for assignment in re.finditer(rf"^[ \t]*{re.escape(register)}\s*<=[^;]*;[ \t]*\n", branch.group(1), re.M):
             found.append((branch.start(1) + assignment.start(), branch.start(1) + assignment.end()))
     if len(found) != 1:
