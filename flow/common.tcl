@@ -94,12 +94,45 @@ proc scale_wire_capacitance {} {
     }
 }
 
+# Ohms a cut of each via layer, as the technology LEF states them
+proc kit_cut_resistances {} {
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set found {}
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^LAYER\s+(\w+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && ![dict exists $found $layer] && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        } elseif {[regexp {^END\s+(\w+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    if {[dict size $found] < 6} {
+        error "sg13g2_tech.lef gives the resistance of only [dict size $found] via layers: $found"
+    }
+    return $found
+}
+
 # One extraction, written again for each corner with sign-off's capacitance scale in its header,
 # and read at the corners of the session
 proc extract_corners {name} {
     if {![info exists ::extraction_corner]} {
         define_process_corner -ext_model_index 0 X
         set ::extraction_corner X
+    }
+    # The platform's setRC.tcl gives every via a tenth of the kit's resistance, and the extraction
+    # reads the cut layers' resistance from the database. The kit's own values go back first, as
+    # sign-off extracts with them.
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [kit_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
     }
     extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
     write_spef $::results/$name.spef
