@@ -33,17 +33,20 @@ set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set row_height [expr {[[find_site $site] getHeight] / 1000.0}]
 set site_width [expr {[[find_site $site] getWidth] / 1000.0}]
 set margin_rows [expr {int(ceil($core_margin / $row_height))}]
+set margin_sites [expr {int(ceil($core_margin / $site_width))}]
 set width [expr {round($side / $row_height) * $row_height}]
 set height $width
-set core_width [expr {floor(($width - $core_margin) / $site_width) * $site_width}]
+set core_left [expr {$margin_sites * $site_width}]
+set core_right [expr {floor(($width - $core_margin) / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.0f um2 with %d scan flops, macros %.0f um2, outline %.2f x %.2f um, starting utilization %.1f%%" \
     $cell_area $flops $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-# The margin keeps the edge rails and their via stacks inside the die. The west side has none,
-# so that the SRAMs stand flush with the die's edge.
+# The margin keeps the edge rails, their via stacks and the cells' wells inside the die on every
+# side, so that the layout stays within the outline that the abstract gives.
 initialize_floorplan -site $site -die_area "0 0 $width $height" \
-    -core_area "0 [expr {$margin_rows * $row_height}] $core_width [expr {$height - $margin_rows * $row_height}]"
+    -core_area "$core_left [expr {$margin_rows * $row_height}] $core_right [expr {$height - $margin_rows * $row_height}]"
 set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 set core_bottom [expr {[$core yMin] / 1000.0}]
 
@@ -56,7 +59,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $routing_layers
 
-# Ring SRAMs, flush with the west edge
+# Ring SRAMs, flush with the core's west edge
 # The pins lie on the south edge of the macro in R0: the north SRAM keeps R0 and the south one is
 # mirrored (MX), so that both face the logic band between them.
 foreach inst $macros {
@@ -64,9 +67,9 @@ foreach inst $macros {
     set macro_height [expr {[$master getHeight] / 1000.0}]
     set name [$inst getName]
     if {[string match *u_ring0* $name]} {
-        place_macro -macro_name $name -location "0 [expr {$core_top - $macro_height}]" -orientation R0 -exact
+        place_macro -macro_name $name -location "$core_left [expr {$core_top - $macro_height}]" -orientation R0 -exact
     } elseif {[string match *u_ring1* $name]} {
-        place_macro -macro_name $name -location "0 $core_bottom" -orientation MX -exact
+        place_macro -macro_name $name -location "$core_left $core_bottom" -orientation MX -exact
     } else {
         error "no place planned for macro $name"
     }

@@ -112,5 +112,48 @@ foreach {index partition} $partitions {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Link port registers by the link pins
+# The link's budgets leave about 3 ns inside the top for launch and capture, so the registers on
+# the link's port paths stay in a region at the east end of the band. The region takes their
+# area, with each flop at the area of its scan flop, at the given density over the band's height.
+# The egress queue is left free: its paths to the frame builder and to the output register have
+# a full period for the distance.
+set db [ord::get_db]
+set link_cells {}
+set link_area 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $link_port_cells {
+        if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_dfrbp(q?)_(\d)$} [$master getName] -> q_only drive]} {
+        set master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
+    }
+    set link_area [expr {$link_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    lappend link_cells $inst
+}
+if {![llength $link_cells]} {
+    error "no instance matches $link_port_cells"
+}
+set core_east [expr {[[$block getCoreArea] xMax] / 1000.0}]
+set region_bottom [expr {$band_bottom + $partition_halo}]
+set region_height [expr {$band_top - $region_bottom}]
+set region_width [expr {ceil($link_area / $link_port_density / $region_height / $site_width) * $site_width}]
+set region_west [expr {$core_east - $region_width}]
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block link_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($region_west * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($core_east * $dbu)}] [expr {round($band_top * $dbu)}]
+set group [odb::dbGroup_create $region link_port]
+foreach inst $link_cells {
+    $group addInst $inst
+}
+puts [format "Link port region: %d cells of %.0f um2 in %.2f x %.2f um at x %.2f um" \
+    [llength $link_cells] $link_area $region_width $region_height $region_west]
+
 report_stage 2_floorplan
 save_stage 2_floorplan

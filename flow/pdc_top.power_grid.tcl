@@ -39,11 +39,56 @@ pdngen
 
 # pdngen makes a pin of every grid shape that meets the die edge. The top's supply pins are its
 # TopMetal2 straps alone.
+set block [ord::get_db_block]
 foreach net_name {VDD VSS} {
-    foreach bpin [[[ord::get_db_block] findBTerm $net_name] getBPins] {
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getName] ne "TopMetal2"} {
                 odb::dbBox_destroy $box
+            }
+        }
+    }
+}
+
+# Straps to die edges
+# The straps that feed the south strip's rails under the partitions end at the core's edges, where
+# the chip can't reach them. They are drawn again from edge to edge and get pin shapes at both
+# ends, as the others have.
+set die [$block getDieArea]
+set pin_layer [[ord::get_db_tech] findLayer TopMetal2]
+set pin_depth [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+            if {[$box getDX] <= [$box getDY]} continue
+            if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} continue
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set shape [$box getWireShapeType]
+            puts [format "Strap %s at y %.2f um: x %.2f to %.2f um, drawn to the die edges" $net_name \
+                [expr {($y0 + $y1) / 2000.0}] [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $pin_layer [$die xMin] $y0 [$die xMax] $y1 $shape
+            foreach bpin [$bterm getBPins] {
+                foreach pin_box [$bpin getBoxes] {
+                    if {[$pin_box xMin] == $x0 && [$pin_box xMax] == $x1 && [$pin_box yMin] == $y0} {
+                        odb::dbBox_destroy $pin_box
+                    }
+                }
+                if {![llength [$bpin getBoxes]]} {
+                    odb::dbBPin_destroy $bpin
+                }
+            }
+            foreach {pin_x0 pin_x1} [list [$die xMin] [$die xMax] [$die xMin] [expr {[$die xMin] + $pin_depth}] \
+                    [expr {[$die xMax] - $pin_depth}] [$die xMax]] {
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $pin_layer $pin_x0 $y0 $pin_x1 $y1
+                $bpin setPlacementStatus FIRM
             }
         }
     }

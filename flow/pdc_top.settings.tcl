@@ -18,6 +18,9 @@ set edge_margin 20.0
 set logic_band 150.0
 set partition_halo 4.0
 set sram_halo 10.0
+# The link port's registers on port paths, and the density of the region that holds them
+set link_port_cells {u_link_port.link_* u_link_port.ready_reg* u_link_port.valid_reg* u_link_port.credit_strobe* u_link_port.lanes*}
+set link_port_density 0.5
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set routing_layers Metal2-TopMetal1
@@ -42,6 +45,15 @@ set sram_strap_spacing 2.0
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+
+# Spare cells: a point of the grid holds the gates below and, at every other point, a scan flop
+set spare_pitch_x 360.0
+set spare_pitch_y 120.0
+set spare_clearance 10.0
+set spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_mux2_1 1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
 
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
