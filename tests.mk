@@ -6,11 +6,13 @@ SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
+        test-spares-broken \
         test-early-quad test-early-top
 CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence test-floorplan test-floorplan-broken \
+             test-spares-broken \
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
              scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken \
-             partition-ports partition-ports-broken
+             partition-ports partition-ports-broken restart-edge-broken apb-reset-broken
 
 # Every check runs, and the closing line counts them
 test:
@@ -32,7 +34,7 @@ test-function-top:
 test-function-quad:
 	signoff run signoff/pdc_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
 
-test-gate: build/pdc_quad/6_scan_stitch.odb flow/placement_gate.tcl
+test-gate: build/pdc_quad/6_spare_cells.odb flow/placement_gate.tcl
 	$(pdc_quad_ENV) $(call run_layout,flow/placement_gate.tcl,build/pdc_quad/gate.log) || { tail -20 build/pdc_quad/gate.log; exit 1; }
 	grep '^GATE' build/pdc_quad/gate.log
 
@@ -52,8 +54,18 @@ test-floorplan-broken: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py
 	        || { echo "FAIL: the floorplan check passed a starting utilization outside its window"; exit 1; }
 	@echo "PASS: the floorplan check fails the grown outline"
 
-test-early-quad: build/pdc_quad/6_scan_stitch.odb
-	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad
+# The placed partition without its spare cells: the check must fail on them
+test-spares-broken: build/pdc_quad/7_detail_place.odb flow/check_floorplan.py tests/cases/drop_spares.py
+	@mkdir -p build/ci/cases
+	python3 tests/cases/drop_spares.py build/pdc_quad/7_detail_place.def build/ci/cases/no_spares.def
+	python3 flow/check_floorplan.py pdc_quad build/ci/cases/no_spares.def build/pdc_quad/4_power_grid.def \
+	    > build/ci/cases/no_spares.log 2>&1; status=$$?; cat build/ci/cases/no_spares.log; \
+	    grep -q 'FAIL: no spare cells' build/ci/cases/no_spares.log && test $$status -eq 1 \
+	        || { echo "FAIL: the floorplan check passed a partition without spare cells"; exit 1; }
+	@echo "PASS: the floorplan check fails the partition without spare cells"
+
+test-early-quad: build/pdc_quad/6_spare_cells.odb
+	signoff run signoff/pdc_quad.toml --early build/pdc_quad/6_spare_cells.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad
 
 # The top's early run reads the partition's views, written here from its placed database
 test-early-top: build/pdc_top/1_synth.v

@@ -6,6 +6,7 @@ START.def is the netlist that enters global placement (the partition needs it). 
 every rule that fails.
 """
 
+import fnmatch
 import os
 import re
 import sys
@@ -22,6 +23,9 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 TARGET_UTILIZATION = 0.52
 STARTING_UTILIZATION = (0.51, 0.535)
 MAX_CHANNEL = 30.0
+MAX_LINK_DISTANCE = 100.0
+SPARE = "spare_"
+SPARE_SHARE = (0.005, 0.02)
 
 
 def read_settings(level):
@@ -214,7 +218,7 @@ def check_chains(check, design, masters, chains):
             wrong = [flop for flop in members if domain.get(flop) != clock]
             check.expect(not wrong, f"chain {number}: {len(wrong)} flops outside {clock}, such as {wrong[:1]}")
             stitched.update(members)
-    missing = scan_flops - stitched
+    missing = {flop for flop in scan_flops - stitched if not flop.startswith(SPARE)}
     check.expect(not missing, f"{len(missing)} scan flops in no chain, such as {sorted(missing)[:1]}")
 
 
@@ -238,6 +242,40 @@ def check_common(check, level, design, masters, settings):
             tied = driver and design["components"][driver[0]][0].startswith("sg13g2_tiehi")
             check.expect(tied, f"{name}/{pin} is not tied high")
     return placed, core_area
+
+
+def check_spares(check, design, masters):
+    """Spare gates and flops: about 1% of the level's cells, inputs tied, outputs open"""
+    loads, drivers, pin_nets = connectivity(design, masters)
+    kinds, cells, logic = {}, 0, 0
+    for name, (master, *_) in design["components"].items():
+        if master in (SRAM, PARTITION) or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+            continue
+        if not name.startswith(SPARE):
+            logic += 1
+            continue
+        kind = re.sub(r"^sg13g2_", "", master)
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if master.startswith("sg13g2_tie"):
+            continue
+        cells += 1
+        for (inst, pin), net in pin_nets.items():
+            if inst != name:
+                continue
+            if pin in masters[master]["outputs"]:
+                check.expect(not loads.get(net), f"spare {name}/{pin} drives {len(loads.get(net, []))} loads")
+            elif pin != "CLK":
+                driver = drivers.get(net)
+                tied = driver and design["components"][driver[0]][0].startswith("sg13g2_tie")
+                check.expect(tied, f"spare {name}/{pin} is not tied")
+    share = cells / logic if logic else 0.0
+    mix = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    print(f"  spare cells: {cells} gates and flops, {100 * share:.2f}% of {logic} cells ({mix or 'none'})")
+    low, high = SPARE_SHARE
+    if check.expect(cells > 0, "no spare cells"):
+        check.expect(low <= share <= high, f"spare cells are {100 * share:.2f}% of the cells, outside {100 * low:.1f}-{100 * high:.1f}%")
+        flops = sum(count for kind, count in kinds.items() if "dfrbp" in kind)
+        check.expect(flops > 0, "no spare flops")
 
 
 def check_start(check, start, masters):
@@ -271,12 +309,15 @@ def check_partition(check, design, masters, settings, start):
 
     rings = {name: value for name, value in design["components"].items() if value[0] == SRAM}
     check.expect(len(rings) == 2, f"{len(rings)} SRAMs, two expected")
+    core_west = min(x for x, _, _ in design["rows"])
+    check.expect(core_west - llx >= float(settings["core_margin"]),
+                 f"core starts {core_west - llx:.2f} um from the west edge, less than the margin of {settings['core_margin']} um")
     east = 0.0
     for name, (master, x, y, orient) in rings.items():
         box = box_of(design, masters, name)
         east = max(east, box[2])
         print(f"  {name}: {orient} at ({x:.2f}, {y:.2f})")
-        check.expect(abs(box[0] - llx) < 0.01, f"{name} is not flush with the west edge")
+        check.expect(abs(box[0] - core_west) < 0.01, f"{name} is not flush with the core's west edge")
         if "u_ring0" in name:
             check.expect(orient == "N", f"{name} must be R0 (pins south), is {orient}")
             check.expect(box[3] > ury - 10, f"{name} is not in the north-west corner")
@@ -300,6 +341,7 @@ def check_partition(check, design, masters, settings, start):
         else:
             check.expect(False, f"pin {name} has no side")
     check_chains(check, design, masters, {"core_clk": [0, 1, 2], "adc_clk": [3]})
+    check_spares(check, design, masters)
 
 
 def check_keepout(check, design, masters, name, halo_x, halo_y):
@@ -343,6 +385,14 @@ def check_top(check, design, masters, settings):
             check.expect(bx0 >= box[0] and bx1 <= box[2] and by0 >= box[3], f"{buffer} is not above {name}")
             check_keepout(check, design, masters, buffer, float(settings["sram_halo"]), float(settings["sram_halo"]))
     check.expect(settings["routing_layers"].endswith("TopMetal1"), "top routing must stop at TopMetal1")
+    patterns = settings["link_port_cells"].split()
+    link = [(name, x) for name, (master, x, y, orient) in design["components"].items()
+            if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns) and x is not None]
+    if check.expect(link, f"no placed cell matches {settings['link_port_cells']}"):
+        farthest = max(urx - x for _, x in link)
+        print(f"  link port registers: {len(link)}, the farthest {farthest:.1f} um from the east edge")
+        check.expect(farthest <= MAX_LINK_DISTANCE, f"a link port register lies {farthest:.1f} um from the east edge, "
+                                                    f"more than {MAX_LINK_DISTANCE:g} um")
     for name, pin in design["pins"].items():
         if pin["supply"] or pin["at"] is None:
             continue
@@ -357,6 +407,7 @@ def check_top(check, design, masters, settings):
         else:
             check.expect(y > ury - 1, f"pin {name} not on the north edge")
     check_chains(check, design, masters, {"core_clk": [16, 17, 18], "pclk": [19]})
+    check_spares(check, design, masters)
 
 
 def main():

@@ -1,7 +1,7 @@
 # Detailed placement, with a setup repair on the placed wires
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_scan_stitch
+load_stage 6_spare_cells
 
 detailed_placement
 improve_placement

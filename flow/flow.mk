@@ -128,7 +128,8 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call stage_rules,$(level),4_power_grid,flow/$(level).power_grid.tcl,3_scan_swap))\
     $(eval $(call stage_rules,$(level),5_global_place,flow/global_place.tcl,4_power_grid))\
     $(eval $(call stage_rules,$(level),6_scan_stitch,flow/scan_stitch.tcl,5_global_place))\
-    $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_scan_stitch))\
+    $(eval $(call stage_rules,$(level),6_spare_cells,flow/spare_cells.tcl,6_scan_stitch))\
+    $(eval $(call stage_rules,$(level),7_detail_place,flow/detail_place.tcl,6_spare_cells))\
     $(eval $(call stage_rules,$(level),8_cts,flow/cts.tcl,7_detail_place))\
     $(eval $(call stage_rules,$(level),8_scan_clock,flow/scan_clock.tcl,8_cts))\
     $(eval $(call stage_rules,$(level),8_shift_hold,flow/shift_hold.tcl,8_scan_clock))\

@@ -32,6 +32,15 @@ set sram_strap_spacing 2.0
 set place_density 0.60
 set setup_margin 0.0
 
+# Spare cells: a point of the grid holds the gates below and, at every other point, a scan flop
+set spare_pitch_x 180.0
+set spare_pitch_y 180.0
+set spare_clearance 10.0
+set spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_mux2_1 1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16

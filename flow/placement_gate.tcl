@@ -1,8 +1,8 @@
-# Gate on the placed and stitched database: constraints, macros and supplies
+# Gate on the placed and stitched database with its spare cells: constraints, macros and supplies
 source [file dirname [info script]]/common.tcl
 
 read_views
-read_db $results/6_scan_stitch.odb
+read_db $results/6_spare_cells.odb
 set block [ord::get_db_block]
 set faults {}
 

@@ -28,6 +28,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\b\s*(?:wire|reg|logic)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?([^;]*);", re.M)
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARE = "spare_"
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
@@ -376,11 +377,15 @@ def trace_module(design, partitions):
     if len(design.port_bits("scan_in")) != count:
         raise NetlistError(f"{design.module.name}: scan_in and scan_out differ in width")
     chains = [trace(design, chain, partitions) for chain in range(count)]
-    flops = {name for name, (master, _) in design.module.instances.items() if SCAN_FLOP.match(master)}
+    # Spare flops are on no chain: they stay unused until a fix in metal wires one in.
+    every = {name for name, (master, _) in design.module.instances.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in every if name.startswith(SPARE)}
+    flops = every - spares
     on_chains = {flop for chain in chains for flop in chain["flops"]}
     missing = sorted(flops - on_chains)
     coverage = {"module": design.module.name, "flops": len(flops), "on_chains": len(flops & on_chains),
-                "missing_example": missing[:3]}
+                "missing_example": missing[:3], "spares": len(spares),
+                "spares_on_chains": len(spares & on_chains)}
     return chains, coverage
 
 
@@ -491,12 +496,13 @@ def command_judge(arguments):
               + "".join(f"\n    {reason}" for reason in reasons)
               + "".join(f"\n    note: {note}" for note in chain.get("notes", [])))
     for coverage in traced["coverage"]:
-        ok = coverage["flops"] > 0 and coverage["on_chains"] == coverage["flops"]
+        ok = coverage["flops"] > 0 and coverage["on_chains"] == coverage["flops"] and not coverage["spares_on_chains"]
         passed += ok
         failed += not ok
         print(f"{level:<8} scan flops of {coverage['module']} on its chains: {coverage['on_chains']} of "
-              f"{coverage['flops']}  {'PASS' if ok else 'FAIL'}"
-              + (f" (not on a chain: {', '.join(coverage['missing_example'])} ...)" if coverage["missing_example"] else ""))
+              f"{coverage['flops']}, spare flops left off: {coverage['spares']}  {'PASS' if ok else 'FAIL'}"
+              + (f" (not on a chain: {', '.join(coverage['missing_example'])} ...)" if coverage["missing_example"] else "")
+              + (f" ({coverage['spares_on_chains']} spare flops on a chain)" if coverage["spares_on_chains"] else ""))
     for problem in problems:
         print(f"{level:<8} FAIL: {problem}")
     failed += len(problems)
