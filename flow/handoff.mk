@@ -50,7 +50,8 @@ define handoff_level
 $(1)_HANDOFF := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v \
     $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_shift_%.lib) \
     $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF)/$(1)/constraints/pdc_common.sdc \
-    $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/constraints/$(1).%.sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/constraints/$(1).$(mode).%.sdc))
+$(1)_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(SDC_CHECK)/$(1).$(mode).%.delivered.tsv))
 
 $(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds | handoff-current
 	@mkdir -p $$(dir $$@)
@@ -68,13 +69,44 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(SPEF_ROOT)/$(1)/final_%.spef | handoff-current
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/constraints/%.sdc: constraints/%.sdc | handoff-current
+$(HANDOFF)/$(1)/constraints/pdc_common.sdc: constraints/pdc_common.sdc | handoff-current
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF) build/$(1)/final.def build/$(1)/final.spef flow/handoff.py FORCE
-	python3 flow/handoff.py manifest $(1) $(HANDOFF)/$(1) --spef-root $(SPEF_ROOT) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+$(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF) $$($(1)_SDC_CHECKS) build/$(1)/final.def build/$(1)/final.spef \
+        flow/handoff.py FORCE
+	python3 flow/handoff.py manifest $(1) $(HANDOFF)/$(1) --spef-root $(SPEF_ROOT) --sdc-check $(SDC_CHECK) \
+	    $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 endef
+
+# Delivered constraints
+# One SDC a level, mode and corner, with the port budgets resolved to the routed layout. The same
+# session writes the port slacks under the project's own SDC. A second session reads only the
+# delivered netlist, Liberty, SPEF and SDC, and the manifest compares the two.
+SDC_CHECK := $(HANDOFF)/sdc_check
+define handoff_sdc
+$(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc $(SDC_CHECK)/$(1).$(2).$(3).project.tsv &: build/$(1)/final.odb \
+        $(SPEF_ROOT)/$(1)/final_$(3).spef constraints/$(1).$(2).sdc constraints/pdc_common.sdc \
+        flow/handoff_constraints.tcl flow/common.tcl flow/$(1).settings.tcl \
+        $(if $(filter pdc_top,$(1)),build/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)) | handoff-current
+	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
+	LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \
+	    SLACKS=$(SDC_CHECK)/$(1).$(2).$(3).project.tsv \
+	    $$(call run_layout,flow/handoff_constraints.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).constraints.log) \
+	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).constraints.log; exit 1; }
+
+$(SDC_CHECK)/$(1).$(2).$(3).delivered.tsv: $(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc \
+        $(HANDOFF)/$(1)/constraints/pdc_common.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
+        $(if $(filter pdc_top,$(1)),$(HANDOFF)/pdc_quad/pdc_quad_$(if $(filter scan_shift,$(2)),shift_)$(3).lib) \
+        flow/handoff_sdc_check.tcl | handoff-current
+	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
+	LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) DELIVERED_SDC=$$< SLACKS=$$@ \
+	    BLOCK_VIEWS="$(if $(filter pdc_top,$(1)),$(HANDOFF)/pdc_quad/pdc_quad_$(if $(filter scan_shift,$(2)),shift_)$(3).lib)" \
+	    $$(call run_layout,flow/handoff_sdc_check.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log) \
+	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The partition's timing views are the flow's, which the top was built and signed off with.
@@ -82,15 +114,15 @@ $(HANDOFF)/pdc_quad/pdc_quad_%.lib: build/pdc_quad/views/pdc_quad_%.lib | handof
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# The top's are written one mode and corner a session, each from that mode's constraints as
-# copied into the hand-off, so that those are seen to read where they lie.
+# The top's are written one mode and corner a session, each from the delivered constraints of
+# that mode and corner, so that those are seen to read where they lie.
 define top_view
 $(HANDOFF)/pdc_top/pdc_top_$(3)$(2).lib: build/pdc_top/final.odb $(SPEF_ROOT)/pdc_top/final_$(2).spef \
         build/pdc_quad/views/pdc_quad_$(3)$(2).lib flow/handoff_timing_view.tcl flow/common.tcl \
-        flow/pdc_top.settings.tcl $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).sdc \
+        flow/pdc_top.settings.tcl $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
         $(HANDOFF)/pdc_top/constraints/pdc_common.sdc | handoff-current
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=pdc_top RESULTS=build/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.func.sdc \
+	LEVEL=pdc_top RESULTS=build/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
 	    HANDOFF=$(HANDOFF)/pdc_top VIEW_MODE=$(1) CORNER=$(2) \
 	    $$(call run_layout,flow/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
 	    || { tail -20 $(HANDOFF)/logs/pdc_top_$(3)$(2).log; exit 1; }
@@ -100,7 +132,27 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call top_view,func,$(corner),))\
     $(eval $(call top_view,scan_shift,$(corner),shift_)))
 
-handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/MANIFEST.txt)
+handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/MANIFEST.txt) handoff-broken
+
+# The constraint check on two bent copies of the partition's functional SDC at the slow corner:
+# one sources a file outside its folder, the other has an input budget 0.5 ns short. Both must fail.
+CASE_SDC := pdc_quad.func.slow_1p08V_125C
+CASE_DIR := $(HANDOFF)/cases
+.PHONY: handoff-broken
+handoff-broken: $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(SDC_CHECK)/$(CASE_SDC).project.tsv \
+        $(HANDOFF)/pdc_quad/pdc_quad.v $(HANDOFF)/pdc_quad/pdc_quad_slow_1p08V_125C.spef tests/cases/bend_sdc.py \
+        flow/handoff_sdc_check.tcl flow/handoff.py
+	@for kind in outside budget; do \
+	    mkdir -p $(CASE_DIR)/$$kind; \
+	    python3 tests/cases/bend_sdc.py $$kind $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(CASE_DIR)/$$kind/$(CASE_SDC).sdc || exit 1; \
+	    LEVEL=pdc_quad HANDOFF=$(HANDOFF)/pdc_quad VIEW_MODE=func CORNER=slow_1p08V_125C BLOCK_VIEWS= \
+	        DELIVERED_SDC=$(CASE_DIR)/$$kind/$(CASE_SDC).sdc SLACKS=$(CASE_DIR)/$$kind/delivered.tsv \
+	        $(LAYOUT) -exit flow/handoff_sdc_check.tcl > $(CASE_DIR)/$$kind/sdc_check.log 2>&1 \
+	        || { tail -5 $(CASE_DIR)/$$kind/sdc_check.log; exit 1; }; \
+	    python3 flow/handoff.py sdc $(CASE_DIR)/$$kind/$(CASE_SDC).sdc $(SDC_CHECK)/$(CASE_SDC).project.tsv \
+	        $(CASE_DIR)/$$kind/delivered.tsv && { echo "FAIL: the constraint check passed the $$kind case"; exit 1; }; \
+	    echo "PASS: the constraint check fails the $$kind case"; \
+	done
 
 # Accuracy of the partition's views
 # The top is timed twice at each corner and mode: once with the partition's views, as sign-off

@@ -18,8 +18,17 @@ CORNERS = {
     "fast_1p32V_m40C": (1.32, -40.0, 0.88),
 }
 MODES = ["func", "scan_shift"]
-PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)\w*|\w*tap\w*")
+PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)\w*|\w*tap\w*")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+GDS_LAYERS = {"TopMetal1": (126, 0), "TopMetal2": (134, 0)}
+EPSILON = 1e-4
+# Ports of the delivered SDC check: slacks of the delivered and the project's SDC agree within 5 ps.
+SLACK_TOLERANCE = 0.005
+
+
+def reaches_edge(rect, die):
+    x0, y0, x1, y1 = rect
+    return min(abs(x0), abs(y0), abs(x1 - die[0]), abs(y1 - die[1])) < EPSILON
 
 
 def sha256(path):
@@ -119,6 +128,7 @@ def read_lef(path):
     macro = {"pins": {}, "obstructions": set()}
     pin = None
     section = None
+    layer = None
     with open(path) as file:
         for line in file:
             words = line.replace(";", " ").split()
@@ -142,8 +152,11 @@ def read_lef(path):
                 pin["use"] = words[1]
             elif words[0] == "LAYER" and section == "pin":
                 pin["layers"].add(words[1])
+                layer = words[1]
             elif words[0] in ("RECT", "POLYGON") and section == "pin":
                 pin["shapes"] += 1
+                if words[0] == "RECT":
+                    pin.setdefault("rects", []).append((layer, *map(float, words[1:5])))
             elif words[0] == "LAYER" and section == "obs":
                 macro["obstructions"].add(words[1])
     return macro
@@ -227,7 +240,7 @@ class Checks:
             self.failed += 1
 
 
-def check_level(level, folder, spef_sources):
+def check_level(level, folder, spef_sources, sdc_check):
     checks = Checks()
     notes = []
     netlist = f"{folder}/{level}.v"
@@ -339,32 +352,116 @@ def check_level(level, folder, spef_sources):
     layout.read(f"{folder}/{level}.gds")
     tops = [cell.name for cell in layout.top_cells()]
     box = layout.top_cell().dbbox()
-    checks.judge(tops == [level] and box.left <= 0 and box.bottom <= 0
-                 and box.right >= die[0] and box.top >= die[1], f"{level}.gds",
-                 f"top cell {', '.join(tops)}, extent ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um "
-                 f"over the die of {die[0]:g} by {die[1]:g}")
-    if box.left < 0 or box.bottom < 0 or box.right > die[0] or box.top > die[1]:
-        notes.append(f"{level}.gds reaches beyond the die outline: ({box.left:g}, {box.bottom:g}) to "
-                     f"({box.right:g}, {box.top:g}) um")
+    size = lef.get("size", (0.0, 0.0))
+    inside = box.left >= -EPSILON and box.bottom >= -EPSILON and box.right <= die[0] + EPSILON and box.top <= die[1] + EPSILON
+    checks.judge(tops == [level] and inside and size == die, f"{level}.gds",
+                 f"top cell {', '.join(tops)}, extent ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um, "
+                 f"{'inside' if inside else 'beyond'} the die of {die[0]:g} by {die[1]:g} um "
+                 f"(LEF SIZE {size[0]:g} by {size[1]:g})")
+
+    # Supply pins: each shape reaches a die edge, and the GDS holds it on its layer
+    for supply in SUPPLIES:
+        rects = lef["pins"].get(supply, {}).get("rects", [])
+        short = [rect for rect in rects if not reaches_edge(rect[1:], die)]
+        missing = []
+        for layer_name, *corners in rects:
+            number, datatype = GDS_LAYERS[layer_name]
+            drawn = klayout.db.Region(layout.top_cell().begin_shapes_rec(layout.layer(number, datatype)))
+            want = klayout.db.Region(klayout.db.Box(*(round(value / layout.dbu) for value in corners)))
+            if not (want - drawn).is_empty():
+                missing.append((layer_name, *corners))
+        layers = sorted({rect[0] for rect in rects})
+        checks.judge(rects and not short and not missing, f"{level} {supply} pins",
+                     f"{len(rects)} shapes on {', '.join(layers) or 'no layer'}, {len(short)} reach no die edge, "
+                     f"{len(missing)} not drawn in the GDS"
+                     + "".join(f"; {label} {', '.join(f'{r[0]} ({r[1]:g}, {r[2]:g}) to ({r[3]:g}, {r[4]:g})' for r in found[:3])}"
+                               for label, found in (("short", short), ("not drawn", missing)) if found))
 
     # Constraints
     common = f"{folder}/constraints/pdc_common.sdc"
     same = sha256(common) == sha256("constraints/pdc_common.sdc")
     checks.judge(same, "constraints/pdc_common.sdc", f"{'as' if same else 'differs from'} constraints/pdc_common.sdc")
     for mode in MODES:
-        copy = f"{folder}/constraints/{level}.{mode}.sdc"
-        same = sha256(copy) == sha256(f"constraints/{level}.{mode}.sdc")
-        sources = []
-        unresolved = []
-        for source in re.findall(r"^\s*source\s+(.*)$", open(copy).read(), re.M):
-            beside = re.search(r"\]\s+(\S+)\]\s*$", source)
-            path = os.path.join(os.path.dirname(copy), beside.group(1)) if beside else source.strip()
-            sources.append(f"{beside.group(1)} beside it" if beside else path)
-            if not os.path.exists(path):
-                unresolved.append(path)
-        checks.judge(same and not unresolved, f"constraints/{level}.{mode}.sdc",
-                     f"{'as' if same else 'differs from'} constraints/{level}.{mode}.sdc; sources "
-                     f"{', '.join(sources) or 'nothing'}" + (f"; missing {', '.join(unresolved)}" if unresolved else ""))
+        for corner in CORNERS:
+            name = f"{level}.{mode}.{corner}"
+            good, text = judge_sdc(f"{folder}/constraints/{name}.sdc", f"{sdc_check}/{name}.project.tsv",
+                                   f"{sdc_check}/{name}.delivered.tsv")
+            checks.judge(good, f"constraints/{name}.sdc", text)
+        pins = [reference_pins(f"{folder}/constraints/{level}.{mode}.{corner}.sdc") for corner in CORNERS]
+        if all(pin == pins[0] for pin in pins):
+            notes.append(f"The {mode} constraints of the three corners name the same register clock pins.")
+    return checks, notes
+
+
+def sdc_sources(path):
+    """Each file that an SDC sources, and whether it lies in the SDC's own folder"""
+    folder = os.path.dirname(os.path.abspath(path))
+    found = []
+    for source in re.findall(r"^\s*source\s+(.*?)\s*$", open(path).read(), re.M):
+        beside = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", source)
+        target = os.path.join(folder, beside.group(1)) if beside else source
+        own = bool(beside) and os.path.dirname(os.path.abspath(target)) == folder and os.path.isfile(target)
+        found.append((beside.group(1) if beside else source, own))
+    return found
+
+
+def reference_pins(path):
+    return re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", open(path).read()) if os.path.exists(path) else []
+
+
+def read_slacks(path):
+    slacks = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            raise ValueError(f"{path}: unreadable line {line.strip()!r}")
+        slacks[fields[0]] = tuple(fields[1:])
+    if not slacks:
+        raise ValueError(f"{path} lists no port")
+    return slacks
+
+
+def slack_gap(project, delivered):
+    """The larger gap of setup and hold slack in ns, or None where only one of the two is timed"""
+    gap = 0.0
+    for mine, theirs in zip(project, delivered):
+        try:
+            gap = max(gap, abs(float(mine) - float(theirs)))
+        except ValueError:
+            if mine != theirs:
+                return None
+    return gap
+
+
+def judge_sdc(sdc, project_path, delivered_path):
+    """A delivered SDC sources nothing outside its folder, and every port's slacks equal the project's"""
+    for path in (sdc, project_path, delivered_path):
+        if not os.path.isfile(path):
+            return False, f"{path} is missing"
+    text = open(sdc).read()
+    sources = sdc_sources(sdc)
+    outside = [name for name, own in sources if not own]
+    measured = [word for word in ("at_mean_arrival", "mean_clock_arrival", "clock_tree_built") if word in text]
+    try:
+        project, delivered = read_slacks(project_path), read_slacks(delivered_path)
+    except ValueError as error:
+        return False, str(error)
+    missing = sorted(set(project) ^ set(delivered))
+    gaps = {port: slack_gap(project[port], delivered[port]) for port in set(project) & set(delivered)}
+    untimed = sorted(port for port, gap in gaps.items() if gap is None)
+    far = sorted((port for port, gap in gaps.items() if gap is not None and gap > SLACK_TOLERANCE),
+                 key=lambda port: -gaps[port])
+    worst = max((gap for gap in gaps.values() if gap is not None), default=0.0)
+    good = not (outside or measured or missing or untimed or far)
+    text = (f"sources {', '.join(f'{name} beside it' if own else name for name, own in sources) or 'nothing'}; "
+            f"{len(reference_pins(sdc))} reference pins; {len(gaps)} ports, slacks within "
+            f"{1000 * worst:.1f} ps of the project's SDC (limit {1000 * SLACK_TOLERANCE:g} ps)")
+    for label, names in (("sources outside its folder", outside), ("holds", measured), ("ports in one list only", missing),
+                         ("timed under one SDC only", untimed),
+                         ("over the limit", [f"{port} {1000 * gaps[port]:.1f} ps" for port in far])):
+        if names:
+            text += f"; {label} {', '.join(names[:5])}"
+    return good, text
     return checks, notes
 
 
@@ -372,8 +469,8 @@ CORNER_NAMES = "|".join(CORNERS)
 DESCRIPTIONS = [
     (r"\.gds$", "layout"),
     (r"\.lef$", "abstract: pins, obstructions, supply pins"),
-    (r"\.lvs\.v$", "netlist for LVS, with fillers, antenna diodes and supplies"),
-    (r"\.v$", "netlist for integration, without physical-only cells"),
+    (r"\.lvs\.v$", "netlist for LVS, with fillers and supplies"),
+    (r"\.v$", "netlist for integration and timing, without fillers"),
     (rf"_shift_({CORNER_NAMES})\.lib$", "timing view, shift mode, {0}"),
     (rf"_({CORNER_NAMES})\.lib$", "timing view, functional mode, {0}"),
     (rf"_({CORNER_NAMES})\.spef$", "parasitics, RC corner of {0}"),
@@ -390,8 +487,8 @@ def describe(name):
     return ""
 
 
-def manifest(level, folder, spef_sources, run=""):
-    checks, notes = check_level(level, folder, spef_sources)
+def manifest(level, folder, spef_sources, sdc_check, run=""):
+    checks, notes = check_level(level, folder, spef_sources, sdc_check)
     head = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
     checked, stale = stale_inputs(level)
@@ -428,9 +525,9 @@ def manifest(level, folder, spef_sources, run=""):
         lines.extend(f"    {note}" for note in notes)
     lines.append("")
     lines.append("Constraints")
-    lines.append(f"    Read constraints/{level}.MODE.sdc from its folder here, so that it finds pdc_common.sdc")
-    lines.append("    beside it. It also sources /opt/signoff/sdc.tcl for at_mean_arrival, which measures the")
-    lines.append("    clock tree: read the parasitics first and set ::clock_tree_built to 1 before read_sdc.")
+    lines.append(f"    Read constraints/{level}.MODE.CORNER.sdc with the netlist, Liberty and SPEF of that corner.")
+    lines.append("    It sources only pdc_common.sdc beside it. Each port budget counts from the named register")
+    lines.append("    clock pin, the one nearest the mean clock arrival of this layout at that corner.")
     with open(f"{folder}/MANIFEST.txt", "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(checks.lines))
@@ -449,7 +546,17 @@ def main():
     written.add_argument("folder")
     written.add_argument("--spef-root", default="build")
     written.add_argument("--run", default="", help="name of the run record, as in runs/index.rst")
+    written.add_argument("--sdc-check", required=True, help="folder of the port slack tables")
+    one = commands.add_parser("sdc", help="judge one delivered SDC against the project's port slacks")
+    one.add_argument("sdc")
+    one.add_argument("project")
+    one.add_argument("delivered")
     args = parser.parse_args()
+
+    if args.command == "sdc":
+        good, text = judge_sdc(args.sdc, args.project, args.delivered)
+        print(f"{'PASS' if good else 'FAIL'} {args.sdc}: {text}")
+        return 0 if good else 1
 
     if args.command == "current":
         status = 0
@@ -464,7 +571,7 @@ def main():
         return status
 
     sources = {corner: f"{args.spef_root}/{args.level}/final_{corner}.spef" for corner in CORNERS}
-    return manifest(args.level, args.folder, sources, args.run)
+    return manifest(args.level, args.folder, sources, args.sdc_check, args.run)
 
 
 if __name__ == "__main__":
