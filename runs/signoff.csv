@@ -6,20 +6,20 @@ pdc_quad,bench_cycles,35375
 pdc_quad,bench_link_words_per_kcycle,1000
 pdc_quad,bench_power_from_ns,11374
 pdc_quad,bench_power_to_ns,63550
-pdc_quad,cell_area_um2,495155
+pdc_quad,cell_area_um2,491490
 pdc_quad,coded_samples_per_lane,1062.67
-pdc_quad,core_area_um2,1.38812e+06
+pdc_quad,core_area_um2,1.3853e+06
 pdc_quad,die_area_um2,1.39982e+06
 pdc_quad,excepted_endpoints,2936
 pdc_quad,exceptions,12
-pdc_quad,hold_slack_ns,0.118171
+pdc_quad,hold_slack_ns,0.134683
 pdc_quad,max_delays_ns,48.695
 pdc_quad,period_ns,8.695
-pdc_quad,power_mw,12.0361
-pdc_quad,setup_slack_ns,1.19265
+pdc_quad,power_mw,12.3456
+pdc_quad,setup_slack_ns,1.31678
 pdc_quad,synth_cells,14629
 pdc_quad,timed_endpoints,24300
-pdc_quad,wire_length_um,1.02633e+06
+pdc_quad,wire_length_um,1.02097e+06
 pdc_top,bench_coded_samples_per_kcycle,3188
 pdc_top,bench_coder_lanes,3
 pdc_top,bench_credit_to_word_cycles,3
@@ -27,16 +27,16 @@ pdc_top,bench_cycles,35375
 pdc_top,bench_link_words_per_kcycle,1000
 pdc_top,bench_power_from_ns,11374
 pdc_top,bench_power_to_ns,63550
-pdc_top,cell_area_um2,351373
+pdc_top,cell_area_um2,348907
 pdc_top,core_area_um2,7.61674e+06
 pdc_top,die_area_um2,7.7033e+06
 pdc_top,excepted_endpoints,2876
 pdc_top,exceptions,16
-pdc_top,hold_slack_ns,0.088014
+pdc_top,hold_slack_ns,0.104
 pdc_top,max_delays_ns,48.695
 pdc_top,period_ns,8.695
-pdc_top,power_mw,58.9312
-pdc_top,setup_slack_ns,0.695243
+pdc_top,power_mw,60.3673
+pdc_top,setup_slack_ns,0.789803
 pdc_top,synth_cells,10041
 pdc_top,timed_endpoints,17052
-pdc_top,wire_length_um,1.26172e+06
+pdc_top,wire_length_um,1.19384e+06
