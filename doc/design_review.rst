@@ -120,3 +120,44 @@ T7   The interface left some choice rules unseen  low      The interface specifi
      numbers), and the plan contradicted itself            plan names the multiplexer type and the
      on the ADC clock path.                                south-strip clock buffers.
 ==== ============================================ ======== ============================================ ========================
+
+Release 1.1
+-----------
+
+Reading the hand-off of release 1.0 as a chip team would, and its layout as a block owner would,
+found the faults below. None of them changed the RTL.
+
+==== ============================================ ======== ============================================ ========================
+Case Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================
+H1   Every delivered SDC sourced the sign-off     high     The hand-off writes each mode and corner's   ``make handoff``:
+     installation's sdc.tcl, so a chip team                SDC again with the reference registers       constraint check, and
+     without it could not read the constraints.            resolved, and times the ports with only the  its two bent copies
+                                                           delivered views.
+H2   The integration netlist left the antenna     medium   The integration netlist keeps the diodes.    ``make handoff``:
+     diodes out, so timing it with the SPEF read                                                        constraint check
+     port slacks up to 12 ps better than the
+     layout has.
+H3   The partition's GDS reached 0.24 um past     medium   The core keeps a 2.4 um margin on the west   ``make handoff``: GDS
+     its west edge, and the hand-off check                 side too; the check holds the GDS extent     extent and LEF size
+     passed it.                                            inside the die.
+H4   Two TopMetal2 supply straps stopped 4.32 um  medium   The power-grid stage draws them from edge    ``make handoff``: supply
+     short of the die edges.                               to edge with pin shapes at both ends.        pins reach an edge
+H5   The link port registers stood 900 to 1,400   medium   A region at the east end of the band holds   floorplan check: link
+     um from the link pins.                                the 45 registers on the link's port paths.   port registers within
+                                                                                                        100 um of the edge
+H6   No spare cells for a fix in metal only.      low      A stage after placement puts spare gates and floorplan check: spare
+                                                           flops on a grid over each level's core.      count, ties, open
+                                                                                                        outputs
+H7   The testbench did not check that             low      The testbench checks both at and after each  ``reset_apb``;
+     ``presetn`` clears ``apb_prdata`` and                 ``presetn``, and at a transfer set up in its  ``make apb-reset-broken``
+     ``apb_pslverr``.                                      first cycle.
+H8   Without the partition ports, the first ADC   low      The interface specification gives the core   ``disable``,
+     word after a quadrant restart was checked             edge of an APB write, so the testbench       ``restart``; ``make
+     only to a window of a few ADC periods.                knows the edge at which ``quad_rst_n``       restart-edge-broken``
+                                                           rises.
+H9   The flow's extraction read clock arrivals    low      The flow gives the vias the kit's            flat clock report on
+     about 2% early against sign-off's, since              resistance before it extracts.               both sets of parasitics
+     the platform's RC script sets a tenth of
+     the kit's via resistance.
+==== ============================================ ======== ============================================ ========================

@@ -9,7 +9,7 @@ leaves on the east edge beside that band. Clocks, resets, APB and test pins are 
 edge, in the gap between the second and third VC SRAM. The block has one supply pair, ``VDD``
 and ``VSS``, on TopMetal2.
 
-Layout figures on this page come from the layout of run 17 (see the run records), read from its
+Layout figures on this page come from the layout of run 20 (see the run records), read from its
 routed databases and from its flat clock reports.
 
 Outline
@@ -55,11 +55,11 @@ Edge  Layer  Pins Extent (um)                  Ports
 north Metal2 128  x 2168.06 to 2664.58         ``core_clk``, ``rst_n``, ``pclk``, ``presetn``,
                                                ``apb_*``, ``scan_clk``, ``test_mode``,
                                                ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-east  Metal3 44   y 1238.48 to 1352.08         ``link_*``
-south Metal2 33   x 715.58 to 775.30           ``adc0_*``, ``adc_clk0``
-south Metal2 33   x 1918.46 to 1978.18         ``adc1_*``, ``adc_clk1``
-south Metal2 33   x 3121.34 to 3181.06         ``adc2_*``, ``adc_clk2``
-south Metal2 33   x 4325.18 to 4384.90         ``adc3_*``, ``adc_clk3``
+east  Metal3 44   y 1240.16 to 1352.08         ``link_*``
+south Metal2 33   x 718.46 to 774.34           ``adc0_*``, ``adc_clk0``
+south Metal2 33   x 1921.34 to 1977.22         ``adc1_*``, ``adc_clk1``
+south Metal2 33   x 3124.22 to 3180.10         ``adc2_*``, ``adc_clk2``
+south Metal2 33   x 4328.06 to 4383.94         ``adc3_*``, ``adc_clk3``
 ===== ====== ==== ============================ =================================================
 
 Each ADC group lies straight below the ADC pins of its partition, with the clock pin at its east
@@ -70,17 +70,17 @@ centre of each pin:
 ============= ===== ==========
 Pin           Edge  x (um)
 ============= ===== ==========
-``core_clk``  north 2504.16
-``pclk``      north 2231.52
-``scan_clk``  north 2458.08
-``rst_n``     north 2381.28
-``presetn``   north 2235.36
-``test_mode`` north 2356.32
+``core_clk``  north 2500.32
+``pclk``      north 2228.64
+``scan_clk``  north 2455.20
+``rst_n``     north 2373.60
+``presetn``   north 2230.56
+``test_mode`` north 2345.76
 ``scan_en``   north 2649.12
-``adc_clk0``  south 775.20
-``adc_clk1``  south 1978.08
-``adc_clk2``  south 3180.96
-``adc_clk3``  south 4384.80
+``adc_clk0``  south 774.24
+``adc_clk1``  south 1977.12
+``adc_clk2``  south 3180.00
+``adc_clk3``  south 4383.84
 ============= ===== ==========
 
 Routing layers
@@ -135,14 +135,24 @@ Net     Straps  Centre (um)                               Last centre
 ======= ======= ========================================= =============
 
 Two further straps lie over the south strip, ``VDD`` at y = 14.0 um and ``VSS`` at y = 22.0 um.
-They are not set in the script but were added by the power-grid stage. They stop 4.32 um short
-of both edges (x = 4.32 to 4836.48 um), so the chip cannot reach them at the edge. The grid check
-of that stage found every shape of both nets connected.
+The power-grid stage adds them to feed the strip's rails, which the partitions cut off from the
+other straps, and draws them from edge to edge like the rest. Every strap is a supply pin with a
+shape over its whole length and a 2 um shape at each end.
 
-The chip's grid must connect to the full-width straps in TopMetal2 itself, since every layer
-below is closed over the block and there is none above it. Every full-width strap ends on the
-west and on the east edge, where chip straps or a ring can continue it. Chip TopMetal2 that
-crosses the block north to south would short the straps.
+The chip joins each supply on TopMetal2, at the ends of its straps on the west and the east die
+edge, where chip straps or a ring continue them. Every layer below is closed over the block and
+there is none above it, so the straps cannot be reached from inside the outline. Chip TopMetal2
+that crosses the block north to south would short the straps. ``make handoff`` checks that every
+supply shape of the LEF reaches a die edge and is drawn in the GDS.
+
+======= ============= ========================= ===============================================
+Supply  Layer         Where the chip joins it   Straps
+======= ============= ========================= ===============================================
+``VDD`` TopMetal2     x = 0 and x = 4840.64 um  21, at y = 14.0 and y = 75.36 + 75.6 k
+                                                (k = 0 to 19), 2.2 um wide
+``VSS`` TopMetal2     x = 0 and x = 4840.64 um  22, at y = 22.0 and y = 37.56 + 75.6 k
+                                                (k = 0 to 20), 2.2 um wide
+======= ============= ========================= ===============================================
 
 The limits of both levels give the block 3% drop per rail, 1.5% in the top's grid and 1.5% in
 each partition's grid, because the two drops add. Whatever the chip's grid drops before the
@@ -177,40 +187,41 @@ on the layout's slow-corner parasitics. They come from the flat clock reports of
 which each partition is timed from its own netlist
 (``build/pdc_top/flat/clocks_slow_1p08V_125C.rpt`` for ``func`` and
 ``build/pdc_top/flat/clocks_slow_1p08V_125C_scan_shift.rpt`` for ``scan_shift``), on the flow's
-parasitics of run 17. Sign-off's extraction of the same layout reads about 2% later (latest
-``core_clk`` arrival 2.631 ns, ``scan_clk`` spread 0.426 ns). The reports cover the slow corner
-only.
+parasitics of run 20. Since release 1.1 the flow extracts with the kit's via resistance, as
+sign-off does, and the two extractions of one partition give mean clock arrivals within 11 ps
+(run 20). The reports cover the slow corner only.
 
 ==================== ====== ========= ========= ========= ========= ======================
 Clock, tree          Sinks  Min (ns)  Max (ns)  Mean (ns) Skew (ns) Limits (ns)
 ==================== ====== ========= ========= ========= ========= ======================
-core_clk, all        22,915 2.055     2.533     2.367     0.478     insertion 5.1
-core_clk, top        3,287  2.178     2.533     2.460     0.355     skew 0.6 a tree
-core_clk, u_quad0    4,907  2.104     2.429     2.366     0.325     skew 0.6 a tree
-core_clk, u_quad1    4,907  2.055     2.380     2.317     0.325     skew 0.6 a tree
-core_clk, u_quad2    4,907  2.084     2.408     2.345     0.325     skew 0.6 a tree
-core_clk, u_quad3    4,907  2.116     2.441     2.378     0.325     skew 0.6 a tree
-adc_clk0             369    0.952     1.280     1.242     0.328     insertion 4.6, skew 0.6
-adc_clk1             369    0.952     1.280     1.242     0.328     insertion 4.6, skew 0.6
-adc_clk2             369    0.953     1.281     1.243     0.328     insertion 4.6, skew 0.6
-adc_clk3             369    0.952     1.280     1.243     0.328     insertion 4.6, skew 0.6
-pclk                 71     2.398     2.487     2.436     0.089     skew 0.6
-scan_clk, scan_shift 24,462 5.601     6.039     5.909     0.438     skew 0.6
+core_clk, all        22,981 2.078     2.748     2.513     0.671     insertion 5.1
+core_clk, top        3,297  2.361     2.748     2.659     0.388     skew 0.6 a tree
+core_clk, u_quad0    4,921  2.163     2.581     2.522     0.418     skew 0.6 a tree
+core_clk, u_quad1    4,921  2.149     2.567     2.508     0.418     skew 0.6 a tree
+core_clk, u_quad2    4,921  2.078     2.495     2.436     0.418     skew 0.6 a tree
+core_clk, u_quad3    4,921  2.131     2.549     2.490     0.418     skew 0.6 a tree
+adc_clk0             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
+adc_clk1             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
+adc_clk2             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
+adc_clk3             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
+pclk                 71     2.490     2.545     2.530     0.054     skew 0.6
+scan_clk, scan_shift 24,528 3.859     4.373     4.250     0.514     skew 0.6
 ==================== ====== ========= ========= ========= ========= ======================
 
-The means of the five ``core_clk`` trees lie within 0.143 ns of each other (limit 0.8 ns). A
-two-port SRAM counts once for each clock, so the sinks include the SRAM clock pins.
+The means of the five ``core_clk`` trees lie within 0.222 ns of each other (limit 0.8 ns). A
+two-port SRAM counts once for each clock, so the sinks include the SRAM clock pins, and the
+spare flops are among the sinks of ``core_clk``.
 
 At the other corners we give sign-off's figure, the mean clock arrival at the top's registers
-as the top is timed with the partitions' views (run 18). It is also the reference that the port
+as the top is timed with the partitions' views (run 20). It is also the reference that the port
 budgets below are set against:
 
 ========== =============== ============= ===============
 Clock      slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ========== =============== ============= ===============
-core_clk   2.441 ns        1.575 ns      1.074 ns
-pclk       2.329 ns        1.456 ns      0.975 ns
-scan_clk   5.727 ns        --            2.380 ns
+core_clk   2.531 ns        1.621 ns      1.104 ns
+pclk       2.400 ns        1.499 ns      1.013 ns
+scan_clk   3.951 ns        --            1.615 ns
 ========== =============== ============= ===============
 
 Port budgets
@@ -396,6 +407,20 @@ logic band           150 um between the partitions' north edge and    the top's 
 ==================== ================================================ =============================
 
 Inside each partition the rows are cut 10 um beside and 15 um above and below each ring SRAM.
+The 45 registers on the link's port paths stand in a 42 um wide region along the east core edge,
+from y = 1217.14 to 1352.69 um.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in metal only: at each point of a grid over the core, two
+``nand2_1``, two ``nor2_1``, two ``inv_2``, a ``buf_2`` and a ``mux2_1``, and at every other
+point a ``sdfrbpq_1`` clocked by ``core_clk``. Their names start with ``spare_ROW_COLUMN_``
+(for example ``spare_2_5_nand2_1_0``), so a query by name finds them, and the plan gives the
+grid and the counts (section Floorplan). Their inputs are tied low through ``tielo`` cells of
+the same point and the flop's ``RESET_B`` and ``SCE`` high through a ``tiehi``, so a fix cuts
+the tie connection in metal and wires the cell in. Outputs are open. The partition has 238
+spare gates and flops, each of its four copies, and the top 162.
 
 Views
 -----
@@ -410,9 +435,12 @@ GDS                                     one, with the kit's cells, the SRAMs and
                                         partitions merged in
 LEF abstract                            one
 Liberty                                 one per corner and mode
-Verilog netlist                         one without physical cells, one with them for LVS
+Verilog netlist                         one for integration and timing, without fillers and
+                                        with the antenna diodes, one with every cell and the
+                                        supplies for LVS
 SPEF                                    one per RC corner
-SDC                                     one per mode, with the common file that both read
+SDC                                     one per mode and corner, with the common file that
+                                        all of them read
 manifest                                one, listing the delivered files
 ======================================= ===================================================
 
@@ -429,22 +457,25 @@ Corner              Cells             RC capacitance scale   Liberty modes
 Sign-off times shift mode at the slow and fast corners only. The typical shift-mode views are
 written for completeness.
 
-The SDC files take ``at_mean_arrival`` from the sign-off installation, whose ``sdc.tcl`` they
-source before their first command. A chip run that reads them needs that file, or the reference
-register of each port group set by other means.
+Each delivered SDC, ``constraints/LEVEL.MODE.CORNER.sdc``, is plain SDC that sources nothing but
+``pdc_common.sdc`` beside it. The port budgets count from the clock pin of one named register of
+each clock, the register nearest the mean clock arrival of that corner in this layout, given
+with ``-reference_pin``. The register differs between corners, hence a file per corner. Read it
+after the netlist, the Liberty files and the corner's SPEF. ``make handoff`` times every port of
+both levels with only these files and compares the slacks with the project's own constraints on
+the same layout: they agree within 0.1 ps at every corner and in both modes (run 20).
 
 Open items
 ----------
 
 - The channel choice has no ageing. A channel below the watermark can wait without bound while
   others stay at or above it (the interface specification, section Channel choice). With one
-  channel fed at an eighth of the rate its longest wait was 12,959 core cycles (run 18).
+  channel fed at an eighth of the rate its longest wait was 12,959 core cycles (run 18, the
+  same RTL).
 - Data whose packets take 6 words drains at 870 samples a lane per 1000 cycles, limited by the
   link (run 18).
 - The thinnest timing margin is hold in ``scan_shift`` at the fast corner on the link inputs,
-  +0.088 ns at sign-off and +0.066 ns flat (runs 17 and 18). It is set against the mean
-  ``scan_clk`` arrival, so the chip's scan clock must reach ``scan_clk`` as the constraints
-  assume.
-- The constraints source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``.
-- ``link_ready`` reaches the link data registers through up to 8 cells after synthesis, with
-  +0.695 ns of setup slack at sign-off (run 18).
+  +0.104 ns at sign-off and +0.088 ns flat (run 20). It is set against the mean ``scan_clk``
+  arrival, so the chip's scan clock must reach ``scan_clk`` as the constraints assume.
+- ``link_ready`` reaches the link data registers through seven to nine cells after synthesis,
+  with +0.790 ns of setup slack at sign-off (run 20), although the registers stand by the pins.

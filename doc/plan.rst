@@ -127,10 +127,14 @@ uncertainty. The 5% late derate on a 5.1 ns launch clock (0.26 ns) and the
 port registers' latency window of 2% of the period (0.17 ns) leave about
 2.35 ns for the output register's clock-to-output and the wire to the pin, or
 for the input wire and the register's setup. Every link output therefore comes
-straight from a register and every input goes straight into one, placed within
-about 300 um of the east pins. The one exception is ``link_ready``, which
-drives the hold multiplexer of the 37 output registers through one OR gate (so
-an empty register loads even while ``link_ready`` is low) and one buffer tree.
+straight from a register and every input goes straight into one. These 45
+registers stand in a region along the east core edge, beside the link pins,
+and the egress queue behind them has a full period to the frame builder. The
+one exception is ``link_ready``, which drives the hold multiplexer of the 37
+output registers through one OR gate (so an empty register loads even while
+``link_ready`` is low) and one buffer tree. Synthesis merges that multiplexer
+with the queue's read multiplexer, so in the layout ``link_ready`` passes up to
+nine cells on its way to a data register.
 
 Credit to first word. The credit is registered at edge k, the grant at edge
 k+1, and the frame header reaches the output register at edge k+3, against a
@@ -164,10 +168,12 @@ counted on the netlist that enters placement, scan flops included and before
 buffering, trees and repair. Synthesis gives 425,079 um2 once each flop is
 counted as the scan flop that replaces it, so 52% utilization gives a die of
 (425,079 + 301,300) / 0.52 = 1.397 mm2, a square of 1,183.14 um a side in
-whole rows. Trees and repair then add about 16% of cell area (495,155 um2 as
-placed in run 17). ``u_ring0`` sits in the north-west corner in R0
+whole rows. Trees, repair and spare cells then add about 16% of cell area
+(491,490 um2 as placed in run 20). The core keeps a margin of at least 2 um on every side
+(2.4 um, five sites, on the west), so that no cell's well or implant reaches
+past the outline. ``u_ring0`` sits in the north-west corner in R0
 with its pins facing south, and ``u_ring1`` in the south-west corner in MX with
-its pins facing north. Both are flush with the west edge. Logic fills the band
+its pins facing north. Both are flush with the core's west edge. Logic fills the band
 between them and the east column. The ADC pins are on the east part of the
 south edge, beside the capture logic, and the ``pkt_``, ``cfg_``, ``evt_`` and
 scan pins on the east part of the north edge, beside the packer. Signals route
@@ -188,9 +194,96 @@ top's logic fills the 150 um band between the partitions' north edge (``pkt_``
 and ``cfg_`` pins) and the SRAMs' pins, and the link pins sit on the east edge
 beside that band. We first placed the SRAMs directly above the partitions,
 which split the band, and the global route overflowed in a third of the die
-(run 05 of the run records). The top routes up to TopMetal1, with TopMetal2
-horizontal straps joining the partitions' TopMetal1 pins. No signal crosses a
-partition.
+(run 05 of the run records). The link port's registers stand in a region at
+the east end of the band, 42 um wide and as high as the band, sized for their
+area at 50% density. A first region that also held the egress queue (200
+cells, 186 um wide) crowded the band's east end, and the global route
+overflowed at the north edge of ``u_quad3`` (run 20). The top routes up to
+TopMetal1, with TopMetal2 horizontal straps joining the partitions' TopMetal1
+pins. Every TopMetal2 strap runs from the west to the east die edge, including
+the two that feed the rails of the south strip, and each is a supply pin. No
+signal crosses a partition.
+
+Spare cells. Each level carries spare gates and flops for a fix in metal only.
+A spare point holds two ``nand2_1``, two ``nor2_1``, two ``inv_2``, one
+``buf_2`` and one ``mux2_1``, enough for a small decoder or the next-state
+logic of a two-bit counter, and every other point also holds one scan flop
+(``sdfrbpq_1``). The points lie on a grid over the core, 180 um by 180 um in
+the partition and 360 um by 120 um at the top, and a point is left out where
+it would fall within 10 um of a macro, on a blockage or in the link port
+region. Inputs are tied low through two ``tielo`` cells of at most eight loads
+each, the flop's reset and scan enable high through a ``tiehi``, and outputs
+stay open. Every spare flop is clocked by the ``core_clk`` net with the most
+flops, so it joins the clock tree and can replace any ``core_clk`` register.
+The gates, ties and tie nets are held from repair, and the flops are not,
+since the tree builder stops on a held flop. All are named ``spare_ROW_COLUMN_``
+and the cell, so a query by name finds them.
+
+============================ ============ ============
+Spares                       ``pdc_quad`` ``pdc_top``
+============================ ============ ============
+Points                       28           19
+Gates                        224          152
+Scan flops                   14           10
+Tie cells                    70           48
+Share of the level's cells   1.1%         0.9%
+============================ ============ ============
+
+Size
+----
+
+The specification plans 16,000 cells a partition and 14,000 at the top, about
+78,000 instances for the block as placed. Synthesis gives 14,631 cells in the
+partition and 10,049 at the top, macros included, and the layout adds about
+43% in the partition and 71% at the top. The table gives each stage's share in
+the layout of run 20, from ``flow/stage_counts.py`` on the stage DEFs (fillers
+aside).
+
+===================== ============ ============ ==============================================
+Stage                 ``pdc_quad`` ``pdc_top``  What the stage adds
+===================== ============ ============ ==============================================
+synthesis             14,631       10,049       logic, flops, clock gates, 6 tie cells, macros
+global placement      +2,432       +2,538       2,961 and 2,635 buffers of timing-driven
+                                                placement, mostly ``buf_1`` and ``inv_1``,
+                                                and 77 and 255 port buffers, less 606 and 352
+                                                buffers of synthesis that the placer drops
+scan stitch           +601         +985         511 and 1,023 tie cells, one beside each
+                                                constant SRAM pin, where the electrical repair
+                                                splits synthesis's few, 222 and 264 fanout and slew
+                                                buffers, 8 scan port buffers, less 140 and 310
+                                                placement buffers
+spare cells           +308         +210         spare gates, flops and their tie cells
+detailed placement    -214         -262         setup repair sizes and removes buffers
+clock tree            +1,863       +1,537       1,805 and 1,151 clock buffers (leaf clusters
+                                                of at most 8 sinks, since the kit's Liberty
+                                                sets ``default_max_fanout`` to 8 and sign-off
+                                                checks it on clock nets too), hold buffers
+scan clock, hold      +61          +87          shift-mode balance and hold buffers
+global route          +173         +671         51 and 379 antenna diodes, slew and hold
+                                                repair on the routes
+routed ECO            +1,085       +1,351       hold buffers on extracted parasitics, most of
+                                                them on the short scan paths between
+                                                neighbouring flops in shift mode
+final                 20,940       17,166       
+===================== ============ ============ ==============================================
+
+With the partition four times, the block places 4 x 20,940 + 17,162 =
+100,922 instances with its 12 SRAMs, 29% over the estimate. Clock buffers,
+tie cells, hold buffers and antenna diodes are 3,600 instances in the
+partition and 4,400 at the top. The fanout limit sets the tree's leaves, each
+constant SRAM pin has its own tie cell, and hold at the fast corner takes the
+buffers.
+
+The placement buffers were tried both ways. Taken out of the placed partition,
+the electrical repair needs 1,755 buffers and 512 tie cells to meet every
+slew, capacitance and fanout limit again, where placement and the scan stitch
+hold 3,043 buffers, so about 1,300 of placement's buffers repair no limit at
+that point; they serve the timing that placement foresees. Placement that
+leaves the netlist alone (``-keep_resize_below_overflow 0``) then ended with
+21,106 instances, 166 more than with the buffers, and 0.15 ns less setup
+slack, because the repair ties every constant pin alone (1,012 tie cells
+against 517) and hold repair adds more. The flow therefore keeps placement's
+buffering.
 
 Partition structure
 -------------------

@@ -10,7 +10,7 @@ partition linked from its own netlist, on sign-off's extracted parasitics.
 Sign-off
 --------
 
-Run 18 (the layout of run 17 with the final testbench), both levels ``SIGNOFF PASS``:
+Run 20 (the release 1.1 layout), both levels ``SIGNOFF PASS``:
 
 =================================== ================== ================== ==================
 Figure                              Limit              ``pdc_quad``       ``pdc_top``
@@ -19,19 +19,20 @@ Die (um)                            --                 1183.14 square     4840.6
 Die area (mm2)                      1.39 to 1.46 /     1.400              7.703
                                     at most 8.1
 Starting utilization                51% to 53.5%       51.9%              --
-Setup slack (ns)                    0 or better        +1.193             +0.695
-Hold slack (ns)                     0 or better        +0.118             +0.088 (shift)
-IR drop                             1.5% each          0.06%              0.07%
+Setup slack (ns)                    0 or better        +1.317             +0.790
+Hold slack (ns)                     0 or better        +0.135             +0.104 (shift)
+IR drop                             1.5% each          0.05%              0.11%
 DRC, LVS, antennas                  clean              clean              clean
-Power in the workload (mW)          --                 12.0               58.9
+Power in the workload (mW)          --                 12.3               60.4
 Mutants caught (all / control)      85%, 70%           93% / 100%         93% / 90%
 Coverage, lines / branches          90%                100% / 99.2%       100% / 98.8%
+Spare gates and flops               --                 238 (1.1%)         162 (0.9%)
 =================================== ================== ================== ==================
 
 Throughput
 ----------
 
-Sign-off's workload run (run 18) with all four quadrants saturating the link, and the coder's
+Sign-off's workload run (run 20) with all four quadrants saturating the link, and the coder's
 capacity in the backlogged window of quadrant 0:
 
 ====================================== ============ ==========================================
@@ -55,9 +56,11 @@ Stop and restart
 
 Each quadrant was stopped in mid-frame and restarted while the other three saturated the link
 (``restart`` run), and the other three streams stayed bit-exact against the reference model.
-Core cycles from the rise of the partition's reset (read at the partition's ``rst_n`` by the
-``partition-ports`` check) and from the start of the enabling APB write to the restarted VC's
-first header on the link:
+Core cycles from the rise of the partition's reset and from the start of the enabling APB write
+to the restarted VC's first header on the link. The testbench knows the edge at which the reset
+rises from the enabling write (the interface specification, section APB registers), so
+sign-off's runs give these figures, and the ``partition-ports`` check, which reads the
+partition's ``rst_n``, gave the same edges:
 
 ======== ================== =================== =======
 Quadrant From reset release From enabling write Bound
@@ -70,7 +73,9 @@ Quadrant From reset release From enabling write Bound
 
 The worst is 286 cycles from the release (quadrant 3). In the ``disable`` run, where each
 quadrant is disabled while its frame is on the link, the first fresh header came 224 to 298
-cycles after the release.
+cycles after the release. The first ADC word of each restarted stream was checked to its
+``adc_clkQ`` edge in all four restarts of ``restart`` and in three of the four of ``disable``.
+The fourth waited on a flush, whose edge the ports do not show, and was checked to its window.
 
 Resets
 ------
@@ -89,15 +94,19 @@ Reset          Run          What the testbench checks
                             their reset values, and each stream restarts exactly at the ADC word of
                             ``adc_clkQ`` edge 4 after its partition's reset rises.
 ``presetn``    reset_apb    An APB transfer with its setup phase at ``pclk`` edge 3 must wait and then
-                            complete, one at edge 4 and one at edge 1 must complete. ``presetn`` in the
-                            middle of ten writes leaves each register written whole or untouched, while
-                            frames keep flowing.
+                            complete, one at edge 4 and one at edge 1 must complete, and a read set up at
+                            edge 1 returns its register. ``presetn`` in the middle of ten writes leaves
+                            each register written whole or untouched, while frames keep flowing.
+                            ``apb_prdata`` and ``apb_pslverr`` read 0 with ``presetn`` low, after a read
+                            with data and after one with an error, and stay 0 until the next transfer
+                            completes.
 quadrant reset reset_quad,  Each quadrant disabled and enabled again in mid-traffic, also with the enable
                restart,     written right after the disable. Credits are unchanged while the quadrant is
                disable      in reset. The first ADC word taken must come no earlier than the partition can
-                            leave reset, and no word may be ignored once it must be out of reset. With
-                            the partition ports read (``partition-ports``), the first word taken must be
-                            exactly the one at ``adc_clkQ`` edge 4 after the partition's ``rst_n`` rose.
+                            leave reset, and no word may be ignored once it must be out of reset. Where
+                            the enabling write gives the edge of the reset, the first word taken must be
+                            exactly the one at ``adc_clkQ`` edge 4 after it. With the partition ports
+                            read (``partition-ports``), that edge is checked against ``rst_n`` itself.
 ============== ============ ============================================================================
 
 The core domain of a partition has no input that the chip can drive in the first cycles after
@@ -105,72 +114,75 @@ its release (see the surviving mutant 6 in run 18). The RTL reset tree check hol
 partition's tree roots low through edge 3 of each domain and high from then on.
 
 Release timing, the worst path from each domain's own release registers to a reset pin of that
-domain (flat on sign-off's parasitics of run 17, and for the partition alone sign-off's report):
+domain (flat on sign-off's parasitics of run 20, and for the partition alone sign-off's report):
 
 =================== ===== ======== ======== ===== =========== ======== ======== =====
 Domain              Limit Recovery Arrival  Cells Removal     Recovery Removal
                     (ns)  slow     slow           slow        fast     fast
 =================== ===== ======== ======== ===== =========== ======== ======== =====
-core_clk, top       8.695 +3.092   7.496    18    +0.634      +6.342   +0.218
-core_clk, partition 8.695 +4.730   5.065    15    +0.860      +6.971   +0.305
-adc_clk (each)      25.0  +20.876  4.248    10    +0.881      +22.899  +0.314
-pclk                40.0  +35.052  5.706    10    +0.814      +37.320  +0.287
+core_clk, top       8.695 +2.449   8.278    22    +0.689      +6.069   +0.240
+core_clk, partition 8.695 +3.502   6.268    13    +0.760      +6.472   +0.264
+adc_clk (each)      25.0  +19.779  5.493    11    +0.753      +22.473  +0.269
+pclk                40.0  +37.295  3.496    2     +0.817      +38.209  +0.275
 =================== ===== ======== ======== ===== =========== ======== ======== =====
 
 Arrival is the time at the reset pin from the launching clock edge, clock latency included, so
-the release reaches every flop of each domain within one cycle with at least 3.09 ns to spare.
+the release reaches every flop of each domain within one cycle with at least 2.45 ns to spare.
 The cells are those between the release register and the pin, nearly all buffers.
 
 Clocks
 ------
 
-Flat clock report of run 17 at the slow corner, on sign-off's parasitics:
+Flat clock report of run 20 at the slow corner, on sign-off's parasitics:
 
 ================================== ========= ================ ================
 Figure                             Limit     Functional       Shift
 ================================== ========= ================ ================
-core_clk, worst tree skew          0.6 ns    0.356 (top)      --
-core_clk, tree means apart         0.8 ns    0.182            --
-core_clk insertion, latest         5.1 ns    2.631            --
-adc_clk skew, insertion            0.6, 4.6  0.329, 1.300     --
-pclk skew                          0.6 ns    0.106            --
-scan_clk over all 24,462 registers 0.6 ns    --               0.426
+core_clk, worst tree skew          0.6 ns    0.414 (u_quadN)  --
+core_clk, tree means apart         0.8 ns    0.228            --
+core_clk insertion, latest         5.1 ns    2.743            --
+adc_clk skew, insertion            0.6, 4.6  0.279, 1.453     --
+pclk skew                          0.6 ns    0.051            --
+scan_clk over all 24,528 registers 0.6 ns    --               0.519
 ================================== ========= ================ ================
 
-Flat timing of run 17: functional setup +0.591 ns and hold +0.351 ns at the slow corner, +0.111
-ns hold at the fast corner; shift-mode hold +0.174 ns (slow) and +0.066 ns (fast). The last is
-the thinnest margin of the design, on ``link_lanes`` and ``link_credit`` into the link port in
-shift mode, set against the mean ``scan_clk`` arrival.
+Flat timing of run 20 on sign-off's parasitics: functional setup +0.947 ns and hold +0.356 ns
+at the slow corner, +0.135 ns hold at the fast corner; shift-mode hold +0.103 ns (slow) and
++0.088 ns (fast). The last is the thinnest margin of the design, on the link inputs into the
+link port in shift mode, set against the mean ``scan_clk`` arrival. On the flow's own
+parasitics the same figures read +0.924, +0.367, +0.136, +0.117 and +0.075 ns, so the flow's
+extraction is now the more pessimistic of the two for that hold.
 
 Timing views
 ------------
 
 ``make model-accuracy`` compares the top timed with the partition's Liberty views against flat
-timing of the same layout (run 17), on the worst path through each partition pin. Slack with the
+timing of the same layout (run 20), on the worst path through each partition pin. Slack with the
 views minus flat slack, in ns:
 
 =============== ========== ===== ================ ======================= ===================
 Corner          Mode       Check Register paths   Port paths, reference   Reset (``rst_n``)
                                  (172)            shift taken out (160)
 =============== ========== ===== ================ ======================= ===================
-slow_1p08V_125C func       setup -0.003 to +0.000 -0.002 to +0.003        +0.939
-slow_1p08V_125C func       hold  -0.003 to +0.001 -0.004 to +0.002        flat only
-slow_1p08V_125C scan_shift setup -0.008 to +0.000 -0.006 to +0.000        +3.277 to +3.278
-slow_1p08V_125C scan_shift hold  -0.005 to +0.001 -0.004 to +0.001        --
-fast_1p32V_m40C func       setup -0.001 to +0.000 -0.002 to +0.002        +0.384
-fast_1p32V_m40C func       hold  -0.001 to +0.001 -0.002 to +0.001        flat only
-fast_1p32V_m40C scan_shift setup -0.002 to +0.001 -0.001 to +0.001        +1.241
-fast_1p32V_m40C scan_shift hold  -0.002 to +0.001 -0.001 to +0.001        --
+slow_1p08V_125C func       setup -0.005 to +0.003 -0.004 to +0.003        +1.201 to +1.295
+slow_1p08V_125C func       hold  -0.003 to +0.003 -0.004 to +0.003        flat only
+slow_1p08V_125C scan_shift setup -0.003 to +0.001 -0.004 to +0.001        +1.921 to +1.923
+slow_1p08V_125C scan_shift hold  -0.003 to +0.002 -0.002 to +0.004        --
+fast_1p32V_m40C func       setup -0.003 to +0.002 -0.003 to +0.002        +0.458 to +0.489
+fast_1p32V_m40C func       hold  -0.002 to +0.002 -0.007 to +0.001        flat only
+fast_1p32V_m40C scan_shift setup -0.001 to +0.000 -0.003 to +0.003        +0.788
+fast_1p32V_m40C scan_shift hold  -0.001 to +0.001 -0.008 to +0.003        --
 =============== ========== ===== ================ ======================= ===================
 
-The largest difference on a register path is 8 ps. Each view is written by
+The largest difference on a register path is 5 ps, and on a port path, once the reference
+shift is taken out, 8 ps. Each view is written by
 ``write_timing_model`` from the routed partition at one corner, in a session of its own, with
 that mode's constraints and the corner's SPEF. An input gets setup and hold checks against the
 clock pin whose registers capture it, an output a clock-to-output arc, each the worst internal
 path with the clock tree and wires folded in. The views leave out the paths inside the
 partition, exceptions given with ``-through`` or ``-to``, and any hold or removal check on
 ``rst_n``. The partition's own reset path therefore shows only flat, which is why the reset rows
-differ. Port paths differ by up to 1.25 ns before the reference shift is taken out, because the
+differ. Port paths differ by up to 1.43 ns before the reference shift is taken out, because the
 mean clock arrival that port delays are set against includes the partition's registers only
 when timed flat.
 
@@ -181,12 +193,15 @@ Size
 Instances                   ``pdc_quad`` ``pdc_top``  Block                Estimate
 =========================== ============ ============ ==================== ==============
 Cells at synthesis          14,629       10,041       68,557 (4 x + top)   16,000 / 14,000
-Placed, fillers aside       21,548       16,958       103,150              about 78,000
+Placed, fillers aside       20,940       17,162       100,922              about 78,000
+of them spare cells         308          210          1,442                --
 SRAMs                       2            4            12                   12
 =========================== ============ ============ ==================== ==============
 
-From run 17 (``flow/count_instances.py``). The placed count includes clock trees, hold and
-slew repair, scan balance buffers and antenna diodes. The kit has no tap cells.
+From run 20 (``flow/count_instances.py``). The placed count includes clock trees, hold and
+slew repair, scan balance buffers, antenna diodes, and the spare cells with their tie cells.
+The kit has no tap cells. The plan (section Size) derives the placed count from the
+synthesized one stage by stage.
 
 Design review cases
 -------------------
