@@ -262,8 +262,8 @@ scan clock, hold      +61          +87          shift-mode balance and hold buff
 global route          +173         +671         51 and 379 antenna diodes, slew and hold
                                                 repair on the routes
 routed ECO            +1,085       +1,351       hold buffers on extracted parasitics, most of
-                                                them on the short scan paths between
-                                                neighbouring flops in shift mode
+                                                them from the shift-mode rounds, where the
+                                                path from one scan flop to the next is short
 final                 20,940       17,166       
 ===================== ============ ============ ==============================================
 

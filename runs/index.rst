@@ -38,6 +38,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 19  63b9bfa pdc_top  release, PASS      +0.695    0        +0.088      4        0     7,616,741
 20  e08dc45 pdc_quad sign-off PASS      +1.317    0        +0.135      12       0     1,385,303
 20  e08dc45 pdc_top  sign-off PASS      +0.790    0        +0.104      1        0     7,616,741
+21  9c1a392 pdc_quad release, PASS      +1.317    0        +0.135      12       0     1,385,303
+21  9c1a392 pdc_top  release, PASS      +0.790    0        +0.104      1        0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
@@ -68,3 +70,4 @@ Records
    run18_release
    run19_release_1_0
    run20_release_1_1_layout
+   run21_release_1_1

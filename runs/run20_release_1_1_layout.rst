@@ -106,7 +106,7 @@ because synthesis merged the output register's hold multiplexer with the queue's
 multiplexer, and it still passes seven to nine cells. Sign-off reads it at +0.790 ns (+0.695 ns
 in release 1.0), still the top's worst setup path. The hold margins at the fast corner are
 smaller with the shorter wires and still above the 0.1 ns that repair keeps. Sign-off's
-``clocks`` check of the registers at the ports passed.
+``clocks`` check of the registers at the ports passed (its ``port_skew_ns`` figure is 0.145 ns).
 
 Spare cells
 -----------
