@@ -7,6 +7,7 @@ include tests.mk
 include tests/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := gds
 

@@ -1,0 +1,120 @@
+# Revision B: the patched copy of the RTL and testbench that the metal-only ECO implements
+
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v))
+ECO_SRC := build/eco/src
+
+# The copy is made again whenever a source or a patch changes, and its file list holds the
+# checksums of what it made
+build/eco/stamps/src.sum: $(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk FORCE
+	$(write_stamp)
+
+build/eco/src/patched: build/eco/stamps/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    if [ -s $$patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; fi; \
+	done
+	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > patched
+
+.PHONY: eco-sources
+eco-sources: build/eco/src/patched
+
+# Synthesis of the patched RTL, the reference for the equivalence of each revision B layout
+ECO_QUAD_RTL = $(patsubst %,$(ECO_SRC)/%,$(QUAD_RTL))
+ECO_TOP_RTL = $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
+
+define eco_synthesis_rules
+build/eco/$(1)/1_synth.f: build/eco/src/patched
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $$(ECO_$(2)_RTL) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/eco/$(1)/stamps/1_synth.sum: build/eco/$(1)/1_synth.f build/eco/src/patched constraints/$(1).func.sdc \
+        constraints/pdc_common.sdc $$(SYNTHESIS_FILES) FORCE
+	$$(write_stamp)
+
+build/eco/$(1)/1_synth.v: build/eco/$(1)/stamps/1_synth.sum
+	$$(call run_synthesis,$(1),build/eco/$(1)/1_synth.f,constraints/$(1).func.sdc,$$@,build/eco/$(1)/synth_stages,$$($(1)_BOXES),$$($(1)_RESETS),build/eco/$(1)/1_synth.log)
+endef
+
+$(eval $(call eco_synthesis_rules,pdc_quad,QUAD))
+$(eval $(call eco_synthesis_rules,pdc_top,TOP))
+
+.PHONY: eco-synth
+eco-synth: build/eco/pdc_quad/1_synth.v build/eco/pdc_top/1_synth.v
+
+# The ECO of level $(1) on its revision A database: the patch's connections, the routing of the
+# touched nets with every other net held, and the final database
+ECO_FLOW := flow/metal_eco.settings.tcl
+ECO_QUAD_VIEWS := $(subst build/pdc_quad/,build/eco/pdc_quad/,$(QUAD_VIEWS))
+pdc_quad_ECO_VIEWS :=
+pdc_top_ECO_VIEWS := $(ECO_QUAD_VIEWS)
+pdc_quad_ECO_GDS :=
+pdc_top_ECO_GDS := build/eco/pdc_quad/final.gds
+
+define metal_eco_rules
+$(1)_ECO_ENV := LEVEL=$(1) RESULTS=build/eco/$(1) SDC=constraints/$(1).func.sdc
+
+build/eco/$(1)/stamps/1_connect.sum: build/$(1)/final.odb eco/$(1).eco.tcl flow/metal_eco.tcl $$(ECO_FLOW) \
+        $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
+	$$(write_stamp)
+
+build/eco/$(1)/1_connect.odb: build/eco/$(1)/stamps/1_connect.sum
+	$$($(1)_ECO_ENV) ECO_START=build/$(1)/final.odb ECO_PATCH=eco/$(1).eco.tcl \
+	    $$(call run_layout,flow/metal_eco.tcl,build/eco/$(1)/1_connect.log) || { tail -5 build/eco/$(1)/1_connect.log; exit 1; }
+
+build/eco/$(1)/stamps/2_route.sum: build/eco/$(1)/1_connect.odb flow/metal_eco_route.tcl flow/metal_eco_splice.py \
+        $$(ECO_FLOW) $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
+	$$(write_stamp)
+
+build/eco/$(1)/2_route.def: build/eco/$(1)/stamps/2_route.sum
+	$$($(1)_ECO_ENV) ECO_DEF=build/eco/$(1)/1_connect.def ECO_NETS=build/eco/$(1)/reports/eco_nets.txt \
+	    ECO_ROUTED_DEF=build/eco/$(1)/2_route_scratch.def \
+	    $$(call run_layout,flow/metal_eco_route.tcl,build/eco/$(1)/2_route.log) || { tail -5 build/eco/$(1)/2_route.log; exit 1; }
+	python3 flow/metal_eco_splice.py --patched build/eco/$(1)/1_connect.def --routed build/eco/$(1)/2_route_scratch.def \
+	    --nets build/eco/$(1)/reports/eco_route.nets.txt --out $$@
+
+build/eco/$(1)/stamps/final.sum: build/eco/$(1)/2_route.def flow/metal_eco_finish.tcl $$(ECO_FLOW) $$($(1)_FLOW) \
+        $$($(1)_ECO_VIEWS) FORCE
+	$$(write_stamp)
+
+build/eco/$(1)/final.odb: build/eco/$(1)/stamps/final.sum
+	$$($(1)_ECO_ENV) ECO_DEF=build/eco/$(1)/2_route.def \
+	    $$(call run_layout,flow/metal_eco_finish.tcl,build/eco/$(1)/3_finish.log) || { tail -5 build/eco/$(1)/3_finish.log; exit 1; }
+
+build/eco/$(1)/final.gds: build/eco/$(1)/final.odb flow/stream_gds.py $$($(1)_ECO_GDS)
+	$$(PYTHON_EXE) flow/stream_gds.py --def build/eco/$(1)/final.def --out $$@ --map $$(PLATFORM_DIR)/sg13g2.map \
+	    --lef $$(KIT_LEFS) $$(filter %.lef,$$($(1)_ECO_VIEWS)) --gds $$(KIT_GDS) $$($(1)_ECO_GDS) \
+	    > build/eco/$(1)/4_gds.log 2>&1 || { cat build/eco/$(1)/4_gds.log; exit 1; }
+
+$(1)-eco: build/eco/$(1)/final.gds
+.PHONY: $(1)-eco
+endef
+
+$(eval $(call metal_eco_rules,pdc_quad))
+$(eval $(call metal_eco_rules,pdc_top))
+
+# The partition's revision B views for the top, each in a session of its own as for revision A
+build/eco/pdc_quad/stamps/views.sum: build/eco/pdc_quad/final.odb flow/pdc_quad.abstract.tcl \
+        flow/pdc_quad.timing_view.tcl $(pdc_quad_FLOW) FORCE
+	$(write_stamp)
+
+build/eco/pdc_quad/views/pdc_quad.lef: build/eco/pdc_quad/stamps/views.sum
+	$(pdc_quad_ECO_ENV) VIEW_STAGE=final $(call run_layout,flow/pdc_quad.abstract.tcl,build/eco/pdc_quad/5_abstract.log)
+
+build/eco/pdc_quad/views/pdc_quad_%.lib: build/eco/pdc_quad/stamps/views.sum
+	$(pdc_quad_ECO_ENV) VIEW_STAGE=final VIEW_MODE=func VIEW=pdc_quad_$* CORNER=$* \
+	    $(call run_layout,flow/pdc_quad.timing_view.tcl,build/eco/pdc_quad/5_timing_view_$*.log)
+
+build/eco/pdc_quad/views/pdc_quad_shift_%.lib: build/eco/pdc_quad/stamps/views.sum
+	$(pdc_quad_ECO_ENV) VIEW_STAGE=final VIEW_MODE=scan_shift VIEW=pdc_quad_shift_$* CORNER=$* \
+	    $(call run_layout,flow/pdc_quad.timing_view.tcl,build/eco/pdc_quad/5_timing_view_shift_$*.log)
+
+build/eco/pdc_quad/views/pdc_quad_shift_%.latency: build/eco/pdc_quad/views/pdc_quad_shift_%.lib
+	@test -s $@ || { echo "FAIL: $< was written without $@"; exit 1; }
+
+.PHONY: eco pdc_quad-eco-views
+pdc_quad-eco-views: $(ECO_QUAD_VIEWS)
+eco: build/eco/pdc_quad/final.gds $(ECO_QUAD_VIEWS) build/eco/pdc_top/final.gds
