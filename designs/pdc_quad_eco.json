@@ -86,7 +86,7 @@
    "+test=stalls +seed=9",
    "+test=apb +seed=10",
    "+test=six_words +seed=11",
-   "+test=slow_channel +seed=12"
+   "+test=slow_channel_link +seed=13"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_quad0"

@@ -118,3 +118,47 @@ build/eco/pdc_quad/views/pdc_quad_shift_%.latency: build/eco/pdc_quad/views/pdc_
 .PHONY: eco pdc_quad-eco-views
 pdc_quad-eco-views: $(ECO_QUAD_VIEWS)
 eco: build/eco/pdc_quad/final.gds $(ECO_QUAD_VIEWS) build/eco/pdc_top/final.gds
+
+# Partition port check of revision B: the testbench's runs with the partition ports read, which
+# also hold every block to the ageing bound. Run $(2) in folder $(1), with RTL files swapped for
+# copies ($(4)); with $(3) the run must fail on that bound instead of passing.
+define partition_ports_eco
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 tests/xcheck/xcheck.py files designs/pdc_top_eco.json $(1)/sim.f --before $(RTL_MODELS) \
+	    --after $(ECO_SRC)/tb/pdc_model.sv $(ECO_SRC)/tb/pdc_tb.sv $(if $(4),--replace $(4))
+	printf '%s\n' +define+PDC_PARTITION_PORTS $(2) >> $(1)/sim.f
+	$(call run_simulation,pdc_tb,$(1)/sim.f,$(1)/sim.log)
+	@grep -E '^MEASURE (slow|age)|CHECK FAIL|BENCH (PASS|FAIL)' $(1)/sim.log | head -12; \
+	if [ -n "$(3)" ]; then \
+	    grep -q 'CHECK FAIL .*headers of other channels' $(1)/sim.log && grep -q 'BENCH FAIL' $(1)/sim.log \
+	        || { echo "FAIL: the ageing bound held without ageing"; exit 1; }; \
+	else \
+	    grep -q 'BENCH PASS' $(1)/sim.log || { echo "FAIL: $(2) (log $(1)/sim.log)"; exit 1; }; \
+	fi
+endef
+
+eco_port_run = $(call partition_ports_eco,build/eco/partition_ports/$(word 1,$(subst :, ,$(1))),+test=$(word 1,$(subst :, ,$(1))) +seed=$(word 2,$(subst :, ,$(1))))
+
+partition-ports-eco: build/eco/src/patched
+	$(call eco_port_run,workload:1)
+	$(call eco_port_run,restart:2)
+	$(call eco_port_run,disable:3)
+	$(call eco_port_run,reset_quad:6)
+	$(call eco_port_run,overflow:7)
+	$(call eco_port_run,stalls:9)
+	$(call eco_port_run,slow_channel:12)
+	$(call eco_port_run,slow_channel_link:13)
+
+# The slow channel run alone
+partition-ports-eco-slow: build/eco/src/patched
+	$(call eco_port_run,slow_channel:12)
+
+# Revision B with the forced round never due: the bound must fail on the slow channel
+ECO_ARBITER := $(ECO_SRC)/rtl/quad/quad_channel_arbiter.sv
+partition-ports-eco-broken: build/eco/src/patched tests/cases/disable_ageing.py
+	@mkdir -p build/eco/partition_ports/cases
+	cp $(ECO_ARBITER) build/eco/partition_ports/cases/quad_channel_arbiter.sv
+	python3 tests/cases/disable_ageing.py build/eco/partition_ports/cases/quad_channel_arbiter.sv
+	$(call partition_ports_eco,build/eco/partition_ports/broken,+test=slow_channel +seed=12,expect,$(ECO_ARBITER)=build/eco/partition_ports/cases/quad_channel_arbiter.sv)
+
+.PHONY: partition-ports-eco partition-ports-eco-slow partition-ports-eco-broken

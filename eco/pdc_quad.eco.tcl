@@ -19,27 +19,33 @@
 #
 # Point 0_4 is nearer, but a clock wire covers its flop's output pin.
 
-set reserve [net_of {u_arbiter.reserve_recent[0]$_DFF_PP0_} D]
+set reserve_net [net_of {u_arbiter.reserve_recent[0]$_DFF_PP0_} D]
 set other_valid_next [net_of {u_arbiter.other_valid$_DFF_PP0_} D]
 
+# The reservation strobe drives the count and the forced reservation through a buffer of its own,
+# since its net already has seven loads.
+gate spare_1_3_buf_2_0 X {u_arbiter.reserve_buffered} A $reserve_net
+set reserve {u_arbiter.reserve_buffered}
+
 # Each new register follows a register near its spare point on a core_clk scan chain, and takes
-# its reset from an arbiter register nearby, since the coder lanes have resets of their own.
+# its reset from an arbiter register nearby whose reset net has room for one more load, since the
+# coder lanes have resets of their own.
 
 # Age count
 # A counter of reservations with the reservation as enable, so the eighth wraps it to 0.
 flop spare_2_4_flop {u_arbiter.age_count[0]} {u_arbiter.age_count_next[0]} {g_lane[2].u_lane.payload_count[0]$_DFF_PP0_} \
-    {u_arbiter.last_channel[1]$_DFFE_PP0P_}
+    {u_arbiter.waiting[23]$_DFFE_PP0P_}
 gate spare_2_4_inv_2_0 Y {u_arbiter.age_count_n[0]} A {u_arbiter.age_count[0]}
 gate spare_2_4_mux2_1_0 X {u_arbiter.age_count_next[0]} S $reserve A0 {u_arbiter.age_count[0]} A1 {u_arbiter.age_count_n[0]}
 
 flop spare_1_3_flop {u_arbiter.age_count[1]} {u_arbiter.age_count_next[1]} {u_arbiter.read_slot[2][0]$_DFFE_PP0P_} \
-    {u_arbiter.read_slot[2][0]$_DFFE_PP0P_}
+    {u_arbiter.start_slot[24]$_DFFE_PP0P_}
 gate spare_1_3_inv_2_0 Y {u_arbiter.age_count_n[1]} A {u_arbiter.age_count[1]}
 gate spare_1_3_nand2_1_0 Y {u_arbiter.age_carry_n[1]} A $reserve B {u_arbiter.age_count[0]}
 gate spare_1_3_mux2_1_0 X {u_arbiter.age_count_next[1]} S {u_arbiter.age_carry_n[1]} A0 {u_arbiter.age_count_n[1]} A1 {u_arbiter.age_count[1]}
 
 flop spare_1_5_flop {u_arbiter.age_count[2]} {u_arbiter.age_count_next[2]} {u_arbiter.waiting[5]$_DFFE_PP0P_} \
-    {u_arbiter.waiting[6]$_DFFE_PP0P_}
+    {u_arbiter.waiting[7]$_DFFE_PP0P_}
 gate spare_1_5_inv_2_0 Y {u_arbiter.age_count_n[2]} A {u_arbiter.age_count[2]}
 gate spare_1_5_nor2_1_0 Y {u_arbiter.age_carry[2]} A {u_arbiter.age_carry_n[1]} B {u_arbiter.age_count_n[1]}
 gate spare_1_5_mux2_1_0 X {u_arbiter.age_count_next[2]} S {u_arbiter.age_carry[2]} A0 {u_arbiter.age_count[2]} A1 {u_arbiter.age_count_n[2]}
@@ -55,10 +61,10 @@ flop spare_2_2_flop {u_arbiter.age_channel[0]} {u_arbiter.age_channel_next[0]} {
     {u_arbiter.word_ring[3]$_DFF_PP0_}
 gate spare_2_2_mux2_1_0 X {u_arbiter.age_channel_next[0]} S {u_arbiter.age_forced_n} A0 {u_arbiter.choice_channel[0]} A1 {u_arbiter.age_channel[0]}
 flop spare_3_5_flop {u_arbiter.age_channel[1]} {u_arbiter.age_channel_next[1]} {g_lane[1].u_lane.fetch_bank[1]$_DFFE_PP0P_} \
-    {u_arbiter.waiting[25]$_DFFE_PP0P_}
+    {u_arbiter.waiting[31]$_DFFE_PP0P_}
 gate spare_3_5_mux2_1_0 X {u_arbiter.age_channel_next[1]} S {u_arbiter.age_forced_n} A0 {u_arbiter.choice_channel[1]} A1 {u_arbiter.age_channel[1]}
 flop spare_3_3_flop {u_arbiter.age_channel[2]} {u_arbiter.age_channel_next[2]} {g_lane[2].u_lane.payload_read[2]$_DFFE_PP0P_} \
-    {u_arbiter.last_lane[0]$_DFFE_PP0P_}
+    {u_arbiter.word_ring[2]$_DFF_PP0_}
 gate spare_3_3_mux2_1_0 X {u_arbiter.age_channel_next[2]} S {u_arbiter.age_forced_n} A0 {u_arbiter.choice_channel[2]} A1 {u_arbiter.age_channel[2]}
 
 # Watermark of the first choice stage

@@ -76,6 +76,11 @@ proc reconnect {iterm net_name} {
 
 # A spare gate: its output pin and net, then input pins and nets
 proc gate {inst_name output net_name args} {
+    # A gate drives a new net, never one of revision A's
+    set existing [$::block findNet [string map {[ \\[ ] \\]} $net_name]]
+    if {$existing ne "NULL" && [$existing getName] ni $::new_nets} {
+        error "$inst_name/$output: net $net_name belongs to revision A"
+    }
     reconnect [find_pin $inst_name $output] $net_name
     foreach {pin net} $args {
         reconnect [find_pin $inst_name $pin] $net

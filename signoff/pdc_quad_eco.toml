@@ -30,3 +30,16 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The slow channel end to end, in the bench's slow_channel_link run (interface specification,
+# Channel choice)
+[[goal]]
+figure = "bench_slow_channel_link_wait_cycles"
+max = 6000
+
+# The partition port check holds every block to the ageing bound, and fails without ageing.
+[[fault]]
+name = "ageing_disabled"
+build = "python3 tests/cases/disable_ageing.py build/eco/src/rtl/quad/quad_channel_arbiter.sv"
+command = "make partition-ports-eco-slow"
+says = "headers of other channels"
