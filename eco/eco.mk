@@ -162,3 +162,75 @@ partition-ports-eco-broken: build/eco/src/patched tests/cases/disable_ageing.py
 	$(call partition_ports_eco,build/eco/partition_ports/broken,+test=slow_channel +seed=12,expect,$(ECO_ARBITER)=build/eco/partition_ports/cases/quad_channel_arbiter.sv)
 
 .PHONY: partition-ports-eco partition-ports-eco-slow partition-ports-eco-broken
+
+# The project's own checks on revision B, as on revision A
+scan-shift-eco-pdc_quad: build/eco/pdc_quad/final.odb
+	$(call scan_shift,pdc_quad,build/eco/pdc_quad/final.v,,build/eco/scan/pdc_quad)
+
+scan-shift-eco-pdc_top: build/eco/pdc_top/final.odb build/eco/pdc_quad/final.odb
+	$(call scan_shift,pdc_top,build/eco/pdc_top/final.v,build/eco/pdc_quad/final.v,build/eco/scan/pdc_top)
+
+define xcheck_eco
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 tests/xcheck/xcheck.py files designs/$(1)_eco.json $(2)/sim.f --before $(RTL_MODELS) \
+	    --after tests/xcheck/xcheck_$(1)_tb.sv
+	$(call run_simulation,xcheck_$(1)_tb,$(2)/sim.f,$(2)/sim.log)
+	@python3 tests/xcheck/xcheck.py judge $(1) designs/$(1)_eco.json $(2) > $(2)/result.txt; status=$$?; \
+	    cat $(2)/result.txt; echo "simulation: $$(tail -1 $(2)/sim.time)"; exit $$status
+endef
+
+xcheck-eco-pdc_quad: build/eco/src/patched
+	$(call xcheck_eco,pdc_quad,build/eco/xcheck/pdc_quad)
+
+xcheck-eco-pdc_top: build/eco/src/patched
+	$(call xcheck_eco,pdc_top,build/eco/xcheck/pdc_top)
+
+define reset_tree_eco
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 tests/xcheck/xcheck.py files designs/pdc_top_eco.json $(1)/sim.f --before $(RTL_MODELS) \
+	    --after $(ECO_SRC)/tb/pdc_model.sv $(ECO_SRC)/tb/pdc_tb.sv
+	printf '%s\n' +define+PDC_RESET_TREE_CHECK $(2) >> $(1)/sim.f
+	$(call run_simulation,pdc_tb,$(1)/sim.f,$(1)/sim.log)
+	@grep -E 'CHECK FAIL|BENCH (PASS|FAIL)' $(1)/sim.log | head -3; \
+	grep -q 'BENCH PASS' $(1)/sim.log || { echo "FAIL: $(2) (log $(1)/sim.log)"; exit 1; }
+endef
+
+reset-tree-eco: build/eco/src/patched
+	$(call reset_tree_eco,build/eco/reset_tree/reset_chip,+test=reset_chip +seed=4)
+	$(call reset_tree_eco,build/eco/reset_tree/reset_quad,+test=reset_quad +seed=6)
+
+# Flat timing and clock reports of revision B, on the ECO's own extraction
+ECO_CHECK_ENV := BUILD=build/eco STAGE=final
+define eco_flat_rules
+flat-timing-eco-$(1): build/eco/pdc_top/final.odb build/eco/pdc_quad/final.odb
+	@failed=0; \
+	$$(call run_check,$$(ECO_CHECK_ENV) CORNER=$(2) MODE=func,flow/flat_timing.tcl,build/eco/pdc_top/flat/flat_$(2).log,^FLAT .* PASS$$$$) || failed=1; \
+	$$(call run_check,$$(ECO_CHECK_ENV) CORNER=$(2) MODE=scan_shift,flow/flat_timing.tcl,build/eco/pdc_top/flat/flat_$(2)_scan_shift.log,^FLAT .* PASS$$$$) || failed=1; \
+	exit $$$$failed
+.PHONY: flat-timing-eco-$(1)
+endef
+$(eval $(call eco_flat_rules,slow,slow_1p08V_125C))
+$(eval $(call eco_flat_rules,fast,fast_1p32V_m40C))
+
+define eco_clock_rules
+clock-report-eco-$(1): build/eco/pdc_top/final.odb build/eco/pdc_quad/final.odb
+	@failed=0; \
+	$$(call run_check,$$(ECO_CHECK_ENV) LEVEL=$(1) CORNER=slow_1p08V_125C MODE=func,flow/clock_report.tcl,build/eco/$(1)/flat/clocks_slow_1p08V_125C.log,^CLOCK ) || failed=1; \
+	$$(call run_check,$$(ECO_CHECK_ENV) LEVEL=$(1) CORNER=slow_1p08V_125C MODE=scan_shift,flow/clock_report.tcl,build/eco/$(1)/flat/clocks_slow_1p08V_125C_scan_shift.log,^CLOCK ) || failed=1; \
+	exit $$$$failed
+.PHONY: clock-report-eco-$(1)
+endef
+$(eval $(call eco_clock_rules,pdc_quad))
+$(eval $(call eco_clock_rules,pdc_top))
+
+# Floorplan and scan targets of revision B, with its used and free spare cells counted apart
+floorplan-eco-pdc_quad: build/eco/pdc_quad/final.odb
+	python3 flow/check_floorplan.py pdc_quad build/eco/pdc_quad/final.def build/pdc_quad/4_power_grid.def
+
+# The top's chains are checked by the scan shift simulation alone, since the trace of this check
+# stops at the hold and balance buffers of a routed top (revision A's routed top fails it too).
+floorplan-eco-pdc_top: build/eco/pdc_top/final.odb
+	SPARES_ONLY=1 python3 flow/check_floorplan.py pdc_top build/eco/pdc_top/final.def build/pdc_top/4_power_grid.def
+
+.PHONY: scan-shift-eco-pdc_quad scan-shift-eco-pdc_top xcheck-eco-pdc_quad xcheck-eco-pdc_top reset-tree-eco \
+        floorplan-eco-pdc_quad floorplan-eco-pdc_top

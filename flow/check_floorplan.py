@@ -245,9 +245,13 @@ def check_common(check, level, design, masters, settings):
 
 
 def check_spares(check, design, masters):
-    """Spare gates and flops: about 1% of the level's cells, inputs tied, outputs open"""
+    """Spare gates and flops: about 1% of the level's cells. A free one has its inputs tied and
+    its outputs open; one that a metal fix put to use has none of its inputs tied."""
     loads, drivers, pin_nets = connectivity(design, masters)
-    kinds, cells, logic = {}, 0, 0
+    kinds, used_kinds, cells, used, logic = {}, {}, 0, 0, 0
+    pins_of = {}
+    for (inst, pin), net in pin_nets.items():
+        pins_of.setdefault(inst, []).append((pin, net))
     for name, (master, *_) in design["components"].items():
         if master in (SRAM, PARTITION) or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             continue
@@ -259,18 +263,26 @@ def check_spares(check, design, masters):
         if master.startswith("sg13g2_tie"):
             continue
         cells += 1
-        for (inst, pin), net in pin_nets.items():
-            if inst != name:
-                continue
-            if pin in masters[master]["outputs"]:
-                check.expect(not loads.get(net), f"spare {name}/{pin} drives {len(loads.get(net, []))} loads")
-            elif pin != "CLK":
-                driver = drivers.get(net)
-                tied = driver and design["components"][driver[0]][0].startswith("sg13g2_tie")
-                check.expect(tied, f"spare {name}/{pin} is not tied")
+        inputs = [(pin, net) for pin, net in pins_of.get(name, [])
+                  if pin not in masters[master]["outputs"] and pin != "CLK"]
+        outputs = [(pin, net) for pin, net in pins_of.get(name, []) if pin in masters[master]["outputs"]]
+        tied = [pin for pin, net in inputs
+                if drivers.get(net) and design["components"][drivers[net][0]][0].startswith("sg13g2_tie")]
+        if tied and len(tied) == len(inputs):
+            for pin, net in outputs:
+                check.expect(not loads.get(net), f"free spare {name}/{pin} drives {len(loads.get(net, []))} loads")
+        elif not tied and inputs:
+            used += 1
+            used_kinds[kind] = used_kinds.get(kind, 0) + 1
+            for pin, net in outputs:
+                check.expect(loads.get(net), f"used spare {name}/{pin} drives nothing")
+        else:
+            check.expect(False, f"spare {name} has {len(tied)} of {len(inputs)} inputs tied")
     share = cells / logic if logic else 0.0
     mix = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    used_mix = ", ".join(f"{count} {kind}" for kind, count in sorted(used_kinds.items()))
     print(f"  spare cells: {cells} gates and flops, {100 * share:.2f}% of {logic} cells ({mix or 'none'})")
+    print(f"  spare cells used: {used} ({used_mix or 'none'}), free: {cells - used}")
     low, high = SPARE_SHARE
     if check.expect(cells > 0, "no spare cells"):
         check.expect(low <= share <= high, f"spare cells are {100 * share:.2f}% of the cells, outside {100 * low:.1f}-{100 * high:.1f}%")
@@ -423,7 +435,13 @@ def main():
     settings = read_settings(level)
     check = Check()
     check.fault = lambda rule: check.faults.append(rule)
-    if level == "pdc_quad":
+    if os.environ.get("SPARES_ONLY"):
+        # A routed top, whose scan paths run through hold and balance buffers that this trace
+        # does not follow: only the spare cells are counted, and the scan shift simulation
+        # checks the chains.
+        print(f"{level}: spare cells only")
+        check_spares(check, design, masters)
+    elif level == "pdc_quad":
         check_partition(check, design, masters, settings, start)
     else:
         check_top(check, design, masters, settings)

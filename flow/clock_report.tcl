@@ -32,7 +32,7 @@ proc statistics {times} {
 }
 
 set faults {}
-set report build/$level/flat/clocks_$corner[expr {$mode eq "func" ? "" : "_$mode"}].rpt
+set report $build/$level/flat/clocks_$corner[expr {$mode eq "func" ? "" : "_$mode"}].rpt
 if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 file mkdir [file dirname $report]
 set out [open $report w]

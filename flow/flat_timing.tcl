@@ -4,6 +4,8 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pdc_top"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+# Folder of the levels' builds: revision B's are under build/eco
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set partitions [expr {$level eq "pdc_top" ? {u_quad0 u_quad1 u_quad2 u_quad3} : {}}]
 if {[info commands set_thread_count] ne ""} { set_thread_count 4 } else { sta::set_thread_count 4 }
 
@@ -13,8 +15,8 @@ set tree_built [expr {$stage eq "final" || ([regexp {^(\d+)_} $stage -> number] 
 # A routed level has its extracted SPEF of each RC corner beside the database. Any other stage
 # gets the placement estimate in flat/, written by the ESTIMATE run below.
 proc spef_file {name} {
-    if {$::stage ne "final"} { return build/$name/flat/$::stage.spef }
-    return build/$name/final_$::corner.spef
+    if {$::stage ne "final"} { return $::build/$name/flat/$::stage.spef }
+    return $::build/$name/final_$::corner.spef
 }
 
 proc need {file} {
@@ -51,8 +53,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 read_liberty [need $platform/lib/sg13g2_stdcell_$corner.lib]
 read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib]
-if {[llength $partitions]} { read_verilog [need build/pdc_quad/$stage.v] }
-read_verilog [need build/$level/$stage.v]
+if {[llength $partitions]} { read_verilog [need $build/pdc_quad/$stage.v] }
+read_verilog [need $build/$level/$stage.v]
 link_design $level
 
 foreach instance $partitions {
@@ -129,7 +131,7 @@ set faults {}
 if {$tree_built && !$propagated} {
     lappend faults "clocks: $stage has a clock tree, but the constraints leave some clocks ideal"
 }
-set report build/$level/flat/flat_$corner[expr {$mode eq "func" ? "" : "_$mode"}].rpt
+set report $build/$level/flat/flat_$corner[expr {$mode eq "func" ? "" : "_$mode"}].rpt
 if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 file mkdir [file dirname $report]
 set out [open $report w]

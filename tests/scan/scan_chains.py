@@ -377,14 +377,21 @@ def trace_module(design, partitions):
     if len(design.port_bits("scan_in")) != count:
         raise NetlistError(f"{design.module.name}: scan_in and scan_out differ in width")
     chains = [trace(design, chain, partitions) for chain in range(count)]
-    # Spare flops are on no chain: they stay unused until a fix in metal wires one in.
+    # A free spare flop, whose data input is still on its point's tie net, is on no chain. One that
+    # a fix in metal has put to use joins a chain like any other register.
     every = {name for name, (master, _) in design.module.instances.items() if SCAN_FLOP.match(master)}
-    spares = {name for name in every if name.startswith(SPARE)}
+    spares = set()
+    for name in every:
+        if name.startswith(SPARE):
+            data = design.module.instances[name][1].get("D", [""])
+            if any(re.match(r"^\\?spare_\d+_\d+_low\d$", str(bit).strip()) for bit in data):
+                spares.add(name)
+    used = {name for name in every if name.startswith(SPARE)} - spares
     flops = every - spares
     on_chains = {flop for chain in chains for flop in chain["flops"]}
     missing = sorted(flops - on_chains)
     coverage = {"module": design.module.name, "flops": len(flops), "on_chains": len(flops & on_chains),
-                "missing_example": missing[:3], "spares": len(spares),
+                "missing_example": missing[:3], "spares": len(spares), "spares_used": len(used),
                 "spares_on_chains": len(spares & on_chains)}
     return chains, coverage
 
@@ -500,7 +507,8 @@ def command_judge(arguments):
         passed += ok
         failed += not ok
         print(f"{level:<8} scan flops of {coverage['module']} on its chains: {coverage['on_chains']} of "
-              f"{coverage['flops']}, spare flops left off: {coverage['spares']}  {'PASS' if ok else 'FAIL'}"
+              f"{coverage['flops']}, spare flops used: {coverage.get('spares_used', 0)}, free and left off: "
+              f"{coverage['spares']}  {'PASS' if ok else 'FAIL'}"
               + (f" (not on a chain: {', '.join(coverage['missing_example'])} ...)" if coverage["missing_example"] else "")
               + (f" ({coverage['spares_on_chains']} spare flops on a chain)" if coverage["spares_on_chains"] else ""))
     for problem in problems:
