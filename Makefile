@@ -23,15 +23,36 @@ summary: place
 	@mkdir -p build/flow
 	python3 flow/summarize.py > build/flow/summary.txt
 
-# Sign-off of both levels from the routed layouts, then the project's own checks; every check
-# runs, and the closing line counts them
-SIGNOFF_CHECKS := signoff-pdc_quad signoff-pdc_top scan-shift-pdc_quad scan-shift-pdc_top \
+# Sign-off of both revisions of both levels from the routed layouts, then the project's own checks
+# of each revision; every check runs, and the closing line counts them. Revision B is the
+# metal-only ECO on revision A's layouts (eco/). The sign-off runs go two at a time, revision A and
+# B of one level side by side, partitions first, since a top's run reads its partition's.
+SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco signoff-pdc_top,signoff-pdc_top_eco
+SIGNOFF_CHECKS := scan-shift-pdc_quad scan-shift-pdc_top \
                   xcheck-pdc_quad xcheck-pdc_top reset-tree partition-ports flat-timing-slow flat-timing-fast \
                   clock-report-pdc_quad clock-report-pdc_top signoff-checks-extracted
-signoff: gds
+ECO_SIGNOFF_CHECKS := floorplan-eco-pdc_quad floorplan-eco-pdc_top scan-shift-eco-pdc_quad scan-shift-eco-pdc_top \
+                      xcheck-eco-pdc_quad xcheck-eco-pdc_top reset-tree-eco partition-ports-eco \
+                      partition-ports-eco-broken flat-timing-eco-slow flat-timing-eco-fast \
+                      clock-report-eco-pdc_quad clock-report-eco-pdc_top eco-checks-extracted
+signoff: gds eco
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for pair in $(SIGNOFF_PAIRS); do \
+	    for check in $$(echo $$pair | tr , ' '); do \
+	        { $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; echo $$? > build/signoff/$$check.rc; } & \
+	    done; \
+	    wait; \
+	    for check in $$(echo $$pair | tr , ' '); do \
+	        if [ "$$(cat build/signoff/$$check.rc)" = 0 ]; then \
+	            passed=$$((passed + 1)); echo "PASS $$check"; \
+	        else \
+	            failed=$$((failed + 1)); echo "FAIL $$check (log: build/signoff/$$check.log)"; \
+	        fi; \
+	        tail -3 build/signoff/$$check.log; \
+	    done; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check SCAN_STAGE=final > build/signoff/$$check.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else \
@@ -47,3 +68,9 @@ signoff-pdc_quad:
 
 signoff-pdc_top:
 	signoff run signoff/pdc_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-pdc_quad_eco:
+	signoff run signoff/pdc_quad_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-pdc_top_eco:
+	signoff run signoff/pdc_top_eco.toml -j $(SIGNOFF_JOBS)

@@ -21,6 +21,10 @@ build/eco/src/patched: build/eco/stamps/src.sum
 .PHONY: eco-sources
 eco-sources: build/eco/src/patched
 
+# The patched copy's files come with it
+$(ECO_SRC)/rtl/%: build/eco/src/patched
+	@test -f $@ || { echo "FAIL: $@ is not in the patched copy"; exit 1; }
+
 # Synthesis of the patched RTL, the reference for the equivalence of each revision B layout
 ECO_QUAD_RTL = $(patsubst %,$(ECO_SRC)/%,$(QUAD_RTL))
 ECO_TOP_RTL = $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
@@ -31,7 +35,7 @@ build/eco/$(1)/1_synth.f: build/eco/src/patched
 	@printf '%s\n' $$(ECO_$(2)_RTL) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/eco/$(1)/stamps/1_synth.sum: build/eco/$(1)/1_synth.f build/eco/src/patched constraints/$(1).func.sdc \
+build/eco/$(1)/stamps/1_synth.sum: build/eco/$(1)/1_synth.f $$(ECO_$(2)_RTL) constraints/$(1).func.sdc \
         constraints/pdc_common.sdc $$(SYNTHESIS_FILES) FORCE
 	$$(write_stamp)
 
@@ -117,7 +121,7 @@ build/eco/pdc_quad/views/pdc_quad_shift_%.latency: build/eco/pdc_quad/views/pdc_
 
 .PHONY: eco pdc_quad-eco-views
 pdc_quad-eco-views: $(ECO_QUAD_VIEWS)
-eco: build/eco/pdc_quad/final.gds $(ECO_QUAD_VIEWS) build/eco/pdc_top/final.gds
+eco: eco-synth build/eco/pdc_quad/final.gds $(ECO_QUAD_VIEWS) build/eco/pdc_top/final.gds
 
 # Partition port check of revision B: the testbench's runs with the partition ports read, which
 # also hold every block to the ageing bound. Run $(2) in folder $(1), with RTL files swapped for
@@ -148,6 +152,9 @@ partition-ports-eco: build/eco/src/patched
 	$(call eco_port_run,stalls:9)
 	$(call eco_port_run,slow_channel:12)
 	$(call eco_port_run,slow_channel_link:13)
+	$(call partition_ports_eco,build/eco/partition_ports/watermark_0,+test=slow_channel +seed=14 +watermark=0)
+	$(call partition_ports_eco,build/eco/partition_ports/watermark_20,+test=slow_channel +seed=15 +watermark=20)
+	$(call partition_ports_eco,build/eco/partition_ports/two_slow,+test=slow_channel +seed=16 +slow_second=6)
 
 # The slow channel run alone
 partition-ports-eco-slow: build/eco/src/patched
@@ -234,3 +241,32 @@ floorplan-eco-pdc_top: build/eco/pdc_top/final.odb
 
 .PHONY: scan-shift-eco-pdc_quad scan-shift-eco-pdc_top xcheck-eco-pdc_quad xcheck-eco-pdc_top reset-tree-eco \
         floorplan-eco-pdc_quad floorplan-eco-pdc_top
+
+# The same on the parasitics that sign-off extracted in its runs of revision B
+ECO_EXTRACTED = TOP_SPEF=$(SIGNOFF_OUT)/$(1)_eco/parasitics/$(2).spef \
+    PARTITION_SPEF=$(SIGNOFF_OUT)/pdc_quad_eco/parasitics/$(2).spef
+define eco_extracted_rules
+flat-timing-eco-$(1)-extracted:
+	@failed=0; \
+	$$(call run_check,$$(ECO_CHECK_ENV) CORNER=$(2) MODE=func $$(call ECO_EXTRACTED,pdc_top,$(2)) REPORT=build/eco/pdc_top/flat/extracted_$(2).rpt,flow/flat_timing.tcl,build/eco/pdc_top/flat/extracted_$(2).log,^FLAT .* PASS$$$$) || failed=1; \
+	$$(call run_check,$$(ECO_CHECK_ENV) CORNER=$(2) MODE=scan_shift $$(call ECO_EXTRACTED,pdc_top,$(2)) REPORT=build/eco/pdc_top/flat/extracted_$(2)_scan_shift.rpt,flow/flat_timing.tcl,build/eco/pdc_top/flat/extracted_$(2)_scan_shift.log,^FLAT .* PASS$$$$) || failed=1; \
+	exit $$$$failed
+.PHONY: flat-timing-eco-$(1)-extracted
+endef
+$(eval $(call eco_extracted_rules,slow,slow_1p08V_125C))
+$(eval $(call eco_extracted_rules,fast,fast_1p32V_m40C))
+
+define eco_clock_extracted_rules
+clock-report-eco-$(1)-extracted:
+	@failed=0; \
+	$$(call run_check,$$(ECO_CHECK_ENV) LEVEL=$(1) CORNER=slow_1p08V_125C MODE=func $$(call ECO_EXTRACTED,$(1),slow_1p08V_125C) REPORT=build/eco/$(1)/flat/extracted_clocks.rpt,flow/clock_report.tcl,build/eco/$(1)/flat/extracted_clocks.log,^CLOCK ) || failed=1; \
+	$$(call run_check,$$(ECO_CHECK_ENV) LEVEL=$(1) CORNER=slow_1p08V_125C MODE=scan_shift $$(call ECO_EXTRACTED,$(1),slow_1p08V_125C) REPORT=build/eco/$(1)/flat/extracted_clocks_scan_shift.rpt,flow/clock_report.tcl,build/eco/$(1)/flat/extracted_clocks_scan_shift.log,^CLOCK ) || failed=1; \
+	exit $$$$failed
+.PHONY: clock-report-eco-$(1)-extracted
+endef
+$(eval $(call eco_clock_extracted_rules,pdc_quad))
+$(eval $(call eco_clock_extracted_rules,pdc_top))
+
+eco-checks-extracted: flat-timing-eco-slow-extracted flat-timing-eco-fast-extracted \
+    clock-report-eco-pdc_quad-extracted clock-report-eco-pdc_top-extracted
+.PHONY: eco-checks-extracted

@@ -25,7 +25,7 @@ diff -ruN a/tb/pdc_model.sv b/tb/pdc_model.sv
          int delta;
 diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
 --- a/tb/pdc_tb.sv	2026-12-23 15:57:45.608432251 +0000
-+++ b/tb/pdc_tb.sv	2026-12-23 15:59:15.123271202 +0000
++++ b/tb/pdc_tb.sv	2026-12-23 16:54:38.875212390 +0000
 @@ -31,7 +31,7 @@
      localparam bit [11:0] REG_GAPS           = 12'h030;
      localparam bit [11:0] REG_FRAMES         = 12'h040;
@@ -35,7 +35,24 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
  
      // ADC data and channel order
      localparam int ADC_IDLE   = 0;
-@@ -697,6 +697,27 @@
+@@ -315,6 +315,7 @@
+     int adc_count [QUADS][CHANNELS];
+     int adc_slow_channel [QUADS];
+     int adc_slow_every [QUADS];
++    int adc_slow_second [QUADS];
+     int adc_slow_turn [QUADS];
+ 
+     realtime log_time [QUADS][$];
+@@ -473,7 +474,7 @@
+         end
+         if (send) begin
+             c = next_channel(q);
+-            if (c == adc_slow_channel[q]) begin
++            if (c == adc_slow_channel[q] || c == adc_slow_second[q]) begin
+                 send = adc_slow_turn[q] % adc_slow_every[q] == 0;
+                 adc_slow_turn[q]++;
+             end
+@@ -697,6 +698,27 @@
                             q, c, block, held, t));
      endfunction
  
@@ -63,7 +80,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      function automatic void receive_packet(int q, int e, word_queue_t packet, realtime t);
          int c;
          int number;
-@@ -768,6 +789,7 @@
+@@ -768,6 +790,7 @@
                             q, c, number, packet_text(packet), packet_text(expected)));
  
          ep_last_block[q][e][c] = full;
@@ -71,7 +88,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          rx_time[q][c].push_back(t);
          if (rx_time[q][c].size() > 64)
              void'(rx_time[q][c].pop_front());
-@@ -849,6 +871,8 @@
+@@ -849,6 +872,8 @@
      int          frame_epoch_now;
      int          presented_epoch;
      word_queue_t frame_words;
@@ -80,7 +97,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      bit          vc_frame_open [QUADS];
      bit          need_restart [QUADS];
      int          expected_sequence [QUADS];
-@@ -984,6 +1008,38 @@
+@@ -984,6 +1009,38 @@
      longint   wait_longest [QUADS][CHANNELS];
      longint   wait_total [QUADS][CHANNELS];
      longint   wait_blocks [QUADS][CHANNELS];
@@ -119,7 +136,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
  
      // Wait of a block from the ADC word that completes it to its header on the packet port.
      // Only epochs that start at a known ADC edge place the header's block among the words.
-@@ -1008,6 +1064,7 @@
+@@ -1008,6 +1065,7 @@
          if (position < 0 || index >= chan_log[q][c].size())
              return;
          cycles = core_edge_at($realtime) - core_edge_at(word_time(q, c, index));
@@ -127,7 +144,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          wait_blocks[q][c]++;
          wait_total[q][c] += cycles;
          if (cycles > wait_longest[q][c])
-@@ -1053,6 +1110,12 @@
+@@ -1053,6 +1111,12 @@
                      fail($sformatf("partition %0d: evt_gap %b with block %0d of channel %0d after block %0d",
                                     q, part_gap[q], block, c, part_last_block[q][c]));
                  part_last_block[q][c] = block;
@@ -140,7 +157,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
                  part_words_left[q] = packet_words(part_data[q]) - 1;
                  if (part_words_left[q] < 0) begin
                      fail($sformatf("partition %0d: malformed packet header %08h", q, part_data[q]));
-@@ -1107,6 +1170,11 @@
+@@ -1107,6 +1171,11 @@
              if (wait_blocks[slow_quad][slow_channel] == 0)
                  fail($sformatf("no block of quadrant %0d channel %0d reached the packet port", slow_quad, slow_channel));
          end
@@ -152,7 +169,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
  `else
          note("block waits not measured: the partition ports are read only with PDC_PARTITION_PORTS defined");
  `endif
-@@ -1227,6 +1295,7 @@
+@@ -1227,6 +1296,7 @@
              packet.delete();
              for (int w = 0; w < words; w++)
                  packet.push_back(frame_words[starts[i] + w]);
@@ -160,7 +177,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
              receive_packet(frame_vc_now, frame_epoch_now, packet, t);
          end
      endfunction
-@@ -1243,6 +1312,8 @@
+@@ -1243,6 +1313,8 @@
              frame_epoch_now = presented_epoch;
              frame_words.delete();
              frame_words.push_back(data);
@@ -169,7 +186,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          end else begin
              if (!in_frame) begin
                  fail($sformatf("word %08h on VC%0d outside a frame", data, vc));
-@@ -1251,6 +1322,7 @@
+@@ -1251,6 +1323,7 @@
              if (vc != frame_vc_now)
                  fail($sformatf("word of VC%0d inside a frame of VC%0d", vc, frame_vc_now));
              frame_words.push_back(data);
@@ -177,7 +194,23 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          end
          if (sof && eof)
              fail("link_sof and link_eof on one word");
-@@ -2631,6 +2703,30 @@
+@@ -2620,8 +2693,15 @@
+     endtask
+ 
+     // Design review T3: one channel fed at an eighth of the others' rate while the link is full
++    // +watermark=N sets CHAN_WATERMARK, and +slow_second=C slows channel C of quadrant 1 as well.
+     task automatic test_slow_channel();
++        int watermark;
++        int second;
+         reg_write(REG_FRAME_TIMEOUT, 128);
++        if ($value$plusargs("watermark=%d", watermark))
++            reg_write(REG_CHAN_WATERMARK, watermark);
++        if ($value$plusargs("slow_second=%d", second))
++            adc_slow_second[1] = second;
+         adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+         adc_slow_channel[1] = 5;
+         adc_slow_every[1] = 8;
+@@ -2631,6 +2711,30 @@
          report_waits(1, 5);
      endtask
  
@@ -208,7 +241,15 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      task automatic test_apb();
          bit [31:0] data;
          bit slverr;
-@@ -2924,6 +3020,7 @@
+@@ -2841,6 +2945,7 @@
+             adc_next_channel[q] = 0;
+             adc_fixed_channel[q] = 0;
+             adc_slow_channel[q] = -1;
++            adc_slow_second[q] = -1;
+             adc_slow_every[q] = 8;
+             adc_slow_turn[q] = 0;
+ `ifdef PDC_PARTITION_PORTS
+@@ -2924,6 +3029,7 @@
              "apb":          test_apb();
              "six_words":    test_six_words();
              "slow_channel": test_slow_channel();

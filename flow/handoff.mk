@@ -17,23 +17,26 @@ include tools/tools.mk
 .PHONY: FORCE handoff-current
 FORCE:
 
-HANDOFF := build/handoff
+# Revision B, the release's, by default; REVISION=A writes the views of the layout flow's own.
+REVISION ?= B
+HANDOFF_LAYOUT := $(if $(filter A,$(REVISION)),build,build/eco)
+HANDOFF := $(if $(filter A,$(REVISION)),build/handoff_a,build/handoff)
 HANDOFF_LEVELS := pdc_quad pdc_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan_shift
 # The finish stage writes final_CORNER.spef beside each database. SPEF_ROOT can name another
 # folder for a trial run, and the manifest then says where they came from.
-SPEF_ROOT ?= build
+SPEF_ROOT ?= $(HANDOFF_LAYOUT)
 # The run record that the layout belongs to, named in the manifests (for example HANDOFF_RUN="run 17")
 HANDOFF_RUN ?=
-PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),build/pdc_quad/views/pdc_quad_$(corner).lib \
-    build/pdc_quad/views/pdc_quad_shift_$(corner).lib)
+PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_$(corner).lib \
+    $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_shift_$(corner).lib)
 
 # Inputs
 # Every input is made by the layout flow; here a missing one fails with its name.
-LAYOUT_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.odb build/$(level)/final.def \
-    build/$(level)/final.gds build/$(level)/final.spef build/$(level)/final.v) \
-    build/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)
+LAYOUT_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUT)/$(level)/final.odb $(HANDOFF_LAYOUT)/$(level)/final.def \
+    $(HANDOFF_LAYOUT)/$(level)/final.gds $(HANDOFF_LAYOUT)/$(level)/final.spef $(HANDOFF_LAYOUT)/$(level)/final.v) \
+    $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)
 CORNER_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(SPEF_ROOT)/$(level)/final_%.spef))
 $(LAYOUT_INPUTS):
 	@echo "FAIL: $@ is missing; the layout flow writes it" >&2; exit 1
@@ -43,7 +46,7 @@ $(CORNER_SPEFS):
 # The stage stamps of both levels must match this checkout, or the views would describe a layout
 # of other sources.
 handoff-current:
-	@python3 flow/handoff.py current $(HANDOFF_LEVELS)
+	@python3 flow/handoff.py --revision $(REVISION) current $(HANDOFF_LEVELS)
 
 # One level's files
 define handoff_level
@@ -53,16 +56,16 @@ $(1)_HANDOFF := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/constraints/$(1).$(mode).%.sdc))
 $(1)_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(SDC_CHECK)/$(1).$(mode).%.delivered.tsv))
 
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds | handoff-current
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUT)/$(1)/final.gds | handoff-current
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: build/$(1)/final.odb \
-        flow/handoff_abstract.tcl flow/common.tcl flow/$(1).settings.tcl $(if $(filter pdc_top,$(1)),build/pdc_quad/views/pdc_quad.lef) \
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: $(HANDOFF_LAYOUT)/$(1)/final.odb \
+        flow/handoff_abstract.tcl flow/common.tcl flow/$(1).settings.tcl $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef) \
         | handoff-current
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).func.sdc HANDOFF=$(HANDOFF)/$(1) \
-	    $$(call run_layout,flow/handoff_abstract.tcl,$(HANDOFF)/logs/$(1).abstract.log) \
+	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=constraints/$(1).func.sdc HANDOFF=$(HANDOFF)/$(1) \
+	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_abstract.tcl,$(HANDOFF)/logs/$(1).abstract.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).abstract.log; exit 1; }
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(SPEF_ROOT)/$(1)/final_%.spef | handoff-current
@@ -73,9 +76,9 @@ $(HANDOFF)/$(1)/constraints/pdc_common.sdc: constraints/pdc_common.sdc | handoff
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF) $$($(1)_SDC_CHECKS) build/$(1)/final.def build/$(1)/final.spef \
+$(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF) $$($(1)_SDC_CHECKS) $(HANDOFF_LAYOUT)/$(1)/final.def $(HANDOFF_LAYOUT)/$(1)/final.spef \
         flow/handoff.py FORCE
-	python3 flow/handoff.py manifest $(1) $(HANDOFF)/$(1) --spef-root $(SPEF_ROOT) --sdc-check $(SDC_CHECK) \
+	python3 flow/handoff.py --revision $(REVISION) manifest $(1) $(HANDOFF)/$(1) --spef-root $(SPEF_ROOT) --sdc-check $(SDC_CHECK) \
 	    $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 endef
 
@@ -85,14 +88,14 @@ endef
 # delivered netlist, Liberty, SPEF and SDC, and the manifest compares the two.
 SDC_CHECK := $(HANDOFF)/sdc_check
 define handoff_sdc
-$(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc $(SDC_CHECK)/$(1).$(2).$(3).project.tsv &: build/$(1)/final.odb \
+$(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc $(SDC_CHECK)/$(1).$(2).$(3).project.tsv &: $(HANDOFF_LAYOUT)/$(1)/final.odb \
         $(SPEF_ROOT)/$(1)/final_$(3).spef constraints/$(1).$(2).sdc constraints/pdc_common.sdc \
         flow/handoff_constraints.tcl flow/common.tcl flow/$(1).settings.tcl \
-        $(if $(filter pdc_top,$(1)),build/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)) | handoff-current
+        $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)) | handoff-current
 	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
-	LEVEL=$(1) RESULTS=build/$(1) SDC=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \
+	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \
 	    SLACKS=$(SDC_CHECK)/$(1).$(2).$(3).project.tsv \
-	    $$(call run_layout,flow/handoff_constraints.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).constraints.log) \
+	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_constraints.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).constraints.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).constraints.log; exit 1; }
 
 $(SDC_CHECK)/$(1).$(2).$(3).delivered.tsv: $(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc \
@@ -102,7 +105,7 @@ $(SDC_CHECK)/$(1).$(2).$(3).delivered.tsv: $(HANDOFF)/$(1)/constraints/$(1).$(2)
 	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
 	LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) DELIVERED_SDC=$$< SLACKS=$$@ \
 	    BLOCK_VIEWS="$(if $(filter pdc_top,$(1)),$(HANDOFF)/pdc_quad/pdc_quad_$(if $(filter scan_shift,$(2)),shift_)$(3).lib)" \
-	    $$(call run_layout,flow/handoff_sdc_check.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log) \
+	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_sdc_check.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -110,21 +113,21 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The partition's timing views are the flow's, which the top was built and signed off with.
-$(HANDOFF)/pdc_quad/pdc_quad_%.lib: build/pdc_quad/views/pdc_quad_%.lib | handoff-current
+$(HANDOFF)/pdc_quad/pdc_quad_%.lib: $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_%.lib | handoff-current
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # The top's are written one mode and corner a session, each from the delivered constraints of
 # that mode and corner, so that those are seen to read where they lie.
 define top_view
-$(HANDOFF)/pdc_top/pdc_top_$(3)$(2).lib: build/pdc_top/final.odb $(SPEF_ROOT)/pdc_top/final_$(2).spef \
-        build/pdc_quad/views/pdc_quad_$(3)$(2).lib flow/handoff_timing_view.tcl flow/common.tcl \
+$(HANDOFF)/pdc_top/pdc_top_$(3)$(2).lib: $(HANDOFF_LAYOUT)/pdc_top/final.odb $(SPEF_ROOT)/pdc_top/final_$(2).spef \
+        $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_$(3)$(2).lib flow/handoff_timing_view.tcl flow/common.tcl \
         flow/pdc_top.settings.tcl $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
         $(HANDOFF)/pdc_top/constraints/pdc_common.sdc | handoff-current
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=pdc_top RESULTS=build/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
+	LEVEL=pdc_top RESULTS=$(HANDOFF_LAYOUT)/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
 	    HANDOFF=$(HANDOFF)/pdc_top VIEW_MODE=$(1) CORNER=$(2) \
-	    $$(call run_layout,flow/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
+	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
 	    || { tail -20 $(HANDOFF)/logs/pdc_top_$(3)$(2).log; exit 1; }
 	@test -s $$@ || { echo "FAIL: no $$@"; exit 1; }
 endef
@@ -158,9 +161,12 @@ handoff-broken: $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(SDC_CHECK)/$(C
 # The top is timed twice at each corner and mode: once with the partition's views, as sign-off
 # reads it, and once flat with the partition's netlist. Both read each level's extraction at the
 # corner's RC scale, from which the views were written, so that what differs is the model alone.
+# It measures revision A's views, which revision B's metal change leaves at their ports.
 ACCURACY := build/model_accuracy
+PARTITION_LIBS_A := $(foreach corner,$(HANDOFF_CORNERS),build/pdc_quad/views/pdc_quad_$(corner).lib \
+    build/pdc_quad/views/pdc_quad_shift_$(corner).lib)
 ACCURACY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-ACCURACY_INPUTS := build/pdc_top/final.odb build/pdc_top/final.v build/pdc_quad/final.v $(PARTITION_LIBS) flow/model_accuracy.tcl flow/flat_timing.tcl flow/common.tcl \
+ACCURACY_INPUTS := build/pdc_top/final.odb build/pdc_top/final.v build/pdc_quad/final.v $(PARTITION_LIBS_A) flow/model_accuracy.tcl flow/flat_timing.tcl flow/common.tcl \
     flow/pdc_top.settings.tcl constraints/pdc_common.sdc $(HANDOFF_MODES:%=constraints/pdc_top.%.sdc)
 
 define accuracy_run

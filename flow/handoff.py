@@ -49,8 +49,19 @@ def git(*args):
 
 # Stage stamps hold the checksums of each stage's inputs. Where all of them still match, the
 # databases were made from the sources of this checkout.
+# Revision A is the layout flow's, revision B the metal-only ECO on it (eco/)
+LAYOUT = "build"
+REVISION = "A"
+FINISH_LOG = {"A": "{layout}/{level}/11_finish.log", "B": "{layout}/{level}/3_finish.log"}
+REVISION_TEXT = {
+    "A": "A: the release 1.1 layout. ID reads 0x5044_4303.",
+    "B": "B: the metal-only ECO on revision A (ageing in the channel choice, revision field in ID). "
+         "ID reads 0x5044_4313.",
+}
+
+
 def stale_inputs(level):
-    folder = f"build/{level}/stamps"
+    folder = f"{LAYOUT}/{level}/stamps"
     if not os.path.isdir(folder):
         return None, [f"{folder} is missing"]
     checked = 0
@@ -246,7 +257,7 @@ def check_level(level, folder, spef_sources, sdc_check):
     netlist = f"{folder}/{level}.v"
     ports = netlist_ports(netlist, level)
     signals = {name: direction for name, direction in ports.items() if name not in SUPPLIES}
-    components, die = def_components(f"build/{level}/final.def")
+    components, die = def_components(f"{LAYOUT}/{level}/final.def")
 
     # Netlists
     integration = netlist_instances(netlist, level)
@@ -294,7 +305,7 @@ def check_level(level, folder, spef_sources, sdc_check):
 
     # The top was built and signed off with the partition's abstract of the flow, so the hand-off
     # must carry the same one.
-    flow_lef = f"build/{level}/views/{level}.lef"
+    flow_lef = f"{LAYOUT}/{level}/views/{level}.lef"
     if os.path.exists(flow_lef):
         same = [line for line in open(flow_lef) if not line.startswith("#")] == \
                [line for line in open(f"{folder}/{level}.lef") if not line.startswith("#")]
@@ -333,7 +344,7 @@ def check_level(level, folder, spef_sources, sdc_check):
         notes.append(f"Pins without arcs in the {mode} views ({', '.join(corners)}): {names}")
 
     # Parasitics
-    _, nominal_nets = read_spef(f"build/{level}/final.spef")
+    _, nominal_nets = read_spef(f"{LAYOUT}/{level}/final.spef")
     for corner, (_, _, scale) in CORNERS.items():
         header, nets = read_spef(f"{folder}/{level}_{corner}.spef")
         unit = header.get("*C_UNIT", "")
@@ -343,9 +354,9 @@ def check_level(level, folder, spef_sources, sdc_check):
         checks.judge(good, f"{level}_{corner}.spef",
                      f"DESIGN {header.get('*DESIGN')}, C_UNIT {unit}, {nets} nets (final.spef {nominal_nets}), "
                      f"from {spef_sources[corner]}")
-    if any(not source.startswith(f"build/{level}/") for source in spef_sources.values()):
+    if any(not source.startswith(f"{LAYOUT}/{level}/") for source in spef_sources.values()):
         notes.append(f"The SPEF files were taken from {os.path.dirname(spef_sources[corner])}, "
-                     f"not from the finish stage in build/{level}.")
+                     f"not from the finish stage in {LAYOUT}/{level}.")
 
     # Layout
     layout = klayout.db.Layout()
@@ -492,19 +503,23 @@ def manifest(level, folder, spef_sources, sdc_check, run=""):
     head = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
     checked, stale = stale_inputs(level)
-    database = f"build/{level}/final.odb"
-    lines = [f"{level} hand-off", "=" * len(f"{level} hand-off"), ""]
+    database = f"{LAYOUT}/{level}/final.odb"
+    title = f"{level} hand-off, revision {REVISION}"
+    lines = [title, "=" * len(title), ""]
     lines.append(f"Commit {head}" + (f", with uncommitted changes in {', '.join(changed)}" if changed
                                     else ", clean working tree"))
     lines.append(f"Written {utc(datetime.datetime.now().timestamp())} by make handoff.")
     lines.append("")
     lines.append("Layout run" + (f" ({run})" if run else ""))
     lines.append(f"    {database} of {utc(os.path.getmtime(database))}, from the finish stage "
-                 f"(build/{level}/11_finish.log)")
+                 f"({FINISH_LOG[REVISION].format(layout=LAYOUT, level=level)})")
     if stale:
         lines.extend(f"    FAIL {item}" for item in stale)
     else:
-        lines.append(f"    All {checked} inputs recorded in build/{level}/stamps match this checkout.")
+        lines.append(f"    All {checked} inputs recorded in {LAYOUT}/{level}/stamps match this checkout.")
+    lines.append("")
+    lines.append("Revision")
+    lines.append(f"    {REVISION_TEXT[REVISION]}")
     lines.append("")
     lines.append("Files")
     files = []
@@ -541,6 +556,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     current = commands.add_parser("current", help="fail unless the databases come from this checkout")
     current.add_argument("levels", nargs="+")
+    parser.add_argument("--revision", choices=("A", "B"), default="A")
     written = commands.add_parser("manifest", help="check a level's views and write its manifest")
     written.add_argument("level")
     written.add_argument("folder")
@@ -552,6 +568,9 @@ def main():
     one.add_argument("project")
     one.add_argument("delivered")
     args = parser.parse_args()
+    global LAYOUT, REVISION
+    REVISION = args.revision
+    LAYOUT = "build" if REVISION == "A" else "build/eco"
 
     if args.command == "sdc":
         good, text = judge_sdc(args.sdc, args.project, args.delivered)
@@ -563,7 +582,7 @@ def main():
         for level in args.levels:
             checked, stale = stale_inputs(level)
             for item in stale:
-                print(f"FAIL: {level}: {item}; rerun the layout flow (make gds) first")
+                print(f"FAIL: {level}: {item}; rerun the layout flow (make gds, and make eco for revision B) first")
             if stale:
                 status = 1
             else:

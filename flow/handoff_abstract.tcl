@@ -1,5 +1,9 @@
 # Abstract and netlists of a routed level for chip integration
 source [file dirname [info script]]/common.tcl
+# Revision B's top is timed with the partition's revision B views.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    source [file dirname [info script]]/metal_eco.settings.tcl
+}
 
 set ::clock_tree_built 1
 load_stage final

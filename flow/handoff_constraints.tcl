@@ -1,6 +1,10 @@
 # Constraints for chip integration: one mode and corner of a routed level, with the port budgets
 # resolved to this layout's register clock pins, and the port slacks under the project's own SDC
 source [file dirname [info script]]/common.tcl
+# Revision B's top is timed with the partition's revision B views.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    source [file dirname [info script]]/metal_eco.settings.tcl
+}
 
 set corner $::env(CORNER)
 set mode $::env(VIEW_MODE)

@@ -1,6 +1,10 @@
 # Timing view of a routed level for one mode and corner, in a session of its own
 # With several corners loaded, the fast view would get the slow corner's clock-to-output.
 source [file dirname [info script]]/common.tcl
+# Revision B's top is timed with the partition's revision B views.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    source [file dirname [info script]]/metal_eco.settings.tcl
+}
 
 set corner $::env(CORNER)
 set mode $::env(VIEW_MODE)
