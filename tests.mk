@@ -5,6 +5,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
+.PHONY: test-function-eco
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
         test-spares-broken \
         test-early-quad test-early-top
@@ -12,7 +13,9 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              test-spares-broken \
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
              scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken \
-             partition-ports partition-ports-broken restart-edge-broken apb-reset-broken
+             partition-ports partition-ports-broken restart-edge-broken apb-reset-broken \
+             test-function-eco partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
+             xcheck-eco-pdc_top reset-tree-eco
 
 # Every check runs, and the closing line counts them
 test:
@@ -33,6 +36,11 @@ test-function-top:
 
 test-function-quad:
 	signoff run signoff/pdc_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
+
+# Revision B's bench on the patched RTL and testbench; its layout checks, coverage and mutants are
+# left to make signoff, since the ECO starts from revision A's routed databases.
+test-function-eco: build/eco/src/patched
+	signoff run signoff/pdc_quad_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad_eco
 
 test-gate: build/pdc_quad/6_spare_cells.odb flow/placement_gate.tcl
 	$(pdc_quad_ENV) $(call run_layout,flow/placement_gate.tcl,build/pdc_quad/gate.log) || { tail -20 build/pdc_quad/gate.log; exit 1; }
