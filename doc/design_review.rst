@@ -161,3 +161,43 @@ H9   The flow's extraction read clock arrivals    low      The flow gives the vi
      the platform's RC script sets a tenth of
      the kit's via resistance.
 ==== ============================================ ======== ============================================ ========================
+
+Revision B
+----------
+
+Revision B closes T3 with a forced choice in every eight (interface
+specification, Channel choice). Working the change through the cases that it
+can break gave the table below. Every partition port run holds each block to
+the ageing bound, so each case names the run that creates it.
+
+==== ======================================== ======== ====================================== ======================================
+Case Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ======================================
+B1   A forced choice that rotates from        high     The forced choice has a pointer of its ``slow_channel``. The same run with
+     ``last_channel`` never reaches channel 5          own, which only forced choices move.   the ageing disabled fails the bound
+     when channel 4 always holds a block,                                                     (``make partition-ports-eco-broken``).
+     since the watermark choices in between
+     move ``last_channel`` away.
+B2   A divert to the other ring at the forced high     A forced choice never diverts. The     the bound in every run with three busy
+     choice spends the forced round on                 lane waits for the ring's port         lanes (``workload``, ``stalls``,
+     another channel.                                  instead.                               ``slow_channel``)
+B3   Two slow channels in one ring share the  medium   The forced pointer passes each channel ``slow_channel`` with
+     forced rounds, and one could be passed            with a block once per lap, so both are ``+slow_second=6``
+     over.                                             served.
+B4   A lane stalled by back-pressure keeps    medium   The count moves only when a block is   ``slow_channel`` (link full),
+     its block, and a count of cycles would            given, so a stalled partition forces   ``stalls``, ``slow_channel_link``
+     force choices that no lane can take.              nothing.
+B5   With a watermark of 0 every channel with medium   The forced round raises the watermark  ``slow_channel`` with ``+watermark=0``
+     a block is urgent, and the forced round           past any waiting count, so it is a
+     would still pick the fullest.                     plain round-robin.
+B6   With a watermark of 17 or more the       low      The forced choice rotates from its own ``slow_channel`` with
+     choice is round-robin already, and the            pointer, which keeps the bound.        ``+watermark=20``
+     forced one could repeat the same
+     channel.
+B7   A quadrant restart while the count is 7  low      Count and pointer are on the           ``restart``, ``disable``,
+     leaves a forced choice half taken.                partition's reset like the registers   ``reset_quad``, the reset tree and
+                                                       beside them.                           four-state checks
+B8   The sign-off bench sees only the chip    medium   The ``slow_channel_link`` run measures ``FIGURE
+     ports and could not tell the ageing from          the slow channel end to end against a  slow_channel_link_wait_cycles``, a
+     its absence.                                      bound derived for it.                  goal of both ECO configurations
+==== ======================================== ======== ====================================== ======================================

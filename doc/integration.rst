@@ -422,6 +422,18 @@ the same point and the flop's ``RESET_B`` and ``SCE`` high through a ``tiehi``, 
 the tie connection in metal and wires the cell in. Outputs are open. The partition has 238
 spare gates and flops, each of its four copies, and the top 162.
 
+Revision B, the release 1.2 layout, uses 32 spare cells of the partition (6 flops) and 2 of the
+top (the run record of release 1.2 lists them by kind and point). The plan gives the list, and
+the floorplan check counts used and free spares apart. A used spare flop takes the reset of an
+arbiter register and joins a ``core_clk`` scan chain in metal.
+
+Every spare flop of the partition is clocked by ``core_clk``. A fix in the ADC domain (the
+capture and ring-write logic on ``adc_clkQ``) therefore can't add a register in metal: a flop
+moved to ``adc_clkQ`` would need a new branch of that clock tree, which changes the tree's cells
+and balance. Such a fix waits for a base-layer revision, which would place a few spare flops on
+each ADC clock tree beside the capture logic (the tree builder then balances them like any other
+sink) and give the ADC domain a scan chain position to join.
+
 Views
 -----
 

@@ -193,8 +193,9 @@ but for the ring exception below, a watermark of 0 always serves the fullest
 channel first and a watermark of 17 or more never does. Round-robin takes the
 lowest-numbered eligible channel above the channel last given to a lane, or
 else the lowest-numbered eligible channel, and starts from channel 0 after
-reset. The choice has no ageing. While other channels stay at or above the
-watermark, a channel below it can wait without bound.
+reset. In revision A the choice has no ageing, and while other channels stay at
+or above the watermark, a channel below it can wait without bound. Revision B
+adds the forced choice below.
 
 The ring ports add one exception. Channels 0 to 3 are read through one port
 and channels 4 to 7 through the other, and a port feeds at most two lanes. A
@@ -208,6 +209,77 @@ alone. For example, with ``cfg_watermark`` = 8, 12 blocks waiting in channel
 2, 3 in channel 5 and none elsewhere, and the other two lanes reading blocks
 of channels 1 and 3 with no further block given to them, the lane is given a
 block of channel 5. With fewer than three lanes the exception never applies.
+
+Ageing (revision B)
+~~~~~~~~~~~~~~~~~~~
+
+In revision B every eighth block given to a lane is a forced choice. The
+partition counts the blocks it gives to lanes, modulo 8, from 0 after its
+reset. The block given while the count is 7 is taken round-robin over every
+channel with a complete block waiting, whatever the watermark and the waiting
+counts. The round-robin starts above the channel of the last forced choice (from
+channel 0 after reset), across both rings in channel order. The ring exception
+does not apply to a forced choice. The lane is given the forced block even when
+both other lanes have reads outstanding on its ring, and then waits for that
+ring's port. Only the forced choice moves the forced pointer, so the choices
+in between can't steer it.
+
+For example, take channel 4 always holding a block without being the fullest,
+channel 5 below the watermark, and channel 2 above it. Every seven choices go to
+channel 2. The forced choices then alternate between channel 4 and channel 5
+(and any other channel with a block), so channel 5 gets at least one block in
+every 8 x 8 choices.
+
+The bound, as the packet port shows it: take a block B of channel c and count
+from the ADC word that completes B to B's header on ``pkt_``. If w headers of
+channel c leave in that span, B's included, then at most 63w + 21 headers of
+other channels leave in it. The argument, in blocks given to lanes after the
+completing word:
+
+- Channel c has a block waiting until B is given, so the forced round-robin
+  can't pass it. Between two forced choices of c come at most seven forced
+  choices of other channels, and each forced choice closes a round of seven
+  others. B is given at the latest with the w-th forced choice of c, so at most
+  64w blocks are given before it, w of them of channel c. That leaves 63w for
+  other channels.
+- 21 headers come from blocks already on their way: 12 started and not yet
+  headed (the order queue holds four blocks a lane), 3 given and not yet
+  started (one a lane), 2 given after B but started before it by the other
+  lanes, and 4 given while the completing word crosses into the core domain
+  (one reservation at most every three core cycles over the ten cycles of the
+  ring write and the pointer synchronizer).
+
+Since a channel holds at most 16 blocks, no block waits behind more than
+63 x 16 + 21 = 1,029 headers of other channels. The partition port check
+holds every block of every run to 63w + 21.
+
+End to end, the slow-channel run of the testbench (``slow_channel_link``) has
+all four quadrants at the full ADC rate with noise samples, channel 5 of
+quadrant 1 at a 64th of that rate, ``link_ready`` always 1 and every credit
+returned, so the link is the only limit. Its bound from the ADC word that
+completes a block of the slow channel to that block's header on the link is
+6,000 core cycles:
+
+- The slow channel's blocks are 64 x 64 ADC words apart in its quadrant (over
+  11,000 core cycles), more than the bound, so w = 1 for each of them, and at
+  most 84 other headers, or 85 packets of at most 8 words (680 words), enter
+  VC buffer 1 ahead of the block's header.
+- VC buffer 1 holds at most 512 words at the completing word. So at most 1,192
+  words of VC 1 go out on the link before the header, in frames of at least 57
+  words (a frame is closed only when the next packet of at most 8 words would
+  take it past 64).
+- All four buffers stay above ``VC_WATERMARK`` once they have filled, because
+  every partition makes more words than its quarter of the link takes. The VCs
+  are then granted round-robin, one frame of at most 64 words each, so VC 1
+  sends a frame in every 4 x 65 = 260 cycles.
+- The 1,192 words and the frame that holds the header take at most 22 rounds,
+  5,720 cycles. ``FRAME_TIMEOUT`` is 128 in the run, and coding and the
+  pipeline add less than 150 cycles, which gives 6,000.
+
+The testbench prints the longest such wait as ``FIGURE
+slow_channel_link_wait_cycles`` and fails above 6,000. With the forced choice
+disabled, which is revision A's choice, the same run waited 41,586 cycles,
+because the slow channel then only gets a block once several have piled up.
 
 A channel's blocks may be coded by several lanes at once, and their packets
 still leave in order. The waiting counts, the lanes and their order are not
@@ -397,7 +469,9 @@ edges hold for simulation with ideal flops.
 ====== ================ ==== ============ ======================================
 Offset Register         Type Reset        Contents
 ====== ================ ==== ============ ======================================
-0x000  ID               RO   0x5044_4303  bits 3:0 give CODER_LANES (3)
+0x000  ID               RO   0x5044_4313  bits 3:0 give CODER_LANES (3),
+                                          bits 7:4 the revision: 0x5044_4303
+                                          in revision A, 0x5044_4313 in B
 0x004  QUAD_ENABLE      RW   0x0000_000F  bit q enables quadrant q
 0x008  CHAN_WATERMARK   RW   8            bits 4:0, blocks (``cfg_watermark``)
 0x00C  VC_WATERMARK     RW   128          bits 8:0, words

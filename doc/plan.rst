@@ -229,6 +229,32 @@ Tie cells                    70           48
 Share of the level's cells   1.1%         0.9%
 ============================ ============ ============
 
+Revision B uses these spare cells, all connected in metal by the ECO scripts
+(the partition's patch lists every connection, with the point of each cell):
+
+============ ================= ===============================================================
+Level        Point (um)        Cells used, and what they compute
+============ ================= ===============================================================
+``pdc_quad`` 1_3 (687, 314)    flop ``age_count[1]``, ``inv_2``, ``nand2_1``, ``mux2_1``
+                               (count bit 1), ``buf_2`` (reservation)
+``pdc_quad`` 1_4 (857, 318)    2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_2``, ``buf_2``, ``mux2_1``
+                               (``age_full``, forced reservation, ``other_valid`` gate,
+                               ``rotate_from[0]``)
+``pdc_quad`` 1_5 (1050, 318)   flop ``age_count[2]``, ``inv_2``, ``nor2_1``, ``mux2_1``
+``pdc_quad`` 2_2 (489, 495)    flop ``age_channel[0]``, ``mux2_1``
+``pdc_quad`` 2_3 (680, 499)    ``mux2_1`` (``rotate_from[2]``)
+``pdc_quad`` 2_4 (856, 503)    flop ``age_count[0]``, ``inv_2``, ``mux2_1``
+``pdc_quad`` 2_5 (1032, 495)   2 ``nor2_1``, 2 ``inv_2`` (``watermark_used`` bits 0 and 4),
+                               ``mux2_1`` (``rotate_from[1]``)
+``pdc_quad`` 3_3 (677, 680)    flop ``age_channel[2]``, ``mux2_1``
+``pdc_quad`` 3_5 (1033, 673)   flop ``age_channel[1]``, ``mux2_1``
+``pdc_top``  11_6 (2413, 1399) ``nor2_1``, ``inv_2`` (ID bit 4)
+============ ================= ===============================================================
+
+That is 32 of the partition's 238 spare cells (6 of its 14 flops, 9 of its 28
+multiplexers) and 2 of the top's 162. The six used flops are on ``core_clk``
+scan chains, so no spare flop is left off a chain at a cost in coverage.
+
 Size
 ----
 

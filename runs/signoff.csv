@@ -20,6 +20,28 @@ pdc_quad,setup_slack_ns,1.31678
 pdc_quad,synth_cells,14629
 pdc_quad,timed_endpoints,24300
 pdc_quad,wire_length_um,1.02097e+06
+pdc_quad_eco,bench_coded_samples_per_kcycle,3217
+pdc_quad_eco,bench_coder_lanes,3
+pdc_quad_eco,bench_credit_to_word_cycles,3
+pdc_quad_eco,bench_cycles,35434
+pdc_quad_eco,bench_link_words_per_kcycle,1000
+pdc_quad_eco,bench_power_from_ns,11374
+pdc_quad_eco,bench_power_to_ns,63550
+pdc_quad_eco,bench_slow_channel_link_wait_cycles,3510
+pdc_quad_eco,cell_area_um2,491490
+pdc_quad_eco,coded_samples_per_lane,1072.33
+pdc_quad_eco,core_area_um2,1.3853e+06
+pdc_quad_eco,die_area_um2,1.39982e+06
+pdc_quad_eco,excepted_endpoints,2948
+pdc_quad_eco,exceptions,12
+pdc_quad_eco,hold_slack_ns,0.134679
+pdc_quad_eco,max_delays_ns,48.695
+pdc_quad_eco,period_ns,8.695
+pdc_quad_eco,power_mw,12.3508
+pdc_quad_eco,setup_slack_ns,1.31678
+pdc_quad_eco,synth_cells,14706
+pdc_quad_eco,timed_endpoints,24336
+pdc_quad_eco,wire_length_um,1.0308e+06
 pdc_top,bench_coded_samples_per_kcycle,3188
 pdc_top,bench_coder_lanes,3
 pdc_top,bench_credit_to_word_cycles,3
