@@ -25,7 +25,7 @@ diff -ruN a/tb/pdc_model.sv b/tb/pdc_model.sv
          int delta;
 diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
 --- a/tb/pdc_tb.sv	2026-12-23 15:57:45.608432251 +0000
-+++ b/tb/pdc_tb.sv	2026-12-23 16:54:38.875212390 +0000
++++ b/tb/pdc_tb.sv	2026-12-23 17:55:42.310348317 +0000
 @@ -31,7 +31,7 @@
      localparam bit [11:0] REG_GAPS           = 12'h030;
      localparam bit [11:0] REG_FRAMES         = 12'h040;
@@ -52,7 +52,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
                  send = adc_slow_turn[q] % adc_slow_every[q] == 0;
                  adc_slow_turn[q]++;
              end
-@@ -697,6 +698,27 @@
+@@ -697,6 +698,28 @@
                             q, c, block, held, t));
      endfunction
  
@@ -60,6 +60,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
 +    // header on the link, in exact epochs
 +    int     link_wait_quad = -1;
 +    int     link_wait_channel = -1;
++    realtime link_wait_from;
 +    longint link_wait_longest;
 +    longint link_wait_blocks;
 +
@@ -69,7 +70,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
 +        if (q != link_wait_quad || c != link_wait_channel || !ep_exact[q][e])
 +            return;
 +        index = position + 8 * full + 7;
-+        if (index >= chan_log[q][c].size())
++        if (index >= chan_log[q][c].size() || word_time(q, c, index) < link_wait_from)
 +            return;
 +        cycles = core_edge_at(packet_header_time) - core_edge_at(word_time(q, c, index));
 +        link_wait_blocks++;
@@ -80,7 +81,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      function automatic void receive_packet(int q, int e, word_queue_t packet, realtime t);
          int c;
          int number;
-@@ -768,6 +790,7 @@
+@@ -768,6 +791,7 @@
                             q, c, number, packet_text(packet), packet_text(expected)));
  
          ep_last_block[q][e][c] = full;
@@ -88,7 +89,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          rx_time[q][c].push_back(t);
          if (rx_time[q][c].size() > 64)
              void'(rx_time[q][c].pop_front());
-@@ -849,6 +872,8 @@
+@@ -849,6 +873,8 @@
      int          frame_epoch_now;
      int          presented_epoch;
      word_queue_t frame_words;
@@ -97,7 +98,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      bit          vc_frame_open [QUADS];
      bit          need_restart [QUADS];
      int          expected_sequence [QUADS];
-@@ -984,6 +1009,38 @@
+@@ -984,6 +1010,38 @@
      longint   wait_longest [QUADS][CHANNELS];
      longint   wait_total [QUADS][CHANNELS];
      longint   wait_blocks [QUADS][CHANNELS];
@@ -136,7 +137,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
  
      // Wait of a block from the ADC word that completes it to its header on the packet port.
      // Only epochs that start at a known ADC edge place the header's block among the words.
-@@ -1008,6 +1065,7 @@
+@@ -1008,6 +1066,7 @@
          if (position < 0 || index >= chan_log[q][c].size())
              return;
          cycles = core_edge_at($realtime) - core_edge_at(word_time(q, c, index));
@@ -144,7 +145,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          wait_blocks[q][c]++;
          wait_total[q][c] += cycles;
          if (cycles > wait_longest[q][c])
-@@ -1053,6 +1111,12 @@
+@@ -1053,6 +1112,12 @@
                      fail($sformatf("partition %0d: evt_gap %b with block %0d of channel %0d after block %0d",
                                     q, part_gap[q], block, c, part_last_block[q][c]));
                  part_last_block[q][c] = block;
@@ -157,7 +158,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
                  part_words_left[q] = packet_words(part_data[q]) - 1;
                  if (part_words_left[q] < 0) begin
                      fail($sformatf("partition %0d: malformed packet header %08h", q, part_data[q]));
-@@ -1107,6 +1171,11 @@
+@@ -1107,6 +1172,11 @@
              if (wait_blocks[slow_quad][slow_channel] == 0)
                  fail($sformatf("no block of quadrant %0d channel %0d reached the packet port", slow_quad, slow_channel));
          end
@@ -169,7 +170,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
  `else
          note("block waits not measured: the partition ports are read only with PDC_PARTITION_PORTS defined");
  `endif
-@@ -1227,6 +1296,7 @@
+@@ -1227,6 +1297,7 @@
              packet.delete();
              for (int w = 0; w < words; w++)
                  packet.push_back(frame_words[starts[i] + w]);
@@ -177,7 +178,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
              receive_packet(frame_vc_now, frame_epoch_now, packet, t);
          end
      endfunction
-@@ -1243,6 +1313,8 @@
+@@ -1243,6 +1314,8 @@
              frame_epoch_now = presented_epoch;
              frame_words.delete();
              frame_words.push_back(data);
@@ -186,7 +187,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          end else begin
              if (!in_frame) begin
                  fail($sformatf("word %08h on VC%0d outside a frame", data, vc));
-@@ -1251,6 +1323,7 @@
+@@ -1251,6 +1324,7 @@
              if (vc != frame_vc_now)
                  fail($sformatf("word of VC%0d inside a frame of VC%0d", vc, frame_vc_now));
              frame_words.push_back(data);
@@ -194,7 +195,28 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          end
          if (sof && eof)
              fail("link_sof and link_eof on one word");
-@@ -2620,8 +2693,15 @@
+@@ -2569,12 +2643,15 @@
+         // Every quadrant backlogged with packets of about 3 words, then released together. Each
+         // VC's buffer stays full while its backlog lasts, so pkt_ready falls a fixed time after
+         // each of its frames closes, which with packets this short is often while a lane waits
+-        // on its last word.
++        // on its last word. Three rounds, so that every lane meets it whatever order the channel
++        // choice gives the blocks in.
+         adc_all(ADC_SMOOTH, ORDER_RANDOM, 100);
+-        credits_all(0);
+-        wait_cycles(4000);
+-        credits_all(4);
+-        wait_cycles(3000);
++        repeat (3) begin
++            credits_all(0);
++            wait_cycles(4000);
++            credits_all(4);
++            wait_cycles(3000);
++        end
+ 
+         // Step blocks under back-pressure. A lane then often waits on the packer with a zero run
+         // in hand that it has to break up, and the run must come out the same however long it
+@@ -2620,8 +2697,15 @@
      endtask
  
      // Design review T3: one channel fed at an eighth of the others' rate while the link is full
@@ -210,21 +232,28 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
          adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
          adc_slow_channel[1] = 5;
          adc_slow_every[1] = 8;
-@@ -2631,6 +2711,30 @@
+@@ -2631,6 +2715,37 @@
          report_waits(1, 5);
      endtask
  
 +    // The slow channel end to end: every quadrant at the full ADC rate, one channel of quadrant 1
-+    // at a 64th of it, the link always ready and credits always returned
++    // at a 64th of it, the link always ready and credits always returned. A first phase with
++    // credits returned slowly fills the VC buffers, so that the partitions also see back-pressure
++    // in the middle of packets. Only blocks completed after it are measured.
 +    task automatic test_slow_channel_link();
 +        reg_write(REG_FRAME_TIMEOUT, 128);
 +        link_normal();
-+        credits_all(8);
++        credits_all(2);
++        credit_percent = 2;
 +        adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);
 +        adc_slow_channel[1] = 5;
 +        adc_slow_every[1] = 64;
++        wait_cycles(8000);
++        credit_percent = 100;
++        credits_all(8);
 +        link_wait_quad = 1;
 +        link_wait_channel = 5;
++        link_wait_from = $realtime;
 +        wait_cycles(60000);
 +        drain(30000);
 +        report_waits(1, 5);
@@ -241,7 +270,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
      task automatic test_apb();
          bit [31:0] data;
          bit slverr;
-@@ -2841,6 +2945,7 @@
+@@ -2841,6 +2956,7 @@
              adc_next_channel[q] = 0;
              adc_fixed_channel[q] = 0;
              adc_slow_channel[q] = -1;
@@ -249,7 +278,7 @@ diff -ruN a/tb/pdc_tb.sv b/tb/pdc_tb.sv
              adc_slow_every[q] = 8;
              adc_slow_turn[q] = 0;
  `ifdef PDC_PARTITION_PORTS
-@@ -2924,6 +3029,7 @@
+@@ -2924,6 +3040,7 @@
              "apb":          test_apb();
              "six_words":    test_six_words();
              "slow_channel": test_slow_channel();
