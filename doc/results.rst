@@ -29,6 +29,32 @@ Coverage, lines / branches          90%                100% / 99.2%       100% /
 Spare gates and flops               --                 238 (1.1%)         162 (0.9%)
 =================================== ================== ================== ==================
 
+Revision B
+----------
+
+Run 22, the metal-only ECO on the layouts of run 20 that is release 1.2. Sign-off passes all four
+configurations, and every figure of the table above holds for revision B within a few ps
+(setup +1.317 and +0.790 ns, hold +0.135 and +0.104 ns, power 12.35 mW in the partition).
+
+====================================== ================== ==================================
+Figure                                 Limit              Measured
+====================================== ================== ==================================
+Spare cells used, partition / top      --                 32 of 238 / 3 of 162
+Cells added, removed, moved, resized   0                  0 at both levels
+Layers unchanged, both levels          --                 every base layer, Via4, Metal5,
+                                                          TopVia1, TopMetal1 (and TopVia2,
+                                                          TopMetal2 at the top)
+Other headers ahead of a block         63w + 21           at most 66 at w = 1 (84)
+Slow channel to the packet port        --                 4,900 cycles (revision A 12,959)
+Slow channel to the link               6,000 cycles       3,510 cycles (41,586 without
+(``slow_channel_link``)                                   ageing)
+Coded samples per lane, 1000 cycles    950                1,072 (3,217 on 3 lanes)
+Link words per 1000 cycles             980                1,000
+Credit to first word                   6 cycles           3 cycles
+Restart to fresh frame                 400 cycles         298 from the write, 286 from the
+                                                          release
+====================================== ================== ==================================
+
 Throughput
 ----------
 
