@@ -40,9 +40,12 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 20  e08dc45 pdc_top  sign-off PASS      +0.790    0        +0.104      1        0     7,616,741
 21  9c1a392 pdc_quad release, PASS      +1.317    0        +0.135      12       0     1,385,303
 21  9c1a392 pdc_top  release, PASS      +0.790    0        +0.104      1        0     7,616,741
+22  9f86688 pdc_quad ECO B, PASS        +1.317    0        +0.135      --       0     1,385,303
+22  9f86688 pdc_top  ECO B, PASS        +0.790    0        +0.104      --       0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
-The worst slack is given in parentheses where no endpoint fails. Areas are the core area of the
+The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
+nets, in a session with every other net held, so it has no overflow figure of its own. Areas are the core area of the
 placed design, macros included.
 
 Records
@@ -71,3 +74,4 @@ Records
    run19_release_1_0
    run20_release_1_1_layout
    run21_release_1_1
+   run22_revision_b

@@ -124,7 +124,7 @@ Level        Mode       Revision A         Revision B
 pdc_quad     func       +1.317 / +0.135    +1.317 / +0.135
 pdc_quad     scan_shift +17.269 / +0.135   +17.267 / +0.135
 pdc_top      func       +0.790 / +0.140    +0.790 / +0.140
-pdc_top      scan_shift +15.693 / +0.104   +15.690 / +0.104
+pdc_top      scan_shift +15.693 / +0.104   +15.692 / +0.104
 ============ ========== ================== ==================
 
 Setup / hold in ns. The new logic's own paths have over 3 ns of setup slack (the forced
@@ -134,7 +134,9 @@ fast corner, scan links included.
 Flat, on the ECO's extraction: functional +0.922 / +0.367 ns (slow), +2.028 / +0.136 ns (fast),
 shift hold +0.115 (slow) and +0.133 ns (fast). Clock trees: ``core_clk`` skew 0.418 ns in the
 partition, ``scan_clk`` 0.514 ns over 24,528 registers. IR drop 0.045% (partition, was 0.045%)
-and power 12.35 mW (12.35 mW), the top's unchanged at the figures of run 20.
+and power 12.35 mW (12.35 mW). At the top, IR drop 0.112% (0.112%) and power 60.41 mW
+(60.37 mW). Mutants at the top: 93% and 90% with the survivors of revision A (19, 25, 90, 104).
+Coverage 100% of lines and 98.8% of branches at the top.
 
 Throughput and restart on revision B
 ------------------------------------
@@ -151,8 +153,8 @@ What failed or stays open
   (``packet_pop`` stuck at 1 in ``packet_done`` of lane 2) that revision A's draw caught in
   ``stalls``. The forced choice gives lane 2 other blocks, so it no longer waited on the packer
   with its last word in hand there. ``stalls`` now repeats its backlog three times and
-  ``slow_channel_link`` starts with slow credits. The sign-off record of ``pdc_quad_eco`` gives
-  the draw after that.
+  ``slow_channel_link`` starts with slow credits, and the next draw caught it (93% and 100%,
+  with only revision A's two survivors left).
 - The survivors of revision A stay (partition 6 and 26, now 27 by its line).
 - The top's ``levels`` check reads the partition ECO's run, so the top's revision B is signed
   off only after it.

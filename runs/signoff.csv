@@ -62,3 +62,24 @@ pdc_top,setup_slack_ns,0.789803
 pdc_top,synth_cells,10041
 pdc_top,timed_endpoints,17052
 pdc_top,wire_length_um,1.19384e+06
+pdc_top_eco,bench_coded_samples_per_kcycle,3217
+pdc_top_eco,bench_coder_lanes,3
+pdc_top_eco,bench_credit_to_word_cycles,3
+pdc_top_eco,bench_cycles,35434
+pdc_top_eco,bench_link_words_per_kcycle,1000
+pdc_top_eco,bench_power_from_ns,11374
+pdc_top_eco,bench_power_to_ns,63550
+pdc_top_eco,bench_slow_channel_link_wait_cycles,3510
+pdc_top_eco,cell_area_um2,348907
+pdc_top_eco,core_area_um2,7.61674e+06
+pdc_top_eco,die_area_um2,7.7033e+06
+pdc_top_eco,excepted_endpoints,2876
+pdc_top_eco,exceptions,16
+pdc_top_eco,hold_slack_ns,0.103999
+pdc_top_eco,max_delays_ns,48.695
+pdc_top_eco,period_ns,8.695
+pdc_top_eco,power_mw,60.4111
+pdc_top_eco,setup_slack_ns,0.789802
+pdc_top_eco,synth_cells,10028
+pdc_top_eco,timed_endpoints,17052
+pdc_top_eco,wire_length_um,1.19399e+06
