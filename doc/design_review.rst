@@ -97,11 +97,11 @@ T2   A lane reading the last words of a block on  low      Outstanding reads cou
      one ring while holding a block of the other           block change, in the RTL and the interface   to 12
      counted only once, so a third reader could            specification.
      still land on the busy port.
-T3   A channel below the watermark can wait       medium   No change to the rule, whose strict          ``slow_channel`` run and
-     without bound while others stay at or above           priority is intended. The interface          block waits measured at
-     it.                                                   specification now says that there is no      the partition ports
-                                                           bound.                                       (run 18), no bound
-                                                                                                        to check
+T3   A channel below the watermark can wait       medium   Revision A keeps the rule, and the           ``slow_channel`` run and
+     without bound while others stay at or above           interface specification says that there is   block waits measured at
+     it.                                                   no bound. Revision B adds a forced choice    the partition ports
+                                                           in every eight, with a bound (section        (run 18); revision B's
+                                                           Revision B).                                 bound in every run
 T4   Balancing the mean scan_clk latencies of     medium   The balance aligns the midpoints of each     flat clock report of
      trees of different skew does not bound their          entry's earliest and latest arrival, and     ``pdc_top``
      union; a 0.55 ns and a 0.45 ns tree could             the clock report holds all registers to
