@@ -10,7 +10,8 @@ edge, in the gap between the second and third VC SRAM. The block has one supply 
 and ``VSS``, on TopMetal2.
 
 Layout figures on this page come from the layout of run 20 (see the run records), read from its
-routed databases and from its flat clock reports.
+routed databases and from its flat clock reports. Revision B (run 22), the release 1.2 layout,
+changes only metal below Via4 and keeps every outline, pin, cell and supply shape given here.
 
 Outline
 -------
