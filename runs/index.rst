@@ -42,6 +42,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 21  9c1a392 pdc_top  release, PASS      +0.790    0        +0.104      1        0     7,616,741
 22  9f86688 pdc_quad ECO B, PASS        +1.317    0        +0.135      --       0     1,385,303
 22  9f86688 pdc_top  ECO B, PASS        +0.790    0        +0.104      --       0     7,616,741
+23  e316422 pdc_quad release B, PASS    +1.317    0        +0.135      --       0     1,385,303
+23  e316422 pdc_top  release B, PASS    +0.790    0        +0.104      --       0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -75,3 +77,4 @@ Records
    run20_release_1_1_layout
    run21_release_1_1
    run22_revision_b
+   run23_release_1_2
