@@ -8,10 +8,12 @@ include tests/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/g140/g140.mk
 
 .DEFAULT_GOAL := gds
 
-.PHONY: synth place route gds pictures check equivalence summary signoff
+.PHONY: synth place route gds pictures check equivalence summary signoff signoff-pdc_quad signoff-pdc_top \
+        signoff-pdc_quad_eco signoff-pdc_top_eco signoff-pdc_quad_g140 signoff-pdc_top_g140
 synth: pdc_quad-synth pdc_top-synth
 place: pdc_quad-place pdc_top-place
 route: pdc_quad-route pdc_quad-views pdc_top-route

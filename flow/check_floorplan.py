@@ -3,7 +3,9 @@
 
 Usage: check_floorplan.py LEVEL PLACED.def [START.def]
 START.def is the netlist that enters global placement (the partition needs it). Exits 1 and names
-every rule that fails.
+every rule that fails. SETTINGS names another settings file than flow/LEVEL.settings.tcl,
+PARTITION_LEF another partition abstract, and SPARE_CLOCKS (comma-separated clock ports) the
+clocks that must each have a spare flop.
 """
 
 import fnmatch
@@ -31,6 +33,7 @@ SPARE_SHARE = (0.005, 0.02)
 def read_settings(level):
     settings = {}
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{level}.settings.tcl")
+    path = os.environ.get("SETTINGS", path)
     with open(path) as file:
         for line in file:
             match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)\s*$", line)
@@ -278,6 +281,17 @@ def check_spares(check, design, masters):
                 check.expect(loads.get(net), f"used spare {name}/{pin} drives nothing")
         else:
             check.expect(False, f"spare {name} has {len(tied)} of {len(inputs)} inputs tied")
+    # Spare flops by the clock port that their clock comes from; SPARE_CLOCKS names the clocks
+    # that must each have one
+    by_clock = {}
+    for name, (master, *_) in design["components"].items():
+        if name.startswith(SPARE) and "dfrbp" in master:
+            root = clock_root(design, drivers, pin_nets, pin_nets.get((name, "CLK")))
+            by_clock[root] = by_clock.get(root, 0) + 1
+    if os.environ.get("SPARE_CLOCKS"):
+        print("  spare flops by clock: " + ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items(), key=str)))
+        for clock in os.environ["SPARE_CLOCKS"].split(","):
+            check.expect(by_clock.get(clock, 0) > 0, f"no spare flop on {clock}")
     share = cells / logic if logic else 0.0
     mix = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
     used_mix = ", ".join(f"{count} {kind}" for kind, count in sorted(used_kinds.items()))
@@ -427,7 +441,8 @@ def main():
         sys.exit(__doc__)
     level, def_path = sys.argv[1:3]
     masters = {}
-    for lef in LEFS + [os.path.join("build", "pdc_quad", "views", "pdc_quad.lef")]:
+    partition_lef = os.environ.get("PARTITION_LEF", os.path.join("build", "pdc_quad", "views", "pdc_quad.lef"))
+    for lef in LEFS + [partition_lef]:
         if os.path.exists(lef):
             read_lef(lef, masters)
     design = read_def(def_path)
