@@ -25,11 +25,15 @@ summary: place
 	@mkdir -p build/flow
 	python3 flow/summarize.py > build/flow/summary.txt
 
-# Sign-off of both revisions of both levels from the routed layouts, then the project's own checks
-# of each revision; every check runs, and the closing line counts them. Revision B is the
-# metal-only ECO on revision A's layouts (eco/). The sign-off runs go two at a time, revision A and
-# B of one level side by side, partitions first, since a top's run reads its partition's.
-SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco signoff-pdc_top,signoff-pdc_top_eco
+# Sign-off of both revisions and the 140 MHz grade of both levels from the routed layouts, then the
+# project's own checks of each; every check runs, and the closing line counts them. Revision B is
+# the metal-only ECO on revision A's layouts (eco/), and the grade g140 is revision B laid out
+# again for 140 MHz (flow/g140). The sign-off runs go three at a time, revisions A and B and the
+# grade of one level side by side, partitions first, since a top's run reads its partition's, each
+# with a third of the cores.
+SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco,signoff-pdc_quad_g140 \
+                 signoff-pdc_top,signoff-pdc_top_eco,signoff-pdc_top_g140
+SIGNOFF_RUN_JOBS ?= 5
 SIGNOFF_CHECKS := scan-shift-pdc_quad scan-shift-pdc_top \
                   xcheck-pdc_quad xcheck-pdc_top reset-tree partition-ports flat-timing-slow flat-timing-fast \
                   clock-report-pdc_quad clock-report-pdc_top signoff-checks-extracted
@@ -37,7 +41,12 @@ ECO_SIGNOFF_CHECKS := floorplan-eco-pdc_quad floorplan-eco-pdc_top scan-shift-ec
                       xcheck-eco-pdc_quad xcheck-eco-pdc_top reset-tree-eco partition-ports-eco \
                       partition-ports-eco-broken flat-timing-eco-slow flat-timing-eco-fast \
                       clock-report-eco-pdc_quad clock-report-eco-pdc_top eco-checks-extracted
-signoff: gds eco
+G140_SIGNOFF_CHECKS := floorplan-g140-pdc_quad floorplan-g140-pdc_top floorplan-g140-broken \
+                       scan-shift-g140-pdc_quad scan-shift-g140-pdc_top xcheck-g140-pdc_quad xcheck-g140-pdc_top \
+                       reset-tree-g140 reset-report-g140 partition-ports-g140 partition-ports-g140-broken \
+                       flat-timing-g140-slow flat-timing-g140-fast clock-report-g140-pdc_quad \
+                       clock-report-g140-pdc_top g140-checks-extracted sdc-g140
+signoff: gds eco g140
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
@@ -54,7 +63,7 @@ signoff: gds eco
 	        tail -3 build/signoff/$$check.log; \
 	    done; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS) $(G140_SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check SCAN_STAGE=final > build/signoff/$$check.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else \
@@ -66,13 +75,19 @@ signoff: gds eco
 	test $$failed -eq 0
 
 signoff-pdc_quad:
-	signoff run signoff/pdc_quad.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pdc_quad.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff-pdc_top:
-	signoff run signoff/pdc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pdc_top.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff-pdc_quad_eco:
-	signoff run signoff/pdc_quad_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pdc_quad_eco.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff-pdc_top_eco:
-	signoff run signoff/pdc_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pdc_top_eco.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-pdc_quad_g140:
+	signoff run signoff/pdc_quad_g140.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-pdc_top_g140:
+	signoff run signoff/pdc_top_g140.toml -j $(SIGNOFF_RUN_JOBS)

@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: test-function-eco
+.PHONY: test-function-eco test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
         test-spares-broken \
         test-early-quad test-early-top
@@ -15,7 +15,8 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken \
              partition-ports partition-ports-broken restart-edge-broken apb-reset-broken \
              test-function-eco partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
-             xcheck-eco-pdc_top reset-tree-eco
+             xcheck-eco-pdc_top reset-tree-eco \
+             test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top
 
 # Every check runs, and the closing line counts them
 test:
@@ -79,3 +80,21 @@ test-early-quad: build/pdc_quad/6_spare_cells.odb
 test-early-top: build/pdc_top/1_synth.v
 	$(MAKE) --no-print-directory VIEW_STAGE=7_detail_place pdc_quad-views
 	signoff run signoff/pdc_top.toml --early build/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top
+
+# The 140 MHz grade: its bench (revision B's runs at 7.143 ns), then its partition flow through
+# placement with the gate, and the early sign-off of both grade levels; the top's reads the grade
+# partition's views written from its placed database. Its routed sign-off is left to make signoff.
+test-function-g140: build/eco/src/patched
+	signoff run signoff/pdc_quad_g140.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad_g140
+
+test-gate-g140: build/g140/pdc_quad/7_detail_place.odb flow/placement_gate.tcl | g140-run-folder
+	$(pdc_quad_G140_ENV) $(call run_layout,$(G140_RUN)/placement_gate.tcl,build/g140/pdc_quad/gate.log) \
+	    || { tail -20 build/g140/pdc_quad/gate.log; exit 1; }
+	grep '^GATE' build/g140/pdc_quad/gate.log
+
+test-early-g140-quad: build/g140/pdc_quad/6_spare_cells.odb
+	signoff run signoff/pdc_quad_g140.toml --early build/g140/pdc_quad/6_spare_cells.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad_g140
+
+test-early-g140-top: build/g140/pdc_top/1_synth.v
+	$(MAKE) --no-print-directory G140_VIEW_STAGE=7_detail_place pdc_quad-g140-views
+	signoff run signoff/pdc_top_g140.toml --early build/g140/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top_g140

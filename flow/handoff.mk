@@ -17,10 +17,29 @@ include tools/tools.mk
 .PHONY: FORCE handoff-current
 FORCE:
 
-# Revision B, the release's, by default; REVISION=A writes the views of the layout flow's own.
+# Revision B, the release's, by default; REVISION=A writes the views of the layout flow's own, and
+# GRADE=g140 those of the 140 MHz grade of revision B (flow/g140).
 REVISION ?= B
+GRADE ?=
+ifeq ($(GRADE),g140)
+override REVISION := g140
+HANDOFF_LAYOUT := build/g140
+HANDOFF := build/handoff_g140
+# The grade's scripts and settings run from its run folder, and its SDC files carry the grade's name.
+SCRIPTS := build/g140/flow
+level_sdc = constraints/$(1)_g140.$(2).sdc
+level_settings = flow/g140/$(1).settings.tcl
+SOURCED_SDC := pdc_common.sdc g140_budgets.sdc
+else ifeq ($(GRADE),)
 HANDOFF_LAYOUT := $(if $(filter A,$(REVISION)),build,build/eco)
 HANDOFF := $(if $(filter A,$(REVISION)),build/handoff_a,build/handoff)
+SCRIPTS := flow
+level_sdc = constraints/$(1).$(2).sdc
+level_settings = flow/$(1).settings.tcl
+SOURCED_SDC := pdc_common.sdc
+else
+$(error GRADE=$(GRADE) is no grade of this project; the grade is g140)
+endif
 HANDOFF_LEVELS := pdc_quad pdc_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan_shift
@@ -47,12 +66,17 @@ $(CORNER_SPEFS):
 # of other sources.
 handoff-current:
 	@python3 flow/handoff.py --revision $(REVISION) current $(HANDOFF_LEVELS)
+	@if [ "$(SCRIPTS)" != flow ]; then \
+	    for file in flow/*.tcl flow/g140/*.tcl; do \
+	        cmp -s $$file $(SCRIPTS)/$$(basename $$file) || cp $$file $(SCRIPTS)/; \
+	    done; \
+	fi
 
 # One level's files
 define handoff_level
 $(1)_HANDOFF := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v \
     $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_shift_%.lib) \
-    $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF)/$(1)/constraints/pdc_common.sdc \
+    $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(SOURCED_SDC:%=$(HANDOFF)/$(1)/constraints/%) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/constraints/$(1).$(mode).%.sdc))
 $(1)_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(SDC_CHECK)/$(1).$(mode).%.delivered.tsv))
 
@@ -61,18 +85,18 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUT)/$(1)/final.gds | handoff-current
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: $(HANDOFF_LAYOUT)/$(1)/final.odb \
-        flow/handoff_abstract.tcl flow/common.tcl flow/$(1).settings.tcl $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef) \
+        flow/handoff_abstract.tcl flow/common.tcl $(call level_settings,$(1)) $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef) \
         | handoff-current
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=constraints/$(1).func.sdc HANDOFF=$(HANDOFF)/$(1) \
-	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_abstract.tcl,$(HANDOFF)/logs/$(1).abstract.log) \
+	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=$(call level_sdc,$(1),func) HANDOFF=$(HANDOFF)/$(1) \
+	    REVISION=$(REVISION) $$(call run_layout,$(SCRIPTS)/handoff_abstract.tcl,$(HANDOFF)/logs/$(1).abstract.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).abstract.log; exit 1; }
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(SPEF_ROOT)/$(1)/final_%.spef | handoff-current
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/constraints/pdc_common.sdc: constraints/pdc_common.sdc | handoff-current
+$(foreach sourced,$(SOURCED_SDC),$(HANDOFF)/$(1)/constraints/$(sourced)): $(HANDOFF)/$(1)/constraints/%.sdc: constraints/%.sdc | handoff-current
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
@@ -89,23 +113,23 @@ endef
 SDC_CHECK := $(HANDOFF)/sdc_check
 define handoff_sdc
 $(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc $(SDC_CHECK)/$(1).$(2).$(3).project.tsv &: $(HANDOFF_LAYOUT)/$(1)/final.odb \
-        $(SPEF_ROOT)/$(1)/final_$(3).spef constraints/$(1).$(2).sdc constraints/pdc_common.sdc \
-        flow/handoff_constraints.tcl flow/common.tcl flow/$(1).settings.tcl \
+        $(SPEF_ROOT)/$(1)/final_$(3).spef $(call level_sdc,$(1),$(2)) $(SOURCED_SDC:%=constraints/%) \
+        $(if $(filter flow,$(SCRIPTS)),flow/handoff_constraints.tcl,flow/g140/handoff_constraints.tcl) flow/common.tcl $(call level_settings,$(1)) \
         $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)) | handoff-current
 	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
-	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \
+	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=$(call level_sdc,$(1),$(2)) HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \
 	    SLACKS=$(SDC_CHECK)/$(1).$(2).$(3).project.tsv \
-	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_constraints.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).constraints.log) \
+	    REVISION=$(REVISION) $$(call run_layout,$(SCRIPTS)/handoff_constraints.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).constraints.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).constraints.log; exit 1; }
 
 $(SDC_CHECK)/$(1).$(2).$(3).delivered.tsv: $(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc \
-        $(HANDOFF)/$(1)/constraints/pdc_common.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
+        $(SOURCED_SDC:%=$(HANDOFF)/$(1)/constraints/%) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
         $(if $(filter pdc_top,$(1)),$(HANDOFF)/pdc_quad/pdc_quad_$(if $(filter scan_shift,$(2)),shift_)$(3).lib) \
         flow/handoff_sdc_check.tcl | handoff-current
 	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
 	LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) DELIVERED_SDC=$$< SLACKS=$$@ \
 	    BLOCK_VIEWS="$(if $(filter pdc_top,$(1)),$(HANDOFF)/pdc_quad/pdc_quad_$(if $(filter scan_shift,$(2)),shift_)$(3).lib)" \
-	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_sdc_check.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log) \
+	    REVISION=$(REVISION) $$(call run_layout,$(SCRIPTS)/handoff_sdc_check.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log) \
 	    || { tail -20 $(HANDOFF)/logs/$(1).$(2).$(3).sdc_check.log; exit 1; }
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -122,12 +146,12 @@ $(HANDOFF)/pdc_quad/pdc_quad_%.lib: $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_%.
 define top_view
 $(HANDOFF)/pdc_top/pdc_top_$(3)$(2).lib: $(HANDOFF_LAYOUT)/pdc_top/final.odb $(SPEF_ROOT)/pdc_top/final_$(2).spef \
         $(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad_$(3)$(2).lib flow/handoff_timing_view.tcl flow/common.tcl \
-        flow/pdc_top.settings.tcl $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
-        $(HANDOFF)/pdc_top/constraints/pdc_common.sdc | handoff-current
+        $(call level_settings,pdc_top) $(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
+        $(SOURCED_SDC:%=$(HANDOFF)/pdc_top/constraints/%) | handoff-current
 	@mkdir -p $(HANDOFF)/logs
 	LEVEL=pdc_top RESULTS=$(HANDOFF_LAYOUT)/pdc_top SDC=$(HANDOFF)/pdc_top/constraints/pdc_top.$(1).$(2).sdc \
 	    HANDOFF=$(HANDOFF)/pdc_top VIEW_MODE=$(1) CORNER=$(2) \
-	    REVISION=$(REVISION) $$(call run_layout,flow/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
+	    REVISION=$(REVISION) $$(call run_layout,$(SCRIPTS)/handoff_timing_view.tcl,$(HANDOFF)/logs/pdc_top_$(3)$(2).log) \
 	    || { tail -20 $(HANDOFF)/logs/pdc_top_$(3)$(2).log; exit 1; }
 	@test -s $$@ || { echo "FAIL: no $$@"; exit 1; }
 endef
@@ -150,7 +174,7 @@ handoff-broken: $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(SDC_CHECK)/$(C
 	    python3 tests/cases/bend_sdc.py $$kind $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(CASE_DIR)/$$kind/$(CASE_SDC).sdc || exit 1; \
 	    LEVEL=pdc_quad HANDOFF=$(HANDOFF)/pdc_quad VIEW_MODE=func CORNER=slow_1p08V_125C BLOCK_VIEWS= \
 	        DELIVERED_SDC=$(CASE_DIR)/$$kind/$(CASE_SDC).sdc SLACKS=$(CASE_DIR)/$$kind/delivered.tsv \
-	        $(LAYOUT) -exit flow/handoff_sdc_check.tcl > $(CASE_DIR)/$$kind/sdc_check.log 2>&1 \
+	        $(LAYOUT) -exit $(SCRIPTS)/handoff_sdc_check.tcl > $(CASE_DIR)/$$kind/sdc_check.log 2>&1 \
 	        || { tail -5 $(CASE_DIR)/$$kind/sdc_check.log; exit 1; }; \
 	    python3 flow/handoff.py sdc $(CASE_DIR)/$$kind/$(CASE_SDC).sdc $(SDC_CHECK)/$(CASE_SDC).project.tsv \
 	        $(CASE_DIR)/$$kind/delivered.tsv && { echo "FAIL: the constraint check passed the $$kind case"; exit 1; }; \

@@ -52,11 +52,16 @@ def git(*args):
 # Revision A is the layout flow's, revision B the metal-only ECO on it (eco/)
 LAYOUT = "build"
 REVISION = "A"
-FINISH_LOG = {"A": "{layout}/{level}/11_finish.log", "B": "{layout}/{level}/3_finish.log"}
+FINISH_LOG = {"A": "{layout}/{level}/11_finish.log", "B": "{layout}/{level}/3_finish.log",
+              "g140": "{layout}/{level}/final.log"}
+LAYOUTS = {"A": "build", "B": "build/eco", "g140": "build/g140"}
 REVISION_TEXT = {
     "A": "A: the release 1.1 layout. ID reads 0x5044_4303.",
     "B": "B: the metal-only ECO on revision A (ageing in the channel choice, revision field in ID). "
          "ID reads 0x5044_4313.",
+    "g140": "B, as the 140 MHz grade g140: revision B's function laid out again on all layers for "
+            "core_clk at 7.143 ns (flow/g140). ID reads 0x5044_4313, as revision B's; the chip's own "
+            "part ID tells the grades apart.",
 }
 
 
@@ -389,9 +394,10 @@ def check_level(level, folder, spef_sources, sdc_check):
                                for label, found in (("short", short), ("not drawn", missing)) if found))
 
     # Constraints
-    common = f"{folder}/constraints/pdc_common.sdc"
-    same = sha256(common) == sha256("constraints/pdc_common.sdc")
-    checks.judge(same, "constraints/pdc_common.sdc", f"{'as' if same else 'differs from'} constraints/pdc_common.sdc")
+    for sourced in ["pdc_common.sdc"] + (["g140_budgets.sdc"] if REVISION == "g140" else []):
+        common = f"{folder}/constraints/{sourced}"
+        same = os.path.exists(common) and sha256(common) == sha256(f"constraints/{sourced}")
+        checks.judge(same, f"constraints/{sourced}", f"{'as' if same else 'differs from'} constraints/{sourced}")
     for mode in MODES:
         for corner in CORNERS:
             name = f"{level}.{mode}.{corner}"
@@ -486,6 +492,7 @@ DESCRIPTIONS = [
     (rf"_({CORNER_NAMES})\.lib$", "timing view, functional mode, {0}"),
     (rf"_({CORNER_NAMES})\.spef$", "parasitics, RC corner of {0}"),
     (r"pdc_common\.sdc$", "constraints common to both modes, sourced by the others"),
+    (r"g140_budgets\.sdc$", "the grade's core_clk budgets from its period, sourced by the functional ones"),
     (r"\.(\w+)\.sdc$", "constraints of mode {0}"),
 ]
 
@@ -504,7 +511,8 @@ def manifest(level, folder, spef_sources, sdc_check, run=""):
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
     checked, stale = stale_inputs(level)
     database = f"{LAYOUT}/{level}/final.odb"
-    title = f"{level} hand-off, revision {REVISION}"
+    title = (f"{level} hand-off, grade g140 (140 MHz), revision B" if REVISION == "g140"
+             else f"{level} hand-off, revision {REVISION}")
     lines = [title, "=" * len(title), ""]
     lines.append(f"Commit {head}" + (f", with uncommitted changes in {', '.join(changed)}" if changed
                                     else ", clean working tree"))
@@ -541,7 +549,9 @@ def manifest(level, folder, spef_sources, sdc_check, run=""):
     lines.append("")
     lines.append("Constraints")
     lines.append(f"    Read constraints/{level}.MODE.CORNER.sdc with the netlist, Liberty and SPEF of that corner.")
-    lines.append("    It sources only pdc_common.sdc beside it. Each port budget counts from the named register")
+    lines.append("    It sources only pdc_common.sdc beside it" + (", and in functional mode g140_budgets.sdc, which"
+                 " derives every core_clk budget from the grade's period" if REVISION == "g140" else "")
+                 + ". Each port budget counts from the named register")
     lines.append("    clock pin, the one nearest the mean clock arrival of this layout at that corner.")
     with open(f"{folder}/MANIFEST.txt", "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -556,7 +566,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     current = commands.add_parser("current", help="fail unless the databases come from this checkout")
     current.add_argument("levels", nargs="+")
-    parser.add_argument("--revision", choices=("A", "B"), default="A")
+    parser.add_argument("--revision", choices=("A", "B", "g140"), default="A",
+                        help="revision A or B, or g140 for the 140 MHz grade of revision B")
     written = commands.add_parser("manifest", help="check a level's views and write its manifest")
     written.add_argument("level")
     written.add_argument("folder")
@@ -570,7 +581,7 @@ def main():
     args = parser.parse_args()
     global LAYOUT, REVISION
     REVISION = args.revision
-    LAYOUT = "build" if REVISION == "A" else "build/eco"
+    LAYOUT = LAYOUTS[REVISION]
 
     if args.command == "sdc":
         good, text = judge_sdc(args.sdc, args.project, args.delivered)
