@@ -128,3 +128,8 @@ set eco_hold_margin 0.1
 # The setup ECO after the rounds takes out hold buffers that lie on failing setup paths, and
 # repairs hold again only below this margin
 set eco_setup_hold_margin 0.04
+# Capture trim of the setup ECO: capture slack kept at trim_low at least, and trimmed from above
+# trim_high, in at most trim_rounds steps a group
+set trim_low 0.04
+set trim_high 0.11
+set trim_rounds 3
