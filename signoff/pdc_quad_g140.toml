@@ -84,7 +84,9 @@ gds = "build/g140/pdc_quad/final.gds"
 figure = "bench_slow_channel_link_wait_cycles"
 max = 6000
 
-# The partition port check holds every block to the ageing bound, and fails without ageing.
+# The partition port check holds every block to the ageing bound, and fails without ageing. At
+# 7.143 ns no run of the testbench congests the channel choice, so the check runs the slow channel
+# without ageing at revision B's period, on the same RTL (flow/g140/g140.mk).
 [[fault]]
 name = "ageing_disabled"
 build = "python3 tests/cases/disable_ageing.py build/eco/src/rtl/quad/quad_channel_arbiter.sv"

@@ -96,7 +96,11 @@ proc delay_in_front {net name {only ""}} {
         if {[$iterm getIoType] eq "OUTPUT"} { set location [[$iterm getInst] getLocation] }
         if {[$iterm getIoType] ne "INPUT"} continue
         if {$only ne "" && $iterm ne $only} continue
+        # A held load (an earlier delay buffer) is let go for the move and held again.
+        set held [[$iterm getInst] isDoNotTouch]
+        if {$held} { [$iterm getInst] setDoNotTouch 0 }
         $iterm connect $out
+        if {$held} { [$iterm getInst] setDoNotTouch 1 }
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out

@@ -220,14 +220,24 @@ partition-ports-g140: build/eco/src/patched
 	$(call partition_ports_eco,$(G140)/partition_ports/watermark_20,+test=slow_channel +seed=15 +watermark=20 $(G140_PERIOD))
 	$(call partition_ports_eco,$(G140)/partition_ports/two_slow,+test=slow_channel +seed=16 +slow_second=6 $(G140_PERIOD))
 
+# The bad input of the ageing bound. At 7.143 ns no run of the testbench congests the channel
+# choice: the ADCs deliver the same samples a second, so a core cycle gets 18% fewer of them, and
+# in every slow channel run without ageing the slow channel waited at most 424 cycles (run 24).
+# The broken case therefore runs the slow channel at revision B's period (8.695 ns), on the same
+# RTL, where the link is the bottleneck and the choice without ageing passes the slow channel
+# over; the grade's sign-off fault ageing_disabled runs it too.
+G140_CONGESTED := +period_ns=8.695
 partition-ports-g140-slow: build/eco/src/patched
-	$(call g140_port_run,slow_channel:12)
+	$(call partition_ports_eco,$(G140)/partition_ports/slow_channel_congested,+test=slow_channel +seed=12 $(G140_CONGESTED))
 
 partition-ports-g140-broken: build/eco/src/patched tests/cases/disable_ageing.py
 	@mkdir -p $(G140)/partition_ports/cases
 	cp $(ECO_ARBITER) $(G140)/partition_ports/cases/quad_channel_arbiter.sv
 	python3 tests/cases/disable_ageing.py $(G140)/partition_ports/cases/quad_channel_arbiter.sv
-	$(call partition_ports_eco,$(G140)/partition_ports/broken,+test=slow_channel +seed=12 $(G140_PERIOD),expect,$(ECO_ARBITER)=$(G140)/partition_ports/cases/quad_channel_arbiter.sv)
+	$(call partition_ports_eco,$(G140)/partition_ports/broken,+test=slow_channel +seed=12 $(G140_CONGESTED),expect,$(ECO_ARBITER)=$(G140)/partition_ports/cases/quad_channel_arbiter.sv)
+	@for run in slow_channel watermark_0 two_slow slow_channel_link; do \
+	    grep -h '^MEASURE slow_channel' $(G140)/partition_ports/$$run/sim.log 2>/dev/null | sed "s/^/$$run at 7.143 ns (with ageing): /"; \
+	done
 
 .PHONY: floorplan-g140-pdc_quad floorplan-g140-pdc_top floorplan-g140-broken scan-shift-g140-pdc_quad \
         scan-shift-g140-pdc_top xcheck-g140-pdc_quad xcheck-g140-pdc_top reset-tree-g140 partition-ports-g140 \

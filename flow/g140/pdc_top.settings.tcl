@@ -126,8 +126,11 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.1
 # The setup ECO after the rounds takes out hold buffers that lie on failing setup paths, and
-# repairs hold again only below this margin
-set eco_setup_hold_margin 0.04
+# repairs hold again below this margin. Repair puts no buffer where setup would fail, so the
+# link inputs' short paths get theirs at their own registers. The margin covers the flat netlist,
+# where the link budgets count from a mean arrival that the partitions' registers bring about
+# 0.16 ns earlier.
+set eco_setup_hold_margin 0.2
 # Capture trim of the setup ECO: capture slack kept at trim_low at least, and trimmed from above
 # trim_high, in at most trim_rounds steps a group
 set trim_low 0.04

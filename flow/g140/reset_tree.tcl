@@ -11,6 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 proc is_buffer {inst} {
     return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
 }
+proc is_inverter {inst} {
+    return [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
+}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -19,26 +22,28 @@ proc driver_of {net} {
     return ""
 }
 
-# The loads of a net behind any buffers on it, and those buffers
-proc gather {net} {
+# The loads of a net behind any buffers and inverters on it (placement's repair strings both on
+# long nets), each with the count of inversions on its way, and those buffers and inverters
+proc gather {net {parity 0}} {
     set loads {}
-    set buffers {}
+    set cells {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        if {[is_buffer $inst] && ![$inst isDoNotTouch]} {
-            lappend buffers $inst
-            set out [[$inst findITerm X] getNet]
+        set buffer [is_buffer $inst]
+        if {($buffer || [is_inverter $inst]) && ![$inst isDoNotTouch]} {
+            lappend cells $inst
+            set out [[$inst findITerm [expr {$buffer ? "X" : "Y"}]] getNet]
             if {$out ne "NULL"} {
-                lassign [gather $out] more_loads more_buffers
+                lassign [gather $out [expr {$buffer ? $parity : 1 - $parity}]] more_loads more_cells
                 lappend loads {*}$more_loads
-                lappend buffers {*}$more_buffers
+                lappend cells {*}$more_cells
             }
         } else {
-            lappend loads $iterm
+            lappend loads [list $iterm $parity]
         }
     }
-    return [list $loads $buffers]
+    return [list $loads $cells]
 }
 
 proc centre_of {iterm} {
@@ -72,17 +77,22 @@ proc new_buffer {master_name name x y} {
     return $inst
 }
 
-# Roots: nets driven by anything but a buffer that reach more than a fanout of reset pins
+# Roots: nets driven by anything but a buffer or inverter that reach more than a fanout of reset
+# pins, all through an even number of inversions
 set roots {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
     set driver [driver_of $net]
-    if {$driver eq "" || [is_buffer [$driver getInst]]} continue
+    if {$driver eq "" || [is_buffer [$driver getInst]] || [is_inverter [$driver getInst]]} continue
     if {[regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} continue
     lassign [gather $net] loads buffers
+    set inverted [llength [lsearch -all -index 1 $loads 1]]
+    set loads [lmap load $loads {lindex $load 0}]
     set resets [llength [lsearch -all [lmap iterm $loads {[$iterm getMTerm] getName}] RESET_B]]
-    if {$resets > $reset_tree_fanout} {
+    if {$resets > $reset_tree_fanout && !$inverted} {
         lappend roots [list $net $loads $buffers $resets]
+    } elseif {$resets > $reset_tree_fanout} {
+        puts "Net [$net getName] reaches $inverted of its [llength $loads] loads inverted and is left as it is"
     }
 }
 if {![llength $roots]} { error "no reset release net found" }
@@ -95,9 +105,9 @@ foreach root $roots {
     lassign $root net loads buffers resets
     set driver [driver_of $net]
     set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    # The old buffers go, with the nets that they drove.
+    # The old buffers and inverters go, with the nets that they drove.
     foreach buffer $buffers {
-        set out [[$buffer findITerm X] getNet]
+        set out [[$buffer findITerm [expr {[is_buffer $buffer] ? "X" : "Y"}]] getNet]
         foreach iterm [$buffer getITerms] { $iterm disconnect }
         odb::dbInst_destroy $buffer
         if {$out ne "NULL" && ![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
@@ -137,7 +147,7 @@ foreach root $roots {
     lappend tree_nets $out
     [$buffer findITerm A] connect $net
     lappend tree_nets $net
-    set line [format "tree %d: net %s from %s, %d loads (%d reset pins), %d old buffers removed, depth %d (root, then %s buffers a level down to the leaves)" \
+    set line [format "tree %d: net %s from %s, %d loads (%d reset pins), %d old buffers and inverters removed, depth %d (root, then %s buffers a level down to the leaves)" \
         $tree [$net getName] $driver_name [llength $loads] $resets [llength $buffers] [expr {$level + 1}] \
         [join [lreverse $counts] ", "]]
     puts $line
