@@ -15,7 +15,6 @@ Usage:
 Exits 1 and names each difference.
 """
 
-import fnmatch
 import hashlib
 import re
 import sys
@@ -30,6 +29,12 @@ RELEASE_1_2 = {
     "constraints/pdc_top.scan_shift.sdc": "7fd417867a8c910278833cfe505db344937634ab36c90969b9f2f62665f0da6d",
 }
 TOLERANCE = 0.0005
+
+
+def name_matches(name, pattern):
+    """A port name against a configuration's pattern: * and ? are wildcards, brackets are literal"""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
 
 
 def load_config(path):
@@ -53,14 +58,14 @@ def written_constraints(path):
         match = re.match(r"create_clock -name (\S+) -period ([\d.]+)", line)
         if match:
             clocks[match.group(1)] = float(match.group(2))
-        match = re.match(r"set_clock_uncertainty (-setup|-hold) ([\d.]+) \[get_clocks \{?([^}\]]+)\}?\]", line)
+        match = re.match(r"set_clock_uncertainty (-setup|-hold) ([\d.]+) (?:\[get_clocks \{?)?([\w*]+)", line)
         if match:
             uncertainty[(match.group(3).strip(), match.group(1)[1:])] = float(match.group(2))
-        match = re.match(r"set_(input|output)_delay ([\d.-]+) .*?-max.*\[get_ports \{?([^}\]]+)\}?\]\s*$", line)
+        match = re.match(r"set_(input|output)_delay ([\d.-]+) .*?-max.*\[get_ports (?:\{([^}]+)\}|(\S+))\]\s*$", line)
         if match:
-            for port in match.group(3).split():
+            for port in (match.group(3) or match.group(4)).split():
                 delays[(match.group(1), port)] = float(match.group(2))
-        match = re.match(r"set_max_delay ([\d.]+)", line)
+        match = re.match(r"set_max_delay .*?([\d.]+)\s*$", line)
         if match:
             max_delays.append(float(match.group(1)))
     return clocks, uncertainty, delays, max_delays
@@ -96,7 +101,7 @@ def check_grade(level, written, config_path):
         for entry in config["timing"]["port"]:
             if "func" not in entry.get("modes", ["func"]):
                 continue
-            if not any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
+            if not any(name_matches(port, pattern) for pattern in entry["name"]):
                 continue
             budget = entry.get(f"{direction}_ns")
             if budget is None:
