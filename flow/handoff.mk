@@ -172,6 +172,7 @@ handoff-broken: $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(SDC_CHECK)/$(C
 	@for kind in outside budget; do \
 	    mkdir -p $(CASE_DIR)/$$kind; \
 	    python3 tests/cases/bend_sdc.py $$kind $(HANDOFF)/pdc_quad/constraints/$(CASE_SDC).sdc $(CASE_DIR)/$$kind/$(CASE_SDC).sdc || exit 1; \
+	    for sourced in $(SOURCED_SDC); do cp $(HANDOFF)/pdc_quad/constraints/$$sourced $(CASE_DIR)/$$kind/; done; \
 	    LEVEL=pdc_quad HANDOFF=$(HANDOFF)/pdc_quad VIEW_MODE=func CORNER=slow_1p08V_125C BLOCK_VIEWS= \
 	        DELIVERED_SDC=$(CASE_DIR)/$$kind/$(CASE_SDC).sdc SLACKS=$(CASE_DIR)/$$kind/delivered.tsv \
 	        $(LAYOUT) -exit $(SCRIPTS)/handoff_sdc_check.tcl > $(CASE_DIR)/$$kind/sdc_check.log 2>&1 \
