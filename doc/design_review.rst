@@ -201,3 +201,60 @@ B8   The sign-off bench sees only the chip    medium   The ``slow_channel_link``
      ports and could not tell the ageing from          the slow channel end to end against a  slow_channel_link_wait_cycles``, a
      its absence.                                      bound derived for it.                  goal of both ECO configurations
 ==== ======================================== ======== ====================================== ======================================
+
+The 140 MHz grade
+-----------------
+
+The grade ``g140`` lays revision B out again for ``core_clk`` at 7.143 ns (plan, The 140 MHz
+grade). Working the change of period through the design gave the cases below, each with the
+check or run that creates it. The flat checks are ``flow/flat_timing.tcl`` and
+``flow/clock_report.tcl`` on the grade's netlists.
+
+==== ======================================== ======== ====================================== ======================================
+Case Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ======================================
+G1   The SRAM access (6.93 ns) and the        high     The capture registers stand at the     sign-off's timing of both grade
+     capture flop's setup (0.33 ns) exceed             SRAM pins, and their gated trees are   levels, ``flat-timing-g140-slow``;
+     the period: the read data miss the                delayed behind their gates until the   the capture report of the clock tree
+     capture registers.                                setup slack reaches 0.06 ns.           stage and the trim report of the
+                                                                                              setup ECO
+G2   The capture offset spreads a tree        high     The SRAM clock pins are brought        ``clock-report-g140-LEVEL`` (each
+     beyond 0.6 ns, SRAM clock pins                    together at the early end, no delay    tree, SRAM pins counted, both modes)
+     included.                                         step passes 0.5 ns at the tree, and    on the flow's and on sign-off's
+                                                       the routed trim evens out what         extraction
+                                                       routing moved.
+G3   In shift mode the delayed capture        high     The same trees carry ``scan_clk``;     ``clock-report-g140-pdc_top``, shift
+     registers and the early SRAM pins of              the scan clock balance aligns the      mode, flat over all 24,552 sinks
+     five trees add up to more than 0.6 ns             entries, so the bound holds where
+     over the chip.                                    each tree stays within about 0.5 ns.
+G4   Hold at the SRAM inputs: the SRAM        medium   Hold is repaired at both corners with  hold at the fast corner in sign-off
+     clock pins are delayed, so their input            0.1 ns in hand, the SRAM inputs        and ``flat-timing-g140-fast``
+     registers launch earlier against them.            among them.
+G5   Hold at the capture registers with the   medium   The SRAM's clock-to-output at the fast ``flat-timing-g140-fast``, both modes
+     offset, at the fast corner, and into              corner is far above the offset; the
+     the next scan flop in shift mode.                 shift-mode hold repair covers the
+                                                       chains.
+G6   The capture registers launch late into   medium   The capture margin is kept small, and  sign-off's setup at the slow corner;
+     the coder lanes and the transport                 setup repair runs after the offset.    the worst paths of run 24
+     stages.
+G7   Partition to top: 55% of the period on   medium   The port budgets follow the period     ``flat-timing-g140-slow`` (paths
+     each side leaves 0.714 ns for the                 (3.929 ns), and the core_clk tree      across each partition's boundary),
+     channel and the offset between tree               means are held within 0.8 ns.          ``clock-report-g140-pdc_top`` (tree
+     means.                                                                                   means)
+G8   The Gray pointers between ``adc_clk``    medium   Each is bound to one 7.143 ns core     sign-off's crossings and timing;
+     and ``core_clk`` cross within one core            period in the grade's constraints.     ``sdc-g140`` checks the bound
+     period, now 7.143 ns.
+G9   Restart with more core cycles per ADC    low      The restart is counted in core         the bench's ``restart``,
+     cycle: the synchronizers take the same            cycles; at 7.143 ns it is 323 from     ``reset_quad`` and ``reset_chip``
+     ADC edges, so more core cycles pass.              the reset release, within 400.         runs at 7.143 ns (sign-off of
+                                                                                              ``pdc_quad_g140``)
+G10  Link input paths count from the mean     medium   A hold buffer that the tree stage put  the routed setup ECO's report, and
+     arrival, so their 35% of the period               on ``link_ready`` (0.66 ns at the slow sign-off's setup of ``pdc_top_g140``
+     loses the early derate of the capture             corner) is taken out after routing,
+     register.                                         where hold no longer needs it.
+G11  Reset release nets in chains of buffers  medium   The reset tree stage builds balanced   ``reset-report-g140``: depth, spread,
+     miss recovery at 7.143 ns.                        trees and holds them from repair.      recovery and removal at both corners
+G12  Spare flops only on ``core_clk`` leave   low      The grade's spare grid puts flops on   ``floorplan-g140-LEVEL``, spare flops
+     no metal fix for the ADC and APB                  every clock in turn.                   counted by clock; ``-broken`` fails
+     domains.
+==== ======================================== ======== ====================================== ======================================

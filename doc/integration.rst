@@ -478,6 +478,40 @@ after the netlist, the Liberty files and the corner's SPEF. ``make handoff`` tim
 both levels with only these files and compares the slacks with the project's own constraints on
 the same layout: they agree within 0.1 ps at every corner and in both modes (run 20).
 
+The 140 MHz grade
+-----------------
+
+The grade ``g140`` has revision B's function, RTL and ``ID`` (0x5044_4313), laid out again for
+``core_clk`` at 7.143 ns in the same outline, macro places, pins' sides and supply grid
+(``make handoff GRADE=g140`` writes its views to ``build/handoff_g140``, with a manifest that
+names the grade and the revision). The block cannot tell the chip which grade it is: ``ID``
+reads the same in both, so the chip's own part ID must tell the grades apart, and software that
+needs the link rate reads it from there. Pin positions along each edge come from the grade's own
+pin placement and differ from revision B's; take them from the grade's LEF.
+
+Port budgets of the grade, in ``func``. Every budget on ``core_clk`` follows the period, each
+rounded up to the picosecond (``constraints/g140_budgets.sdc``); the others are as above.
+
+=============================================== === ========================== ======== ========
+Ports                                           Dir Clock and reference        Max (ns) Min (ns)
+=============================================== === ========================== ======== ========
+``core_clk``                                    in  period 7.143, setup        --       --
+                                                    uncertainty 0.215, hold
+                                                    0.05
+``link_data``, ``link_vc``, ``link_sof``,       out ``core_clk``, mean arrival 4.643    0.0
+``link_eof``, ``link_valid``
+``link_ready``, ``link_credit``, ``link_lanes`` in  ``core_clk``, mean arrival 4.643    0.0
+``scan_in``, ``scan_out`` of chains on          in, ``core_clk``, mean arrival 3.572    0.0
+``core_clk``                                    out
+``rst_n``                                       in  none, one core period      7.143    --
+the partition's ``pkt_``, ``evt_``, ``cfg_``    in, ``core_clk``, mean arrival 3.929    0.0
+ports (inside the block, 55% to each side)      out
+=============================================== === ========================== ======== ========
+
+The ADC buses, the ADC chains' scan ports (12.5 ns), the APB and its chain (20 ns), ``presetn``
+and every port in ``scan_shift`` keep the budgets above. The Gray pointers between each
+``adc_clkQ`` and ``core_clk`` and the APB handshake are bound to one core period, 7.143 ns.
+
 Open items
 ----------
 

@@ -367,3 +367,61 @@ Every flop is either cleared asynchronously by its unit's reset from
 buffers). Wide register banks load through ``pdc_clock_gate``, whose test
 enable is ``scan_en``. The scan ports are in the RTL with ``scan_out`` tied
 low. The flow swaps the flops and stitches the chains.
+
+The 140 MHz grade
+-----------------
+
+The grade ``g140`` is revision B at ``core_clk`` 7.143 ns (140 MHz, one 32-bit link word a
+cycle, 4.48 Gbit/s), laid out again on all layers in the same outline, macro places and
+partition row. Timed with the grade's budgets, release 1.2's routed layouts fail in one class at
+each level, the SRAM read-data capture (``pdc_quad`` -0.19 ns on ``u_rings.g_output[*].data``,
+``pdc_top`` -0.15 ns on ``u_vc_fetch*.capture_data``, run 24); every other endpoint keeps at least
++0.28 ns. The grade therefore rests on the memory read.
+
+Offset needed. At the slow corner the read data leave the SRAM 6.93 ns after ``B_CLK`` (6.92 ns
+for a VC buffer), and the capture scan flop needs 0.32 to 0.33 ns of setup; with the 0.215 ns
+uncertainty that is 0.33 ns more than the period. The capture registers' clock must therefore
+arrive at least 0.33 ns after the SRAM's read clock, counted as the setup check counts it: the
+capture clock with the early derate and the launch with the late one, less the common path. The
+clock report counts every sink's late arrival, so the spread that it sees between the SRAM pin
+and its capture registers is that offset plus 10% of the capture's own branch after it parts
+from the SRAM's (the gate, its tree and the delay buffers, about 1 ns, so 0.1 ns). The read
+closes with 0.05 ns of slack at a spread of about 0.48 ns, within the 0.6 ns that each tree
+allows, SRAM clock pins included, if every other register stays between the SRAM pins and the
+capture registers.
+
+============================================ ================ ================ ===================
+Figure (slow corner, run 24)                 ``pdc_quad``     ``pdc_top``      Limit
+============================================ ================ ================ ===================
+Access plus setup plus uncertainty, over the 0.33 ns          0.32 ns          --
+period
+Capture slack at the finish stage            +0.021 ns        +0.038 ns        0 or better
+core_clk tree spread, SRAM pins included     0.527 ns         0.554 ns         0.6 ns
+scan_clk spread over all registers, flat     --               0.585 ns         0.6 ns
+Capture registers onward (setup / fast hold) +0.727 / +0.177  +1.298 / +0.217  0 or better
+SRAM input paths (setup / fast hold)         +22.40 / +0.177  +4.320 / +0.218  0 or better
+============================================ ================ ================ ===================
+
+The grade is judged not to close if the spread that the read needs for zero slack passes 0.6 ns
+in any tree: that would be the case at the top with the capture gates left where the tree
+builder put them, since the SRAMs' branch parts from the registers' near the root there and the
+derates on two ns of separate branches cost 0.16 to 0.25 ns. Moving each gate onto its SRAM's
+branch brings that to about 0.1 ns. In shift mode the same trees carry ``scan_clk``, and the
+scan clock balance aligns their entries to half a balance buffer (0.08 ns), so the chip-wide
+spread stays within 0.6 ns only while each tree stays within about 0.5 ns; that is the binding
+limit of the grade. The capture registers launch into the coder lanes and the transport stages
+with 0.7 ns or more to spare, and the SRAM inputs have 4.3 ns, so the offset costs nothing
+elsewhere. No RTL change shortens the access, and the RTL is revision B's.
+
+How the offset is built (flow README, The 140 MHz grade): the capture registers stand in the
+rows in front of their SRAM output pins, the SRAM clock pins are brought within 0.04 ns of the
+latest read clock, the top's capture gates move onto their SRAM's branch, and ``buf_1`` steps
+behind each gate delay its tree until its registers have 0.06 ns of setup slack, with no step
+past a 0.5 ns spread at the tree. After routing, the setup ECO evens out again what routing
+moved.
+
+Other changes of the grade: spare flops on every clock in turn (``core_clk`` 10 and ``adc_clk``
+4 in the partition, ``core_clk`` 7 and ``pclk`` 3 at the top), and the reset release nets built
+as balanced trees (8 in the partition, 12 at the top, depth 2 or 3 below their driver, with at
+least 4.2 ns of recovery and 0.22 ns of removal slack at every corner; ``make
+reset-report-g140``).
