@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was
+The plan was checked twice against the requirements before the RTL was
 written, and a third time when the channel choice and the scan clock changed
-after the first full layout pass. The reviewers had no part in the plan and worked concrete cases
-through it. Each finding of the first two reviews was fixed in the plan or the
+after the first full layout pass. Each check worked concrete cases through the plan. Each
+finding of the first two checks was fixed in the plan or the
 specification (Rosebud-PDC interface specification) before the units were
 written. The last
 column names the testbench run (``+test=NAME``) or flow step that covers it.

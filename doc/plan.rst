@@ -423,5 +423,5 @@ moved.
 Other changes of the grade: spare flops on every clock in turn (``core_clk`` 10 and ``adc_clk``
 4 in the partition, ``core_clk`` 7 and ``pclk`` 3 at the top), and the reset release nets built
 as balanced trees (8 in the partition, 12 at the top, depth 2 or 3 below their driver, with at
-least 4.2 ns of recovery and 0.22 ns of removal slack at every corner; ``make
+least 4.2 ns of recovery and 0.31 ns of removal slack at the slow and fast corners; ``make
 reset-report-g140``).

@@ -55,6 +55,54 @@ Restart to fresh frame                 400 cycles         298 from the write, 28
                                                           release
 ====================================== ================== ==================================
 
+The 140 MHz grade
+-----------------
+
+The grade ``g140`` (runs 24 and 25): revision B's RTL laid out again on all layers for
+``core_clk`` at 7.143 ns. Sign-off figures are the worst over its corners and modes, as above;
+the clock and flat figures are the project's own reports on sign-off's extraction, SRAM clock
+pins included.
+
+====================================== ================== ================== ==================
+Figure                                 Limit              ``pdc_quad_g140``  ``pdc_top_g140``
+====================================== ================== ================== ==================
+Clock                                  7.143 ns           7.143 ns           7.143 ns
+Setup slack, slow corner, func (ns)    0 or better        +0.013             +0.036
+Setup slack, typ / fast, func (ns)     0 or better        +2.268 / +2.527    +1.041 / +1.467
+Setup slack, shift (ns)                0 or better        +17.402            +15.022
+Hold slack, fast / slow, func (ns)     0 or better        +0.139 / +0.403    +0.189 / +0.499
+Hold slack, fast / slow, shift (ns)    0 or better        +0.139 / +0.403    +0.032 / +0.204
+core_clk tree spread, SRAM pins in     0.6 ns             0.518              0.545 (top tree)
+core_clk tree means across partitions  0.8 ns             --                 0.378
+scan_clk spread over all registers     0.6 ns             0.518              0.581 (flat)
+Insertion (core_clk / adc_clk)         5.1 / 4.6 ns       1.87 / 1.56        3.24 / 1.65
+Flat setup / hold, func (ns)           0 or better        --                 +0.013 / +0.049
+Flat hold, shift, fast (ns)            0 or better        --                 +0.047
+IR drop                                1.5% each          0.06%              0.10%
+DRC, LVS, antennas                     clean              clean              clean
+Power in the workload (mW)             --                 14.39              70.52
+Die area (mm2)                         1.39 to 1.46 /     1.400              7.703
+                                       at most 8.1
+Starting utilization                   51% to 53.5%       52.0%              --
+Cells at synthesis                     --                 14,681             10,041
+Spare flops by clock                   every clock        core_clk 10,       core_clk 7, pclk 3
+                                                          adc_clk 4
+Reset release trees                    --                 8, depth 3         12, depth 2 or 3
+Recovery / removal, worst (ns)         0 or better        +5.15 / +0.386     +4.24 / +0.310
+Mutants caught (all / control)         85%, 70%           90% / 100%         93% / 90%
+Coded samples per lane, 1000 cycles    950                1,070 (3,211 / 3)  --
+Link words per 1000 cycles             980                1,000              --
+Credit to first word                   6 cycles           3 cycles           --
+Slow channel to the link               6,000 cycles       1,806 cycles       1,806 cycles
+====================================== ================== ================== ==================
+
+The read of each SRAM closes with its capture registers' clock delayed behind their gate: the
+partition's read clocks arrive at 1.358 and 1.449 ns and their capture registers at 1.878 and
+1.885 ns (late arrivals, slow corner), the VC buffers' at 2.705 to 2.747 ns and 3.184 to
+3.259 ns (run 24 gives each pair with its slack). The partition's worst setup path is that read,
++0.013 ns at sign-off. At 7.143 ns no run of the testbench congests the channel choice, so the
+ageing bound's bad input runs at revision B's period (plan, The 140 MHz grade).
+
 Throughput
 ----------
 

@@ -42,6 +42,28 @@ pdc_quad_eco,setup_slack_ns,1.31678
 pdc_quad_eco,synth_cells,14706
 pdc_quad_eco,timed_endpoints,24336
 pdc_quad_eco,wire_length_um,1.0308e+06
+pdc_quad_g140,bench_coded_samples_per_kcycle,3211
+pdc_quad_g140,bench_coder_lanes,3
+pdc_quad_g140,bench_credit_to_word_cycles,3
+pdc_quad_g140,bench_cycles,36049
+pdc_quad_g140,bench_link_words_per_kcycle,1000
+pdc_quad_g140,bench_power_from_ns,9473
+pdc_quad_g140,bench_power_to_ns,52337
+pdc_quad_g140,bench_slow_channel_link_wait_cycles,1806
+pdc_quad_g140,cell_area_um2,493858
+pdc_quad_g140,coded_samples_per_lane,1070.33
+pdc_quad_g140,core_area_um2,1.3853e+06
+pdc_quad_g140,die_area_um2,1.39982e+06
+pdc_quad_g140,excepted_endpoints,2948
+pdc_quad_g140,exceptions,12
+pdc_quad_g140,hold_slack_ns,0.138591
+pdc_quad_g140,max_delays_ns,47.143
+pdc_quad_g140,period_ns,7.143
+pdc_quad_g140,power_mw,14.3931
+pdc_quad_g140,setup_slack_ns,0.013132
+pdc_quad_g140,synth_cells,14681
+pdc_quad_g140,timed_endpoints,24336
+pdc_quad_g140,wire_length_um,1.02726e+06
 pdc_top,bench_coded_samples_per_kcycle,3188
 pdc_top,bench_coder_lanes,3
 pdc_top,bench_credit_to_word_cycles,3
@@ -83,3 +105,24 @@ pdc_top_eco,setup_slack_ns,0.789802
 pdc_top_eco,synth_cells,10028
 pdc_top_eco,timed_endpoints,17052
 pdc_top_eco,wire_length_um,1.19399e+06
+pdc_top_g140,bench_coded_samples_per_kcycle,3211
+pdc_top_g140,bench_coder_lanes,3
+pdc_top_g140,bench_credit_to_word_cycles,3
+pdc_top_g140,bench_cycles,36049
+pdc_top_g140,bench_link_words_per_kcycle,1000
+pdc_top_g140,bench_power_from_ns,9473
+pdc_top_g140,bench_power_to_ns,52337
+pdc_top_g140,bench_slow_channel_link_wait_cycles,1806
+pdc_top_g140,cell_area_um2,398067
+pdc_top_g140,core_area_um2,7.61674e+06
+pdc_top_g140,die_area_um2,7.7033e+06
+pdc_top_g140,excepted_endpoints,2884
+pdc_top_g140,exceptions,16
+pdc_top_g140,hold_slack_ns,0.031834
+pdc_top_g140,max_delays_ns,47.143
+pdc_top_g140,period_ns,7.143
+pdc_top_g140,power_mw,70.5176
+pdc_top_g140,setup_slack_ns,0.0362
+pdc_top_g140,synth_cells,10041
+pdc_top_g140,timed_endpoints,17056
+pdc_top_g140,wire_length_um,1.38561e+06
