@@ -103,6 +103,9 @@ partition's read clocks arrive at 1.358 and 1.449 ns and their capture registers
 +0.013 ns at sign-off. At 7.143 ns no run of the testbench congests the channel choice, so the
 ageing bound's bad input runs at revision B's period (plan, The 140 MHz grade).
 
+Pictures of the grade's routed levels: ``layout_quad_g140.png`` and ``layout_top_g140.png`` in this
+folder (``make g140-pictures``, from ``flow/picture.tcl``).
+
 Throughput
 ----------
 

@@ -309,3 +309,15 @@ sdc-g140: $(G140)/pdc_quad/final.odb $(G140)/pdc_top/final.odb build/pdc_quad/fi
 	else echo "PASS: the grade's constraint check fails a link budget of 70%: $$(grep -m1 FAIL $(G140_SDC)/bent.txt)"; fi; \
 	exit $$failed
 .PHONY: sdc-g140
+
+# Small pictures of the grade's routed levels for the documents (generated, committed)
+doc/layout_top_g140.png: $(G140)/pdc_top/final.odb flow/picture.tcl
+	DEF=$(G140)/pdc_top/final.def PNG=$@ WIDTH=800 BLOCK_LEFS="$(G140)/pdc_quad/views/pdc_quad.lef" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(G140)/pdc_top/doc_picture.log 2>&1
+
+doc/layout_quad_g140.png: $(G140)/pdc_quad/final.odb flow/picture.tcl
+	DEF=$(G140)/pdc_quad/final.def PNG=$@ WIDTH=480 BLOCK_LEFS="" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(G140)/pdc_quad/doc_picture.log 2>&1
+
+g140-pictures: doc/layout_top_g140.png doc/layout_quad_g140.png
+.PHONY: g140-pictures
