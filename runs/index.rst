@@ -46,6 +46,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 23  e316422 pdc_top  release B, PASS    +0.790    0        +0.104      --       0     7,616,741
 24  4733987 pdc_quad g140 sign-off PASS +0.013    0        +0.139      --       0     1,385,303
 24  4733987 pdc_top  g140 sign-off PASS +0.036    0        +0.032      --       0     7,616,741
+25  d592b28 pdc_quad release 1.3, g140  +0.013    0        +0.139      --       0     1,385,303
+25  d592b28 pdc_top  release 1.3, g140  +0.036    0        +0.032      --       0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -81,3 +83,4 @@ Records
    run22_revision_b
    run23_release_1_2
    run24_g140_layout
+   run25_release_1_3
