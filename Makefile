@@ -9,6 +9,7 @@ include flow/signoff_checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/g140/g140.mk
+include flow/lp/lp.mk
 
 .DEFAULT_GOAL := gds
 
