@@ -23,3 +23,9 @@ run_layout = $(RUN_TIME) -o $(2:.log=.time) $(LAYOUT) -exit $(1) > $(2) 2>&1
 EQUIVALENCE_FILES := tools/eqcheck.sh tools/eqcheck.yaml.in
 run_equivalence = SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" "$(9)"
 include tools/simulation.mk
+
+# Register-by-register equivalence of netlist $(3) with clock enables against netlist $(1) of the
+# RTL without them (boxes file $(2)), top $(4), in folder $(5), guided by the stages in $(6), with
+# clocks $(7)
+ENABLE_EQUIVALENCE_FILES := tools/eqcheck_enables.sh tools/eqcheck_enables.yaml.in
+run_enable_equivalence = EQUIVALENCE=$(EQUIVALENCE) tools/eqcheck_enables.sh $(1) $(2) $(3) $(4) $(5) $(6) "$(7)"
