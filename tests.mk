@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: test-function-eco test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top
+.PHONY: test-function-lp test-gate-lp test-early-lp-quad test-early-lp-top
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
         test-spares-broken \
         test-early-quad test-early-top
@@ -16,7 +17,8 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              partition-ports partition-ports-broken restart-edge-broken apb-reset-broken \
              test-function-eco partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
              xcheck-eco-pdc_top reset-tree-eco \
-             test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top
+             test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top \
+             test-function-lp test-gate-lp equivalence-lp xcheck-lp-broken test-early-lp-quad test-early-lp-top
 
 # Every check runs, and the closing line counts them
 test:
@@ -98,3 +100,22 @@ test-early-g140-quad: build/g140/pdc_quad/6_spare_cells.odb
 test-early-g140-top: build/g140/pdc_top/1_synth.v
 	$(MAKE) --no-print-directory G140_VIEW_STAGE=7_detail_place pdc_quad-g140-views
 	signoff run signoff/pdc_top_g140.toml --early build/g140/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top_g140
+
+# The low-power implementation lp: its bench (revision B's twelve runs on lp's RTL), its partition
+# flow through placement with the gate, the proof of its RTL against revision B's (equivalence-lp,
+# flow/lp/lp.mk), and the early sign-off of both lp levels; the top's reads lp's partition views
+# written from its placed database. Its routed sign-off is left to make signoff.
+test-function-lp: build/lp/src/patched
+	signoff run signoff/pdc_quad_lp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad_lp
+
+test-gate-lp: build/lp/pdc_quad/7_detail_place.odb flow/placement_gate.tcl | lp-run-folder
+	$(pdc_quad_LP_ENV) $(call run_layout,$(LP_RUN)/placement_gate.tcl,build/lp/pdc_quad/gate.log) \
+	    || { tail -20 build/lp/pdc_quad/gate.log; exit 1; }
+	grep '^GATE' build/lp/pdc_quad/gate.log
+
+test-early-lp-quad: build/lp/pdc_quad/6_spare_cells.odb
+	signoff run signoff/pdc_quad_lp.toml --early build/lp/pdc_quad/6_spare_cells.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad_lp
+
+test-early-lp-top: build/lp/pdc_top/1_synth.v
+	$(MAKE) --no-print-directory LP_VIEW_STAGE=7_detail_place pdc_quad-lp-views
+	signoff run signoff/pdc_top_lp.toml --early build/lp/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top_lp

@@ -425,3 +425,90 @@ Other changes of the grade: spare flops on every clock in turn (``core_clk`` 10 
 as balanced trees (8 in the partition, 12 at the top, depth 2 or 3 below their driver, with at
 least 4.2 ns of recovery and 0.31 ns of removal slack at the slow and fast corners; ``make
 reset-report-g140``).
+
+The low-power implementation lp
+-------------------------------
+
+lp is revision B's function at 115 MHz with clock enables added where registers hold, laid out
+again on all layers in the same outline, macro places and partition row, with revision B's pins
+at the top (flow README, The low-power implementation lp). Its RTL is revision B's with one more
+patch, ``eco/lp.patch``, that adds ``pdc_clock_gate`` instances and moves registers behind them:
+ports, registers, ``ID`` (0x5044_4313) and every cycle at the ports are revision B's.
+
+Where the power went. Sign-off's per-instance power of revision B over the whole workload run
+(35,434 cycles, typical corner) gave 12.35 mW for the partition: flops 6.76 mW, clock network
+4.77 mW, logic 0.38 mW, SRAMs 0.44 mW. Traced from each flop's clock pin, 1,395 of its 5,286
+flops stood behind no clock gate and drew 5.78 mW of the flops' 6.76; the tree buffers that clock
+them, above every gate, drew 3.95 mW more. The coder lanes, the channel arbiter and the packer
+held most of them; the rest are the pointer synchronizers, the reset stages, the ADC side and
+the spares. At the top the VC buffers (181 flops each), the fetch pipelines (40 each) and the VC
+arbiter held most of the top's own 1,068 free flops.
+
+Exact enables. An enable is exact when, in every state and for every input, the register's next
+value equals its value whenever the enable is low. A gate over a group of registers opens on the
+OR of its registers' exact enables. Three kinds serve:
+
+- the condition under which the RTL already assigns the register (``if (map_valid)``), where
+  the register holds otherwise;
+- for a register that takes a signal every cycle, the signal and the register's own value
+  (``map_valid <= word_valid`` holds while both are 0), or the events that can change the signal;
+- for a register that loads a function of other registers every cycle, the comparison of its
+  next value with its value (``pkt_data != head_data``), which is exact by construction and
+  costs an XOR a bit and an OR tree before the gate's enable.
+
+Registers that load every cycle, such as ring 0's read address, which has no reset and follows
+the channel choice while ``B_MEN`` is low, and ``pkt_data``, which shows the next header while
+``pkt_valid`` is low, are gated only by their comparison term. A lane's ``blk_ready`` rises at the
+first edge after reset with no traffic: its gate opens whenever its next value differs. The
+synchronizer flops keep their clock.
+
+The flops column counts the registers that lp's netlist has behind the unit's new gates.
+
+================================ ====== ======= ==========================================================
+Unit                             Flops  Gates   Enables (OR of the group's exact enables)
+================================ ====== ======= ==========================================================
+coder lane (each of three)       255    7       word or block start, ready flag's next value differs;
+                                                mapped pair; filled block to the last split; sums valid
+                                                or their next values differ; fetch load or an item
+                                                going in; an item going in, a word leaving, the
+                                                placement flags, or the placement registers' next
+                                                values differ; a word in, a packet complete, a pop
+channel arbiter                  246    5       an arrival or a reservation; a reservation, its two
+                                                spacing edges, or the watermark copy differs; a
+                                                reservation, a grant or the served flags; a grant and
+                                                the edge after it; a read issued and the edges after
+                                                it, or the lane select differs
+packer                           86     2       an assignment, a word sent or the ready copy differs;
+                                                a word sent and the edge after it, or ``pkt_data``'s
+                                                next value differs
+VC buffer (each of four)         174    2       a word, an event or a flush, a commit on its way, a
+                                                frame taken, or the watermark copy, commit word
+                                                counts, back-pressure or timeout flags differ; a frame
+                                                closed
+VC fetch (each of four)          40     1       a flush, a read issued and its stages, a credit, a pop,
+                                                or the address copy or head flag differ
+VC arbiter                       39     1       an eligible VC, a header issued or a credit strobe
+================================ ====== ======= ==========================================================
+
+What keeps its clock, and why: the arbiter's read address, lane, start and last registers (26
+flops) load every cycle, and their next values index the three lanes with two bits, so the RTL
+leaves them open for lane 3, which no reset state reaches. A register-by-register proof
+compares two synthesized netlists there, and each synthesis fills that open value its own way,
+so a gate on them could not be proved exact; they stay as in revision B. The arbiter's choice
+registers (18 flops) load every cycle through the deepest logic of the partition, and an exact
+enable there would be their full comparison after it. The link port (54 flops), quadrant control
+(40), the frame builder's and APB registers' few free flops, and the reset and pointer
+synchronizers stay as they are.
+
+Budget of the goal. Each of the partition's free flops draws about 4.5 uW, a gated one 0.1 to
+0.5 uW. With the lanes' registers changing in about half the cycles of a block, the estimate
+before layout was a saving of 2.5 to 3.5 mW at the partition, against the 2.47 mW that the goal
+needs, and of the same share at the top's own flops. A new gate draws about 1.8 uW of its own
+(revision B's 88 gates drew 0.157 mW), so no group of fewer than a few flops gets one.
+
+Timing. Each new gate stands directly on its clock, never behind another gate, and the tree
+builder balances its branch with the free ones; a gate's clock-to-output (0.18 to 0.47 ns at the
+slow corner) is inside the branch that the builder balances. The comparison terms lengthen the
+paths into the gates' enables by an XOR and an OR tree; they start at registers and end at the
+gate's latch, with at least half a period (1.18 ns of setup slack at the partition after
+routing).

@@ -5,7 +5,7 @@ Usage: check_floorplan.py LEVEL PLACED.def [START.def]
 START.def is the netlist that enters global placement (the partition needs it). Exits 1 and names
 every rule that fails. SETTINGS names another settings file than flow/LEVEL.settings.tcl,
 PARTITION_LEF another partition abstract, and SPARE_CLOCKS (comma-separated clock ports) the
-clocks that must each have a spare flop.
+clocks that must each have a spare flop; SPARE_UNGATED=1 fails a spare flop behind a clock gate.
 """
 
 import fnmatch
@@ -159,7 +159,8 @@ def connectivity(design, masters):
     return loads, drivers, pin_nets
 
 
-def clock_root(design, drivers, pin_nets, net):
+def clock_root(design, drivers, pin_nets, net, gates=None):
+    """The clock port behind a net; with a list as gates, the clock gates passed are added to it"""
     ports = {pin["net"]: name for name, pin in design["pins"].items()}
     for _ in range(64):
         if net in ports:
@@ -170,6 +171,8 @@ def clock_root(design, drivers, pin_nets, net):
         master = design["components"][inst][0]
         through = {"sg13g2_slgcp": "CLK", "sg13g2_lgcp": "CLK", "sg13g2_mux2": "A0"}
         pin = next((pin for prefix, pin in through.items() if master.startswith(prefix)), "A")
+        if gates is not None and "gcp" in master:
+            gates.append(inst)
         net = pin_nets.get((inst, pin))
     return None
 
@@ -283,11 +286,20 @@ def check_spares(check, design, masters):
             check.expect(False, f"spare {name} has {len(tied)} of {len(inputs)} inputs tied")
     # Spare flops by the clock port that their clock comes from; SPARE_CLOCKS names the clocks
     # that must each have one
+    # that must each have one, and SPARE_UNGATED=1 asks that none be behind a clock gate
     by_clock = {}
+    gated = []
     for name, (master, *_) in design["components"].items():
         if name.startswith(SPARE) and "dfrbp" in master:
-            root = clock_root(design, drivers, pin_nets, pin_nets.get((name, "CLK")))
+            gates = []
+            root = clock_root(design, drivers, pin_nets, pin_nets.get((name, "CLK")), gates)
             by_clock[root] = by_clock.get(root, 0) + 1
+            if gates:
+                gated.append(f"{name} behind {gates[0]}")
+    if os.environ.get("SPARE_UNGATED") == "1":
+        print(f"  spare flops behind a clock gate: {len(gated)}")
+        check.expect(not gated, f"spare flops behind a clock gate: {', '.join(gated[:3])}"
+                     + (f" and {len(gated) - 3} more" if len(gated) > 3 else ""))
     if os.environ.get("SPARE_CLOCKS"):
         print("  spare flops by clock: " + ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items(), key=str)))
         for clock in os.environ["SPARE_CLOCKS"].split(","):

@@ -18,7 +18,8 @@ include tools/tools.mk
 FORCE:
 
 # Revision B, the release's, by default; REVISION=A writes the views of the layout flow's own, and
-# GRADE=g140 those of the 140 MHz grade of revision B (flow/g140).
+# GRADE=g140 those of the 140 MHz grade of revision B (flow/g140), and GRADE=lp those of revision B's
+# low-power implementation (flow/lp).
 REVISION ?= B
 GRADE ?=
 ifeq ($(GRADE),g140)
@@ -30,6 +31,20 @@ SCRIPTS := build/g140/flow
 level_sdc = constraints/$(1)_g140.$(2).sdc
 level_settings = flow/g140/$(1).settings.tcl
 SOURCED_SDC := pdc_common.sdc g140_budgets.sdc
+SCRIPT_SOURCES := flow/*.tcl flow/g140/*.tcl
+CONSTRAINT_SCRIPT := flow/g140/handoff_constraints.tcl
+else ifeq ($(GRADE),lp)
+override REVISION := lp
+HANDOFF_LAYOUT := build/lp
+HANDOFF := build/handoff_lp
+# lp's scripts and settings run from its run folder; it reads revision A's SDC files.
+SCRIPTS := build/lp/flow
+level_sdc = constraints/$(1).$(2).sdc
+level_settings = flow/lp/$(1).settings.tcl
+SOURCED_SDC := pdc_common.sdc
+SCRIPT_SOURCES := flow/*.tcl flow/g140/reset_tree.tcl flow/g140/reset_report.tcl \
+    flow/g140/pdc_quad.floorplan.tcl flow/g140/write_sdc.tcl flow/lp/*.tcl
+CONSTRAINT_SCRIPT := flow/handoff_constraints.tcl
 else ifeq ($(GRADE),)
 HANDOFF_LAYOUT := $(if $(filter A,$(REVISION)),build,build/eco)
 HANDOFF := $(if $(filter A,$(REVISION)),build/handoff_a,build/handoff)
@@ -37,8 +52,9 @@ SCRIPTS := flow
 level_sdc = constraints/$(1).$(2).sdc
 level_settings = flow/$(1).settings.tcl
 SOURCED_SDC := pdc_common.sdc
+CONSTRAINT_SCRIPT := flow/handoff_constraints.tcl
 else
-$(error GRADE=$(GRADE) is no grade of this project; the grade is g140)
+$(error GRADE=$(GRADE) is not known here: g140 names the 140 MHz grade, lp the low-power implementation)
 endif
 HANDOFF_LEVELS := pdc_quad pdc_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -67,7 +83,7 @@ $(CORNER_SPEFS):
 handoff-current:
 	@python3 flow/handoff.py --revision $(REVISION) current $(HANDOFF_LEVELS)
 	@if [ "$(SCRIPTS)" != flow ]; then \
-	    for file in flow/*.tcl flow/g140/*.tcl; do \
+	    for file in $(SCRIPT_SOURCES); do \
 	        cmp -s $$file $(SCRIPTS)/$$(basename $$file) || cp $$file $(SCRIPTS)/; \
 	    done; \
 	fi
@@ -114,7 +130,7 @@ SDC_CHECK := $(HANDOFF)/sdc_check
 define handoff_sdc
 $(HANDOFF)/$(1)/constraints/$(1).$(2).$(3).sdc $(SDC_CHECK)/$(1).$(2).$(3).project.tsv &: $(HANDOFF_LAYOUT)/$(1)/final.odb \
         $(SPEF_ROOT)/$(1)/final_$(3).spef $(call level_sdc,$(1),$(2)) $(SOURCED_SDC:%=constraints/%) \
-        $(if $(filter flow,$(SCRIPTS)),flow/handoff_constraints.tcl,flow/g140/handoff_constraints.tcl) flow/common.tcl $(call level_settings,$(1)) \
+        $(CONSTRAINT_SCRIPT) flow/common.tcl $(call level_settings,$(1)) \
         $(if $(filter pdc_top,$(1)),$(HANDOFF_LAYOUT)/pdc_quad/views/pdc_quad.lef $(PARTITION_LIBS)) | handoff-current
 	@mkdir -p $(HANDOFF)/logs $(SDC_CHECK)
 	LEVEL=$(1) RESULTS=$(HANDOFF_LAYOUT)/$(1) SDC=$(call level_sdc,$(1),$(2)) HANDOFF=$(HANDOFF)/$(1) VIEW_MODE=$(2) CORNER=$(3) \

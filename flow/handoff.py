@@ -53,8 +53,8 @@ def git(*args):
 LAYOUT = "build"
 REVISION = "A"
 FINISH_LOG = {"A": "{layout}/{level}/11_finish.log", "B": "{layout}/{level}/3_finish.log",
-              "g140": "{layout}/{level}/final.log"}
-LAYOUTS = {"A": "build", "B": "build/eco", "g140": "build/g140"}
+              "g140": "{layout}/{level}/final.log", "lp": "{layout}/{level}/final.log"}
+LAYOUTS = {"A": "build", "B": "build/eco", "g140": "build/g140", "lp": "build/lp"}
 REVISION_TEXT = {
     "A": "A: the release 1.1 layout. ID reads 0x5044_4303.",
     "B": "B: the metal-only ECO on revision A (ageing in the channel choice, revision field in ID). "
@@ -62,6 +62,10 @@ REVISION_TEXT = {
     "g140": "B, as the 140 MHz grade g140: revision B's function laid out again on all layers for "
             "core_clk at 7.143 ns (flow/g140). ID reads 0x5044_4313, as revision B's; the chip's own "
             "part ID tells the grades apart.",
+    "lp": "B, as the low-power implementation lp: revision B's function with exact clock enables "
+          "(eco/lp.patch), laid out again on all layers at 115 MHz (flow/lp). The top's pins stand "
+          "where revision B's stand, and its port budgets are revision B's. ID reads 0x5044_4313, "
+          "as revision B's.",
 }
 
 
@@ -512,6 +516,7 @@ def manifest(level, folder, spef_sources, sdc_check, run=""):
     checked, stale = stale_inputs(level)
     database = f"{LAYOUT}/{level}/final.odb"
     title = (f"{level} hand-off, grade g140 (140 MHz), revision B" if REVISION == "g140"
+             else f"{level} hand-off, revision B, low-power implementation lp" if REVISION == "lp"
              else f"{level} hand-off, revision {REVISION}")
     lines = [title, "=" * len(title), ""]
     lines.append(f"Commit {head}" + (f", with uncommitted changes in {', '.join(changed)}" if changed
@@ -566,8 +571,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     current = commands.add_parser("current", help="fail unless the databases come from this checkout")
     current.add_argument("levels", nargs="+")
-    parser.add_argument("--revision", choices=("A", "B", "g140"), default="A",
-                        help="revision A or B, or g140 for the 140 MHz grade of revision B")
+    parser.add_argument("--revision", choices=("A", "B", "g140", "lp"), default="A",
+                        help="revision A or B, g140 for the 140 MHz grade of revision B, or lp for its "
+                             "low-power implementation")
     written = commands.add_parser("manifest", help="check a level's views and write its manifest")
     written.add_argument("level")
     written.add_argument("folder")

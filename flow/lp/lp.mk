@@ -8,7 +8,7 @@
 
 LP := build/lp
 LP_RUN := $(LP)/flow
-LP_GRADE_STAGES := flow/g140/spare_cells.tcl flow/g140/reset_tree.tcl flow/g140/reset_report.tcl \
+LP_GRADE_STAGES := flow/g140/reset_tree.tcl flow/g140/reset_report.tcl \
     flow/g140/pdc_quad.floorplan.tcl flow/g140/write_sdc.tcl
 LP_OWN := $(sort $(wildcard flow/lp/*.tcl))
 
@@ -108,21 +108,51 @@ $(eval $(call lp_level_rules,pdc_top,TOP))
 .PHONY: lp-synth equivalence-lp equivalence-lp-broken
 lp-synth: $(LP)/pdc_quad/1_synth.v $(LP)/pdc_top/1_synth.v
 
-# The proof must fail on a copy of the lp RTL whose coder lane gate lacks one enable term: the
-# ready flag's (it rises at the first edge after reset with no traffic)
-LP_BROKEN := $(LP)/cases/dropped_term
-equivalence-lp-broken: $(LP_SRC)/patched build/eco/pdc_quad/1_synth.v
-	@rm -rf $(LP_BROKEN) && mkdir -p $(LP_BROKEN)/src
-	cp -r $(LP_SRC)/rtl $(LP_BROKEN)/src/
-	sed -i 's/ || (ready_next != blk_ready);$$/;/' $(LP_BROKEN)/src/rtl/quad/quad_coder_lane.sv
-	@! cmp -s $(LP_BROKEN)/src/rtl/quad/quad_coder_lane.sv $(LP_SRC)/rtl/quad/quad_coder_lane.sv \
+# The proof must fail on copies of the lp RTL whose coder lane gates lack one enable term each:
+# the ready flag's (it rises at the first edge after reset with no traffic) and the placement
+# tail's (sign-off's mutant 111 of pdc_quad_lp drops it in one lane; no port shows it, since the
+# tail is loaded again whenever it is read)
+LP_BROKEN := $(LP)/cases
+define lp_dropped_term
+	@rm -rf $(LP_BROKEN)/$(1) && mkdir -p $(LP_BROKEN)/$(1)/src
+	cp -r $(LP_SRC)/rtl $(LP_BROKEN)/$(1)/src/
+	sed -i 's/$(2)//' $(LP_BROKEN)/$(1)/src/rtl/quad/quad_coder_lane.sv
+	@! cmp -s $(LP_BROKEN)/$(1)/src/rtl/quad/quad_coder_lane.sv $(LP_SRC)/rtl/quad/quad_coder_lane.sv \
 	    || { echo "FAIL: the enable term to drop was not found"; exit 1; }
-	printf '%s\n' $(patsubst %,$(LP_BROKEN)/src/%,$(QUAD_RTL)) > $(LP_BROKEN)/1_synth.f
-	$(call run_synthesis,pdc_quad,$(LP_BROKEN)/1_synth.f,constraints/pdc_quad.func.sdc,$(LP_BROKEN)/1_synth.v,$(LP_BROKEN)/synth_stages,,rst_n,$(LP_BROKEN)/1_synth.log)
-	$(call run_enable_equivalence,build/eco/pdc_quad/1_synth.v,build/eco/pdc_quad/1_synth.ref.v.boxes,$(LP_BROKEN)/1_synth.v,pdc_quad,$(LP_BROKEN)/enables,$(LP_BROKEN)/synth_stages,$(pdc_quad_CLOCKS)) \
-	    > $(LP_BROKEN)/enables.log 2>&1; status=$$?; tail -2 $(LP_BROKEN)/enables.log; \
-	    if [ $$status -eq 1 ]; then echo "PASS: the enable proof fails a coder lane gate without the ready flag's term"; \
-	    else echo "FAIL: the enable proof ended with $$status on a coder lane gate without the ready flag's term"; exit 1; fi
+	printf '%s\n' $(patsubst %,$(LP_BROKEN)/$(1)/src/%,$(QUAD_RTL)) > $(LP_BROKEN)/$(1)/1_synth.f
+	$(call run_synthesis,pdc_quad,$(LP_BROKEN)/$(1)/1_synth.f,constraints/pdc_quad.func.sdc,$(LP_BROKEN)/$(1)/1_synth.v,$(LP_BROKEN)/$(1)/synth_stages,,rst_n,$(LP_BROKEN)/$(1)/1_synth.log)
+	$(call run_enable_equivalence,build/eco/pdc_quad/1_synth.v,build/eco/pdc_quad/1_synth.ref.v.boxes,$(LP_BROKEN)/$(1)/1_synth.v,pdc_quad,$(LP_BROKEN)/$(1)/enables,$(LP_BROKEN)/$(1)/synth_stages,$(pdc_quad_CLOCKS)) \
+	    > $(LP_BROKEN)/$(1)/enables.log 2>&1; status=$$?; grep -m1 -i 'verdict' $(LP_BROKEN)/$(1)/enables.log | sed 's/.*Verdict/Verdict/'; \
+	    if [ $$status -eq 1 ]; then echo "PASS: the enable proof fails a coder lane gate without $(3)"; \
+	    else echo "FAIL: the enable proof ended with $$status on a coder lane gate without $(3)"; exit 1; fi
+endef
+
+equivalence-lp-broken: $(LP_SRC)/patched build/eco/pdc_quad/1_synth.v
+	$(call lp_dropped_term,dropped_ready, || (ready_next != blk_ready),the ready flag's term)
+	$(call lp_dropped_term,dropped_tail, || (place_tail != item_tail),the placement tail's term)
+
+# The four-state reset check must fail on copies of the lp RTL without the reset of two gated
+# registers (sign-off's mutants 93 and 96 of pdc_quad_lp, which the bench does not see): behind
+# their gates, whose enables read them, they stay unknown after the reset
+define lp_unreset
+	@rm -rf $(LP_BROKEN)/$(1) && mkdir -p $(LP_BROKEN)/$(1)
+	cp $(LP_SRC)/rtl/quad/$(2) $(LP_BROKEN)/$(1)/$(2)
+	sed -i "s/ $(3) <= 1'b0;/ $(3) <= $(3);/" $(LP_BROKEN)/$(1)/$(2)
+	@! cmp -s $(LP_BROKEN)/$(1)/$(2) $(LP_SRC)/rtl/quad/$(2) || { echo "FAIL: the reset of $(3) was not found"; exit 1; }
+	python3 tests/xcheck/xcheck.py files designs/pdc_quad_lp.json $(LP_BROKEN)/$(1)/sim.f --before $(RTL_MODELS) \
+	    --after tests/xcheck/xcheck_pdc_quad_tb.sv --replace $(LP_SRC)/rtl/quad/$(2)=$(LP_BROKEN)/$(1)/$(2)
+	$(call run_simulation,xcheck_pdc_quad_tb,$(LP_BROKEN)/$(1)/sim.f,$(LP_BROKEN)/$(1)/sim.log)
+	@python3 tests/xcheck/xcheck.py judge pdc_quad designs/pdc_quad_lp.json $(LP_BROKEN)/$(1) > $(LP_BROKEN)/$(1)/result.txt; \
+	    status=$$?; grep FAIL $(LP_BROKEN)/$(1)/result.txt | head -3; \
+	    if [ $$status -ne 0 ] && grep -q '$(4) *FAIL' $(LP_BROKEN)/$(1)/result.txt; then \
+	        echo "PASS: the four-state check fails lp without the reset of $(3)"; \
+	    else echo "FAIL: the four-state check passed lp without the reset of $(3)"; exit 1; fi
+endef
+
+xcheck-lp-broken: $(LP_SRC)/patched
+	$(call lp_unreset,unreset_eop,quad_packer.sv,pkt_eop,pkt_eop)
+	$(call lp_unreset,unreset_assign,quad_channel_arbiter.sv,assign_valid,pkt_valid)
+.PHONY: xcheck-lp-broken
 
 equivalence-lp: equivalence-lp-pdc_quad equivalence-lp-pdc_top equivalence-lp-broken
 
@@ -217,18 +247,19 @@ endef
 $(eval $(call lp_clock_rules,pdc_quad))
 $(eval $(call lp_clock_rules,pdc_top))
 
-# Floorplan and scan check of lp with its settings and its spare flops counted by clock (the
-# placed partition, and the top's spare cells, as for the grade); a partition without spare flops
-# on adc_clk must fail it
+# Floorplan and scan check of lp with its settings and its spare flops counted by clock, none of
+# them behind a clock gate (the placed partition, and the top's spare cells, as for the grade); a
+# partition without spare flops on adc_clk, and one with a spare flop behind a gate, must fail it
 floorplan-lp-pdc_quad: $(LP)/pdc_quad/7_detail_place.odb flow/check_floorplan.py
-	SETTINGS=flow/lp/pdc_quad.settings.tcl SPARE_CLOCKS=core_clk,adc_clk \
+	SETTINGS=flow/lp/pdc_quad.settings.tcl SPARE_CLOCKS=core_clk,adc_clk SPARE_UNGATED=1 \
 	    python3 flow/check_floorplan.py pdc_quad $(LP)/pdc_quad/7_detail_place.def $(LP)/pdc_quad/4_power_grid.def
 
 floorplan-lp-pdc_top: $(LP)/pdc_top/final.odb flow/check_floorplan.py
-	SETTINGS=flow/lp/pdc_top.settings.tcl SPARE_CLOCKS=core_clk,pclk PARTITION_LEF=$(LP)/pdc_quad/views/pdc_quad.lef \
+	SETTINGS=flow/lp/pdc_top.settings.tcl SPARE_CLOCKS=core_clk,pclk SPARE_UNGATED=1 PARTITION_LEF=$(LP)/pdc_quad/views/pdc_quad.lef \
 	    SPARES_ONLY=1 python3 flow/check_floorplan.py pdc_top $(LP)/pdc_top/final.def $(LP)/pdc_top/4_power_grid.def
 
-floorplan-lp-broken: $(LP)/pdc_quad/7_detail_place.odb flow/check_floorplan.py tests/cases/drop_spares.py
+floorplan-lp-broken: $(LP)/pdc_quad/7_detail_place.odb flow/check_floorplan.py tests/cases/drop_spares.py \
+        tests/cases/gate_spare.py
 	@mkdir -p $(LP)/cases
 	python3 tests/cases/drop_spares.py $(LP)/pdc_quad/7_detail_place.def $(LP)/cases/no_spares.def
 	SETTINGS=flow/lp/pdc_quad.settings.tcl SPARE_CLOCKS=core_clk,adc_clk \
@@ -237,6 +268,13 @@ floorplan-lp-broken: $(LP)/pdc_quad/7_detail_place.odb flow/check_floorplan.py t
 	    grep -q 'FAIL: no spare flop on adc_clk' $(LP)/cases/no_spares.log && test $$status -eq 1 \
 	        || { echo "FAIL: the floorplan check passed lp's partition without spare flops on adc_clk"; exit 1; }
 	@echo "PASS: the floorplan check fails lp's partition without spare flops on adc_clk"
+	python3 tests/cases/gate_spare.py $(LP)/pdc_quad/7_detail_place.def $(LP)/cases/gated_spare.def
+	SETTINGS=flow/lp/pdc_quad.settings.tcl SPARE_CLOCKS=core_clk,adc_clk SPARE_UNGATED=1 \
+	    python3 flow/check_floorplan.py pdc_quad $(LP)/cases/gated_spare.def $(LP)/pdc_quad/4_power_grid.def \
+	    > $(LP)/cases/gated_spare.log 2>&1; status=$$?; grep -E 'FAIL|behind' $(LP)/cases/gated_spare.log; \
+	    grep -q 'FAIL: spare flops behind a clock gate' $(LP)/cases/gated_spare.log && test $$status -eq 1 \
+	        || { echo "FAIL: the floorplan check passed lp's partition with a spare flop behind a clock gate"; exit 1; }
+	@echo "PASS: the floorplan check fails lp's partition with a spare flop behind a clock gate"
 
 scan-shift-lp-pdc_quad: $(LP)/pdc_quad/final.odb
 	$(call scan_shift,pdc_quad,$(LP)/pdc_quad/final.v,,$(LP)/scan/pdc_quad)
@@ -400,3 +438,21 @@ pins-lp: $(LP_PINS)/pdc_top.lp.lef $(LP_PINS)/pdc_top.revision_b.lef $(LP_PINS)/
 	else echo "PASS: the pin check fails a top LEF with link_valid moved by one track: $$(grep -m1 FAIL $(LP_PINS)/moved.txt | cut -c1-100)"; fi; \
 	exit $$failed
 .PHONY: pins-lp
+
+# The record's comparisons with revision B, from the sign-off runs of make signoff: the bench's
+# FIGURE and MEASURE lines of every run at both levels, which must be equal, and the power by
+# component, by unit and by clock tree with the flops behind a gate, before and after
+figures-lp: flow/lp/compare_figures.py
+	@failed=0; for level in pdc_quad pdc_top; do \
+	    mkdir -p $(LP)/figures; \
+	    python3 flow/lp/compare_figures.py $(SIGNOFF_OUT)/$${level}_eco/bench $(SIGNOFF_OUT)/$${level}_lp/bench \
+	        > $(LP)/figures/$$level.txt || failed=1; \
+	    echo "$$level: $$(tail -1 $(LP)/figures/$$level.txt) ($(LP)/figures/$$level.txt)"; \
+	done; exit $$failed
+
+power-report-lp: flow/lp/power_report.py
+	@failed=0; for level in pdc_quad pdc_top; do \
+	    python3 flow/lp/power_report.py $$level $(SIGNOFF_OUT)/$${level}_eco $(SIGNOFF_OUT)/$${level}_lp \
+	        build/eco/$$level/final.v $(LP)/$$level/final.v || failed=1; \
+	done; exit $$failed
+.PHONY: figures-lp power-report-lp
