@@ -15,7 +15,7 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              test-early-quad test-early-top xcheck-pdc_quad xcheck-pdc_top xcheck-broken \
              scan-shift-pdc_quad scan-shift-pdc_top scan-shift-broken reset-tree reset-tree-broken \
              partition-ports partition-ports-broken restart-edge-broken apb-reset-broken \
-             test-function-eco partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
+             partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
              xcheck-eco-pdc_top reset-tree-eco \
              test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top \
              test-function-lp test-gate-lp equivalence-lp xcheck-lp-broken test-early-lp-quad test-early-lp-top
@@ -41,7 +41,11 @@ test-function-quad:
 	signoff run signoff/pdc_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
 
 # Revision B's bench on the patched RTL and testbench; its layout checks, coverage and mutants are
-# left to make signoff, since the ECO starts from revision A's routed databases.
+# left to make signoff, since the ECO starts from revision A's routed databases. Since release 1.4
+# CI leaves this bench to make signoff too (pdc_quad_eco's full run), to stay near 20 minutes:
+# revision B's RTL and testbench are frozen, and CI's lp bench runs the same twelve runs of the
+# same testbench on lp's RTL, which the enable proof holds equal to revision B's. The target stays
+# for a run by hand.
 test-function-eco: build/eco/src/patched
 	signoff run signoff/pdc_quad_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad_eco
 

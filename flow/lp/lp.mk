@@ -111,7 +111,9 @@ lp-synth: $(LP)/pdc_quad/1_synth.v $(LP)/pdc_top/1_synth.v
 # The proof must fail on copies of the lp RTL whose coder lane gates lack one enable term each:
 # the ready flag's (it rises at the first edge after reset with no traffic) and the placement
 # tail's (sign-off's mutant 111 of pdc_quad_lp drops it in one lane; no port shows it, since the
-# tail is loaded again whenever it is read)
+# tail is loaded again whenever it is read). It must also not pass on a copy whose ready flag has
+# no reset (sign-off's mutant 101 of pdc_top_lp, which no port shows): that register then pairs
+# with none of revision B's, and the proof ends undecided (exit 2), which is never a pass.
 LP_BROKEN := $(LP)/cases
 define lp_dropped_term
 	@rm -rf $(LP_BROKEN)/$(1) && mkdir -p $(LP_BROKEN)/$(1)/src
@@ -123,13 +125,14 @@ define lp_dropped_term
 	$(call run_synthesis,pdc_quad,$(LP_BROKEN)/$(1)/1_synth.f,constraints/pdc_quad.func.sdc,$(LP_BROKEN)/$(1)/1_synth.v,$(LP_BROKEN)/$(1)/synth_stages,,rst_n,$(LP_BROKEN)/$(1)/1_synth.log)
 	$(call run_enable_equivalence,build/eco/pdc_quad/1_synth.v,build/eco/pdc_quad/1_synth.ref.v.boxes,$(LP_BROKEN)/$(1)/1_synth.v,pdc_quad,$(LP_BROKEN)/$(1)/enables,$(LP_BROKEN)/$(1)/synth_stages,$(pdc_quad_CLOCKS)) \
 	    > $(LP_BROKEN)/$(1)/enables.log 2>&1; status=$$?; grep -m1 -i 'verdict' $(LP_BROKEN)/$(1)/enables.log | sed 's/.*Verdict/Verdict/'; \
-	    if [ $$status -eq 1 ]; then echo "PASS: the enable proof fails a coder lane gate without $(3)"; \
-	    else echo "FAIL: the enable proof ended with $$status on a coder lane gate without $(3)"; exit 1; fi
+	    if [ $$status -eq $(or $(4),1) ]; then echo "PASS: the enable proof fails (exit $$status) a coder lane without $(3)"; \
+	    else echo "FAIL: the enable proof ended with $$status, not $(or $(4),1), on a coder lane without $(3)"; exit 1; fi
 endef
 
 equivalence-lp-broken: $(LP_SRC)/patched build/eco/pdc_quad/1_synth.v
 	$(call lp_dropped_term,dropped_ready, || (ready_next != blk_ready),the ready flag's term)
 	$(call lp_dropped_term,dropped_tail, || (place_tail != item_tail),the placement tail's term)
+	$(call lp_dropped_term,unreset_ready,blk_ready <= 1.b0;,the ready flag's reset,2)
 
 # The four-state reset check must fail on copies of the lp RTL without the reset of two gated
 # registers (sign-off's mutants 93 and 96 of pdc_quad_lp, which the bench does not see): behind

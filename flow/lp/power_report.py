@@ -135,6 +135,8 @@ def summarize(figures, rows, gated, tree):
                 entry[3] += mw
         elif name.startswith('spare_'):
             group = 'spare cells'
+        elif cell.startswith('RM_'):
+            group = 'SRAMs'
         elif cell.startswith('sg13g2_fill') or cell.startswith('sg13g2_antenna'):
             continue
         else:
@@ -158,9 +160,18 @@ def main():
         sides.append((figures, summarize(figures, rows, gated, tree), depth))
     (fb, (ub, flb, cb), db), (fa, (ua, fla, ca), da) = sides
     print(f'{level}: power over the whole workload run, typical corner (mW), before -> after')
-    for key, label in (('power_mw', 'total'), ('clock_power_mw', 'clock network'),
-                       ('sequential_power_mw', 'flops'), ('combinational_power_mw', 'logic'),
-                       ('macro_power_mw', 'SRAMs')):
+    # Sign-off counts a hardened partition among the macros with its own run's power; the SRAMs
+    # are the macros of the kit's SRAM cell.
+    for figures, (units, _, _) in ((fb, sides[0][1]), (fa, sides[1][1])):
+        figures['sram_power_mw'] = units.get('SRAMs', 0.0)
+        figures['partition_power_mw'] = figures['macro_power_mw'] - figures['sram_power_mw']
+        figures['own_power_mw'] = figures['power_mw'] - figures['partition_power_mw']
+    lines = [('power_mw', 'total'), ('clock_power_mw', 'clock network'),
+             ('sequential_power_mw', 'flops'), ('combinational_power_mw', 'logic'),
+             ('sram_power_mw', 'SRAMs')]
+    if fb['partition_power_mw'] > 1e-6 or fa['partition_power_mw'] > 1e-6:
+        lines += [('partition_power_mw', 'partitions'), ('own_power_mw', 'own part')]
+    for key, label in lines:
         print(f'  {label:<16} {fb[key]:8.3f} -> {fa[key]:8.3f}  ({100 * (fa[key] - fb[key]) / fb[key]:+.1f}%)')
     print('  flops behind a clock gate / behind none (count, mW):')
     for key, label in (('gated', 'behind a gate'), ('free', 'behind none')):
