@@ -64,6 +64,28 @@ pdc_quad_g140,setup_slack_ns,0.013132
 pdc_quad_g140,synth_cells,14681
 pdc_quad_g140,timed_endpoints,24336
 pdc_quad_g140,wire_length_um,1.02726e+06
+pdc_quad_lp,bench_coded_samples_per_kcycle,3217
+pdc_quad_lp,bench_coder_lanes,3
+pdc_quad_lp,bench_credit_to_word_cycles,3
+pdc_quad_lp,bench_cycles,35434
+pdc_quad_lp,bench_link_words_per_kcycle,1000
+pdc_quad_lp,bench_power_from_ns,11374
+pdc_quad_lp,bench_power_to_ns,63550
+pdc_quad_lp,bench_slow_channel_link_wait_cycles,3510
+pdc_quad_lp,cell_area_um2,504793
+pdc_quad_lp,coded_samples_per_lane,1072.33
+pdc_quad_lp,core_area_um2,1.3853e+06
+pdc_quad_lp,die_area_um2,1.39982e+06
+pdc_quad_lp,excepted_endpoints,2948
+pdc_quad_lp,exceptions,12
+pdc_quad_lp,hold_slack_ns,0.132398
+pdc_quad_lp,max_delays_ns,48.695
+pdc_quad_lp,period_ns,8.695
+pdc_quad_lp,power_mw,6.02092
+pdc_quad_lp,setup_slack_ns,1.08045
+pdc_quad_lp,synth_cells,14976
+pdc_quad_lp,timed_endpoints,24392
+pdc_quad_lp,wire_length_um,1.06348e+06
 pdc_top,bench_coded_samples_per_kcycle,3188
 pdc_top,bench_coder_lanes,3
 pdc_top,bench_credit_to_word_cycles,3
@@ -126,3 +148,24 @@ pdc_top_g140,setup_slack_ns,0.0362
 pdc_top_g140,synth_cells,10041
 pdc_top_g140,timed_endpoints,17056
 pdc_top_g140,wire_length_um,1.38561e+06
+pdc_top_lp,bench_coded_samples_per_kcycle,3217
+pdc_top_lp,bench_coder_lanes,3
+pdc_top_lp,bench_credit_to_word_cycles,3
+pdc_top_lp,bench_cycles,35434
+pdc_top_lp,bench_link_words_per_kcycle,1000
+pdc_top_lp,bench_power_from_ns,11374
+pdc_top_lp,bench_power_to_ns,63550
+pdc_top_lp,bench_slow_channel_link_wait_cycles,3510
+pdc_top_lp,cell_area_um2,364781
+pdc_top_lp,core_area_um2,7.61674e+06
+pdc_top_lp,die_area_um2,7.7033e+06
+pdc_top_lp,excepted_endpoints,2888
+pdc_top_lp,exceptions,16
+pdc_top_lp,hold_slack_ns,0.122198
+pdc_top_lp,max_delays_ns,48.695
+pdc_top_lp,period_ns,8.695
+pdc_top_lp,power_mw,30.1864
+pdc_top_lp,setup_slack_ns,0.604937
+pdc_top_lp,synth_cells,10276
+pdc_top_lp,timed_endpoints,17080
+pdc_top_lp,wire_length_um,1.32655e+06
