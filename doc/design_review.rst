@@ -258,3 +258,82 @@ G12  Spare flops only on ``core_clk`` leave   low      The grade's spare grid pu
      no metal fix for the ADC and APB                  every clock in turn.                   counted by clock; ``-broken`` fails
      domains.
 ==== ======================================== ======== ====================================== ======================================
+
+The low-power implementation lp
+-------------------------------
+
+lp lays revision B's function out again at 115 MHz with exact clock enables added (plan, The
+low-power implementation lp). The plan was read with the requirements, revision B's RTL and
+sign-off's power and mutation notes before the patch was written; L1 to L4 are the findings of
+that reading, and L5 to L12 were found while the patch, its proof and its layout were built. The
+checks named are make targets (flow README, The low-power implementation lp).
+
+==== ======================================== ======== ====================================== ======================================
+Case Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ======================================
+L1   Gating a unit that only looks idle       high     Only exact enables (the next value     ``equivalence-lp``: lp's synthesized
+     changes the function: ring 0's read               equals the value whenever the enable   RTL against revision B's, register
+     address has no reset and steps while              is low, in every state and for every   by register, gates read as enables,
+     ``B_MEN`` is low, ``pkt_data`` shows              input); a group gate opens on the OR   at both levels; its two cases with
+     the next header while ``pkt_valid`` is            of its registers' enables; registers   one enable term dropped (the ready
+     low, and a lane's ``blk_ready`` rises             that load every cycle keep their clock flag's and the placement tail's)
+     at the first edge after reset with no             or are gated by the comparison of      fail; the twelve bench runs give
+     traffic.                                          next and present value; the            revision B's FIGURE lines
+                                                       synchronizers keep theirs.             (``figures-lp``)
+L2   An enable that is exact only in          high     Exact enables, which sign-off's proof  ``mutants`` of ``pdc_quad_lp`` and
+     reachable states defeats sign-off's               of a mutant that holds an enable high  ``pdc_top_lp``, drawn on the lp RTL
+     proof of a mutant that holds it high,             decides in one step.                   (run 26)
+     so harmless mutants count as survivors
+     and the floor of 85% fails.
+L3   A power figure over a window that        medium   No ``[power]`` window: the goal is on  ``power`` and ``goals`` of both lp
+     revision B was never measured on would            the whole workload run, as revision    configurations; ``power-report-lp``
+     compare unlike figures.                           B's 12.35 and 60.41 mW are.            sets both runs side by side
+L4   The flop counts behind the estimate      medium   Counts taken from sign-off's           ``power-report-lp`` (flops behind a
+     were wrong (lanes 765 free flops, a VC            per-instance report of revision B and  gate and power by unit, before and
+     buffer 181, the synchronizers can't be            traced from each flop's clock pin.     after)
+     gated).
+L5   The arbiter's read address, lane,        medium   Those registers keep their clock, as   ``equivalence-lp-pdc_quad``
+     start and last registers index three              in revision B.
+     lanes with two bits; each synthesis
+     fills the open value for lane 3 its own
+     way, so a register-paired proof of a
+     gate on them does not hold.
+L6   A comparison term (next value against    medium   The comparison terms start at          sign-off's setup of both lp levels;
+     present) lengthens the path into a                registers and end at the gate's latch  ``flat-timing-lp-slow`` on the
+     gate's enable, which must settle before           with half a period to spare; setup is  flow's and sign-off's parasitics
+     the gate's clock pin, earlier than its            repaired at the slow corner with the
+     flops'.                                           gates' pins as endpoints.
+L7   The new gates' clock-to-output (0.18 to  high     Every new gate stands directly on its  ``clock-report-lp-pdc_top``, shift
+     0.47 ns at the slow corner for                    clock, never behind another, and the   mode, flat over all 24,552 sinks, and
+     ``sg13g2_slgcp_1``) against the 0.081 ns          tree builder balances its branch with  each tree with its SRAM pins, on the
+     left in revision B's flat ``scan_clk``            the free ones; the scan clock balance  flow's and on sign-off's extraction
+     spread.                                           runs as in revision A.
+L8   Hold at the fast corner in shift mode    high     Shift-mode hold is repaired in the     sign-off's hold in ``scan_shift`` at
+     through the new gates: a gated launch             flow's shift stages as in revision A,  the fast corner; ``flat-timing-lp-fast``
+     register late and an ungated capture              with the gates in the tree.            (shift); the scan shift simulation
+     register early on one chain.
+L9   A gated register without a reset whose   medium   Every gated register that its gate's   ``xcheck-lp-pdc_quad`` and
+     gate's enable reads it stays unknown              enable reads has a reset, as in        ``-pdc_top`` (four-state, from X);
+     after reset, which no port shows for a            revision B; the four-state check       ``xcheck-lp-broken`` fails copies
+     while (sign-off's mutants 93 and 96 of            holds it.                              without the reset of ``pkt_eop`` and
+     ``pdc_quad_lp``).                                                                        of ``assign_valid``; for the ready
+                                                                                              flag without reset (mutant 101 of
+                                                                                              ``pdc_top_lp``), which no port
+                                                                                              shows, ``equivalence-lp-broken``
+L10  The spare flop stage's clock search      medium   lp's copy of the stage stops its       ``floorplan-lp-LEVEL`` (spare flops
+     walked through a lane's bank gate, so             search at clock gates, so every spare  by clock, none behind a gate);
+     spare flops on ``core_clk`` landed                flop stands on a free branch.          ``floorplan-lp-broken`` fails a copy
+     behind it and could not serve a fix in            (``flow/lp/spare_cells.tcl``)          with one spare behind a gate
+     always-clocked logic.
+L11  A new netlist and placement would move   high     The top's pins are placed from         ``pins-lp``: name, direction, layer,
+     the top's pins, and a chip built with             revision B's routed DEF (generated     shape and place of every pin of lp's
+     revision B would reroute.                         ``flow/lp/pdc_top.pins.tcl``).         top LEF against revision B's; a copy
+                                                                                              with ``link_valid`` moved one track
+                                                                                              fails
+L12  A gate drives more sinks than its cell   low      The tree builder buffers behind each   sign-off's electrical checks (fanout,
+     allows (Liberty's fanout limit of 8).             gate within the kit's fanout limit.    slew, capacitance) of both lp levels
+==== ======================================== ======== ====================================== ======================================
+
+Mutant 111 of ``pdc_quad_lp``'s draw (the placement tail's comparison term held at 0) survives
+the bench, since the tail is loaded again whenever it is read, so no port shows it; the enable
+proof's ``dropped_tail`` case fails on the same change.

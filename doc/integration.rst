@@ -512,6 +512,42 @@ The ADC buses, the ADC chains' scan ports (12.5 ns), the APB and its chain (20 n
 and every port in ``scan_shift`` keep the budgets above. The Gray pointers between each
 ``adc_clkQ`` and ``core_clk`` and the APB handshake are bound to one core period, 7.143 ns.
 
+The low-power implementation lp
+-------------------------------
+
+lp has revision B's function, ports, registers and ``ID`` (0x5044_4313), with clock gates added
+where registers hold (``eco/lp.patch``), laid out again on all layers at 115 MHz in the same
+outline, macro places, partition row and supply grid (``make handoff GRADE=lp`` writes its views
+to ``build/handoff_lp``, with a manifest that names "revision B, low-power implementation lp").
+Every cycle at the ports is revision B's, so the chip's tests and software need no change, and
+like the grade it cannot be told from revision B by ``ID``.
+
+lp is pin-compatible with revision B at the top: every pin of ``pdc_top`` stands where revision
+B's stands, with the same name, direction, layer, shape and place (``make pins-lp`` compares the
+two routed abstracts, 304 signal pins, none differing; run 26). A chip built with revision B
+takes lp's GDS and LEF in place of revision B's without rerouting its link, ADC, APB, clock,
+reset or test nets. The partition's pins inside the top also stand where revision B's stand (89
+signal pins, none differing), though the chip does not see them. The port budgets and the constraints are revision A's files, unchanged, so every budget
+above holds for lp as written, in both modes.
+
+Power over the whole workload run of the testbench (35,434 core cycles, typical corner, from
+sign-off's per-instance report, run 26), beside revision B's:
+
+================================= ================ ================ ================
+Level                             Revision B (mW)  lp (mW)          Change
+================================= ================ ================ ================
+``pdc_quad``                      12.35            6.02             -51.3%
+``pdc_top`` with four partitions  60.41            30.19            -50.0%
+================================= ================ ================ ================
+
+The saving is in the flops and in the clock tree above the gates: the registers of the coder
+lanes, the channel arbiter, the packer, the VC buffers, the VC fetch pipelines and the VC arbiter
+now stand behind clock gates that open only when one of them changes. The top's own part falls
+from 11.01 to 6.10 mW and each partition from 12.35 to 6.02 mW. The spare flops stand on free
+branches of ``core_clk``, ``adc_clk`` and ``pclk``, never behind a gate, as in the grade, so a
+metal fix in lp can add a register in any clock domain (``core_clk`` 10 and ``adc_clk`` 4 in each
+partition, ``core_clk`` 7 and ``pclk`` 3 at the top).
+
 Open items
 ----------
 

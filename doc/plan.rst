@@ -510,5 +510,6 @@ Timing. Each new gate stands directly on its clock, never behind another gate, a
 builder balances its branch with the free ones; a gate's clock-to-output (0.18 to 0.47 ns at the
 slow corner) is inside the branch that the builder balances. The comparison terms lengthen the
 paths into the gates' enables by an XOR and an OR tree; they start at registers and end at the
-gate's latch, with at least half a period (1.18 ns of setup slack at the partition after
-routing).
+gate's latch. After routing the
+partition's worst path is revision B's SRAM read (+1.080 ns), and the top's ends at a VC buffer
+gate's enable (+0.605 ns at sign-off, run 26).

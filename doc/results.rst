@@ -106,6 +106,58 @@ ageing bound's bad input runs at revision B's period (plan, The 140 MHz grade).
 Pictures of the grade's routed levels: ``layout_quad_g140.png`` and ``layout_top_g140.png`` in this
 folder (``make g140-pictures``, from ``flow/picture.tcl``).
 
+The low-power implementation lp
+-------------------------------
+
+lp (run 26): revision B's function with exact clock enables, laid out again on all layers at
+115 MHz. Sign-off figures are the worst over its corners and modes; the clock and flat figures
+are the project's own reports on sign-off's extraction, SRAM clock pins included. Revision B's
+figures of the same machine are in the run record beside each.
+
+====================================== ================== ================== ==================
+Figure                                 Limit              ``pdc_quad_lp``    ``pdc_top_lp``
+====================================== ================== ================== ==================
+Power in the workload (mW)             9.88 / 48.3        6.021 (B 12.351)   30.186 (B 60.411)
+Flops behind no clock gate             --                 304 (B 1,395)      156 (B 1,051)
+Always-clocked ``core_clk`` buffers    --                 128 (B 416)        119 (B 296)
+Setup slack, slow corner, func (ns)    0 or better        +1.080             +0.605
+Setup slack, shift (ns)                0 or better        +16.865            +15.554
+Hold slack, fast / slow, func (ns)     0 or better        +0.132 / +0.365    +0.138 / +0.360
+Hold slack, fast / slow, shift (ns)    0 or better        +0.132 / +0.364    +0.122 / +0.247
+core_clk tree spread, SRAM pins in     0.6 ns             0.303              0.430 (top tree)
+core_clk tree means across partitions  0.8 ns             --                 0.345
+scan_clk spread over all registers     0.6 ns             0.357              0.489 (flat)
+Insertion (core_clk / adc_clk)         5.1 / 4.6 ns       1.90 / 1.32        3.03 / 1.42
+Flat setup / hold, func (ns)           0 or better        --                 +0.604 / +0.132
+Flat hold, shift, fast (ns)            0 or better        --                 +0.089
+IR drop                                1.5% each          0.04%              0.06%
+DRC, LVS, antennas                     clean              clean              clean
+Die area (mm2)                         1.39 to 1.46 /     1.400              7.703
+                                       at most 8.1
+Starting utilization                   51% to 53.5%       52.3%              --
+Cells at synthesis                     --                 14,978             10,284
+Clock gates (new)                      --                 116 (28)           87 (13)
+Spare flops by clock                   every clock        core_clk 10,       core_clk 7, pclk 3
+                                                          adc_clk 4
+Reset release trees                    --                 8, depth 3         12, depth 2 or 3
+Recovery / removal, worst (ns)         0 or better        +6.73 / +0.360     +5.89 / +0.299
+Mutants caught (all / control)         85%, 70%           93% / 85%          93% / 90%
+Equivalence with revision B            register by        equivalent         equivalent
+                                       register
+Top pins against revision B            equal              --                 304 of 304 equal
+Bench FIGURE and MEASURE lines         revision B's       30 of 30 equal     30 of 30 equal
+Coded samples per lane, 1000 cycles    950                1,072 (3,217 / 3)  --
+Link words per 1000 cycles             980                1,000              --
+Credit to first word                   6 cycles           3 cycles           --
+Slow channel to the link               6,000 cycles       3,510 cycles       3,510 cycles
+====================================== ================== ================== ==================
+
+The saving is in the flops (6.76 to 2.53 mW in the partition) and the clock tree above the gates
+(3.95 to 1.48 mW): 1,091 of the partition's 1,395 free flops and 895 of the top's 1,051 now stand
+behind a gate. The top's worst setup path ends at a VC buffer gate's enable (design review L6).
+Pictures of lp's routed levels: ``layout_quad_lp.png`` and ``layout_top_lp.png`` in this folder
+(``make lp-pictures``).
+
 Throughput
 ----------
 
