@@ -17,8 +17,8 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              partition-ports partition-ports-broken restart-edge-broken apb-reset-broken \
              partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
              xcheck-eco-pdc_top reset-tree-eco \
-             test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top \
-             test-function-lp test-gate-lp equivalence-lp xcheck-lp-broken test-early-lp-quad test-early-lp-top
+             test-gate-g140 test-early-g140-quad test-early-g140-top \
+             test-function-lp test-gate-lp xcheck-lp-broken test-early-lp-quad test-early-lp-top
 
 # Every check runs, and the closing line counts them
 test:
@@ -45,7 +45,10 @@ test-function-quad:
 # CI leaves this bench to make signoff too (pdc_quad_eco's full run), to stay near 20 minutes:
 # revision B's RTL and testbench are frozen, and CI's lp bench runs the same twelve runs of the
 # same testbench on lp's RTL, which the enable proof holds equal to revision B's. The target stays
-# for a run by hand.
+# for a run by hand. For the same reason CI leaves the grade's bench (test-function-g140: revision
+# B's frozen RTL and testbench at 7.143 ns, run in full by pdc_quad_g140's sign-off; the grade's
+# constraints stay in CI through its early sign-off) and lp's equivalence proofs (equivalence-lp,
+# which make signoff runs among lp's own checks) to make signoff.
 test-function-eco: build/eco/src/patched
 	signoff run signoff/pdc_quad_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad_eco
 
