@@ -50,6 +50,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 25  d592b28 pdc_top  release 1.3, g140  +0.036    0        +0.032      --       0     7,616,741
 26  fce2007 pdc_quad lp sign-off PASS   +1.080    0        +0.132      2        0     1,385,303
 26  fce2007 pdc_top  lp sign-off PASS   +0.605    0        +0.122      46       0     7,616,741
+27  9aae835 pdc_quad release 1.4, lp    +1.080    0        +0.132      2        0     1,385,303
+27  9aae835 pdc_top  release 1.4, lp    +0.605    0        +0.122      46       0     7,616,741
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -87,3 +89,4 @@ Records
    run24_g140_layout
    run25_release_1_3
    run26_lp_layout
+   run27_release_1_4

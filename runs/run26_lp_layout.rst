@@ -197,9 +197,42 @@ Bench figures
 -------------
 
 ``make figures-lp`` compares every ``FIGURE`` and ``MEASURE`` line of the twelve runs of each lp
-sign-off bench with revision B's: 30 lines in 12 runs at each level, none differing. Among them:
-coded samples 3,217 per 1000 cycles on 3 lanes, link words 1,000, credit to first word 3 cycles,
-slow channel to the link 3,510 cycles, restart from the write 270 to 286 cycles (``restart``).
+sign-off bench with revision B's: 30 lines in 12 runs at each level, none differing. The
+``FIGURE`` lines, equal at both levels:
+
+======================== ==================================== ============== ==============
+Run                      FIGURE                               Revision B     lp
+======================== ==================================== ============== ==============
+``workload``, seed 1     ``coder_lanes``                      3              3
+``workload``             ``link_words_per_kcycle``            1000           1000
+``workload``             ``power_from_ns`` / ``power_to_ns``  11374 / 63550  11374 / 63550
+``workload``             ``coded_samples_per_kcycle``         3217           3217
+``workload``             ``cycles``                           35434          35434
+``restart``, seed 2      ``cycles``                           9744           9744
+``disable``, seed 3      ``cycles``                           7224           7224
+``reset_chip``, seed 4   ``cycles``                           8355           8355
+``reset_apb``, seed 5    ``cycles``                           13709          13709
+``reset_quad``, seed 6   ``cycles``                           6368           6368
+``overflow``, seed 7     ``cycles``                           14873          14873
+``latency``, seed 8      ``credit_to_word_cycles``            3              3
+``latency``              ``cycles``                           12881          12881
+``stalls``, seed 9       ``cycles``                           40784          40784
+``apb``, seed 10         ``cycles``                           10048          10048
+``six_words``, seed 11   ``cycles``                           9905           9905
+``slow_channel_link``,   ``slow_channel_link_wait_cycles``    3510           3510
+seed 13
+``slow_channel_link``    ``cycles``                           74620          74620
+======================== ==================================== ============== ==============
+
+The ``MEASURE`` lines are equal too: restart from the release 258 to 274 cycles and from the write
+270 to 286 (``restart``), the six-word drain 2,610 samples (870 a lane) and 1,000 link words, and
+the slow channel's 3,510 cycles at the link against its bound of 6,000.
+
+The comparison was seen to fail by hand on copies of lp's partition bench: with the workload's
+``coded_samples_per_kcycle`` changed to 3216 it printed ``FIGURES 30 lines in 12 runs, 1
+differing: FAIL`` and exited 1; with the ``restart`` log removed as well, ``FAIL
+test=restart,seed=2: only in revision B`` (exit 1); on an empty folder, ``FAIL: no bench run``
+(exit 2).
 
 Mutants
 -------
