@@ -2,7 +2,7 @@ Run 25: release 1.3 from a clean checkout, with the locked limits beside it
 =============================================================================
 
 Release 1.3 is commit d592b28, tagged ``v1.3``. It was cloned into an empty folder with an empty
-build folder, beside a link ``../shared`` to the folder of the locked limits, so that sign-off's
+build folder, beside a link to the folder of the locked limits where sign-off looks for it, so that sign-off's
 ``lock`` check compares the clone's copies with them. Then, with an empty HOME:
 
 - ``make signoff``: 3,674 s (61 minutes), 48 of 48 items passed, started 00:31 UTC. It builds revisions A and B and the grade

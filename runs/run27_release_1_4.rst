@@ -2,7 +2,7 @@ Run 27: release 1.4 from a clean checkout, with the locked limits beside it
 =============================================================================
 
 Release 1.4 is commit 9aae835, tagged ``v1.4``. It was cloned into an empty folder with an empty
-build folder, beside a link ``../shared`` to the folder of the locked limits, so that sign-off's
+build folder, beside a link to the folder of the locked limits where sign-off looks for it, so that sign-off's
 ``lock`` check compares the clone's copies with them. Then, with an empty HOME:
 
 - ``make signoff``: 5,387 s (90 minutes), 71 of 71 items passed (eight sign-off runs and 63 own
