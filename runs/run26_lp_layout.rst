@@ -188,8 +188,8 @@ Own checks
   track fails.
 - Equivalence (``make equivalence-lp``): at both levels lp's netlist equals lp's RTL, revision
   B's netlist equals revision B's RTL, and lp's netlist equals revision B's register by register
-  with the gates read as enables (``EQUIVALENT``, exit 0, a few seconds each). The copies without
-  the ready flag's term and without the placement tail's term end ``NOT-EQUIVALENT`` (exit 1); the
+  with the gates read as enables (proved equal, exit 0, a few seconds each). The copies without
+  the ready flag's term and without the placement tail's term are proved unequal (exit 1); the
   copy whose ready flag has no reset ends undecided (exit 2, its register pairs with none of
   revision B's), which the target counts as not passing.
 

@@ -75,5 +75,5 @@ the clock reports (sign-off's extraction: partition trees 0.303 ns, top tree 0.4
 fast corner, flow's / sign-off's extraction), reset trees, IR, utilization, cells and spares by
 clock. ``make figures-lp``: 30 lines in 12 runs at each level, none differing from revision B's.
 ``make pins-lp``: 304 and 89 signal pins, none differing; the moved pin fails.
-``make equivalence-lp``: all six proofs ``EQUIVALENT`` (exit 0); the dropped terms fail (exit 1),
+``make equivalence-lp``: all six proofs pass (exit 0); the dropped terms fail (exit 1),
 the unreset flag is undecided (exit 2). Run 26 gives the tables.
