@@ -10,12 +10,13 @@ include flow/handoff.mk
 include eco/eco.mk
 include flow/g140/g140.mk
 include flow/lp/lp.mk
+include flow/compact/compact.mk
 
 .DEFAULT_GOAL := gds
 
 .PHONY: synth place route gds pictures check equivalence summary signoff signoff-pdc_quad signoff-pdc_top \
         signoff-pdc_quad_eco signoff-pdc_top_eco signoff-pdc_quad_g140 signoff-pdc_top_g140 signoff-pdc_quad_lp \
-        signoff-pdc_top_lp
+        signoff-pdc_top_lp signoff-pdc_quad_compact signoff-pdc_top_compact
 synth: pdc_quad-synth pdc_top-synth
 place: pdc_quad-place pdc_top-place
 route: pdc_quad-route pdc_quad-views pdc_top-route
@@ -27,16 +28,17 @@ summary: place
 	@mkdir -p build/flow
 	python3 flow/summarize.py > build/flow/summary.txt
 
-# Sign-off of both revisions, the 140 MHz grade and the low-power implementation of both levels
-# from the routed layouts, then the project's own checks of each; every check runs, and the
-# closing line counts them. Revision B is the metal-only ECO on revision A's layouts (eco/), the
-# grade g140 is revision B laid out again for 140 MHz (flow/g140), and lp is revision B with exact
-# clock enables, laid out again at 115 MHz (flow/lp). The sign-off runs go four at a time,
-# revisions A and B, the grade and lp of one level side by side, partitions first, since a top's
-# run reads its partition's, each with a quarter of the cores.
-SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco,signoff-pdc_quad_g140,signoff-pdc_quad_lp \
-                 signoff-pdc_top,signoff-pdc_top_eco,signoff-pdc_top_g140,signoff-pdc_top_lp
-SIGNOFF_RUN_JOBS ?= 4
+# Sign-off of both revisions, the 140 MHz grade, the low-power implementation and its compact
+# derivative of both levels from the routed layouts, then the project's own checks of each; every
+# check runs, and the closing line counts them. Revision B is the metal-only ECO on revision A's
+# layouts (eco/), the grade g140 is revision B laid out again for 140 MHz (flow/g140), lp is
+# revision B with exact clock enables, laid out again at 115 MHz (flow/lp), and compact is lp laid
+# out again in a smaller outline (flow/compact). The sign-off runs go five at a time, revisions A
+# and B, the grade, lp and compact of one level side by side, partitions first, since a top's run
+# reads its partition's, each with a fifth of the cores.
+SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco,signoff-pdc_quad_g140,signoff-pdc_quad_lp,signoff-pdc_quad_compact \
+                 signoff-pdc_top,signoff-pdc_top_eco,signoff-pdc_top_g140,signoff-pdc_top_lp,signoff-pdc_top_compact
+SIGNOFF_RUN_JOBS ?= 3
 SIGNOFF_CHECKS := scan-shift-pdc_quad scan-shift-pdc_top \
                   xcheck-pdc_quad xcheck-pdc_top reset-tree partition-ports flat-timing-slow flat-timing-fast \
                   clock-report-pdc_quad clock-report-pdc_top signoff-checks-extracted
@@ -54,7 +56,12 @@ LP_SIGNOFF_CHECKS := floorplan-lp-pdc_quad floorplan-lp-pdc_top floorplan-lp-bro
                      reset-tree-lp reset-report-lp partition-ports-lp partition-ports-lp-broken \
                      flat-timing-lp-slow flat-timing-lp-fast clock-report-lp-pdc_quad clock-report-lp-pdc_top \
                      xcheck-lp-broken lp-checks-extracted pins-lp equivalence-lp figures-lp power-report-lp
-signoff: gds eco g140 lp
+COMPACT_SIGNOFF_CHECKS := floorplan-compact-pdc_quad floorplan-compact-pdc_top floorplan-compact-broken \
+                          scan-shift-compact-pdc_quad scan-shift-compact-pdc_top reset-report-compact \
+                          flat-timing-compact-slow flat-timing-compact-fast clock-report-compact-pdc_quad \
+                          clock-report-compact-pdc_top compact-checks-extracted pins-compact equivalence-compact \
+                          figures-compact power-report-compact area-report-compact
+signoff: gds eco g140 lp compact
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
@@ -71,7 +78,7 @@ signoff: gds eco g140 lp
 	        tail -3 build/signoff/$$check.log; \
 	    done; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS) $(G140_SIGNOFF_CHECKS) $(LP_SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS) $(G140_SIGNOFF_CHECKS) $(LP_SIGNOFF_CHECKS) $(COMPACT_SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check SCAN_STAGE=final > build/signoff/$$check.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else \
@@ -105,3 +112,9 @@ signoff-pdc_quad_lp:
 
 signoff-pdc_top_lp:
 	signoff run signoff/pdc_top_lp.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-pdc_quad_compact:
+	signoff run signoff/pdc_quad_compact.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-pdc_top_compact:
+	signoff run signoff/pdc_top_compact.toml -j $(SIGNOFF_RUN_JOBS)

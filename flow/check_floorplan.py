@@ -6,6 +6,10 @@ START.def is the netlist that enters global placement (the partition needs it). 
 every rule that fails. SETTINGS names another settings file than flow/LEVEL.settings.tcl,
 PARTITION_LEF another partition abstract, and SPARE_CLOCKS (comma-separated clock ports) the
 clocks that must each have a spare flop; SPARE_UNGATED=1 fails a spare flop behind a clock gate.
+A settings file with start_utilization_window and placed_utilization_window (the compact
+derivative's) gives the utilization windows in place of the 52% rule's, one with outline_rows the
+die's height in whole rows, and one with spare_band_row 1 asks for spare cells in the top's band
+between the partitions and the VC SRAMs.
 """
 
 import fnmatch
@@ -234,6 +238,11 @@ def check_common(check, level, design, masters, settings):
     core_area = sum((end - x) for x, _, end in core_rows) * 3.78
     placed = area_of(design, masters, lambda master: not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     print(f"{level}: die {urx - llx:.2f} x {ury - lly:.2f} um, {len(design['components'])} instances")
+    if "outline_rows" in settings:
+        rows = int(settings["outline_rows"])
+        print(f"  outline: {(urx - llx) * (ury - lly):.0f} um2, {(ury - lly) / 3.78:.2f} rows of 3.78 um high, "
+              f"{rows} in the settings")
+        check.expect(abs((ury - lly) - rows * 3.78) < 0.005, f"die height {ury - lly:.2f} um is not {rows} rows of 3.78 um")
     top_layer = settings["routing_layers"].split("-")[1]
     allowed = LAYERS[: LAYERS.index(top_layer) + 1]
     signal_layers = {pin["layer"] for pin in design["pins"].values() if not pin["supply"]}
@@ -316,7 +325,15 @@ def check_spares(check, design, masters):
         check.expect(flops > 0, "no spare flops")
 
 
-def check_start(check, start, masters):
+def window(settings, name, default):
+    """A utilization window of the settings (two fractions), else the default"""
+    if name not in settings:
+        return default
+    low, high = (float(value) for value in settings[name].split())
+    return low, high
+
+
+def check_start(check, start, masters, settings):
     """Starting utilization: SRAMs and every standard cell of the netlist entering placement"""
     llx, lly, urx, ury = start["die"]
     unknown = sorted({master for master, *_ in start["components"].values() if master not in masters})
@@ -324,7 +341,7 @@ def check_start(check, start, masters):
     check.expect(start["components"], "starting netlist has no components")
     cells = area_of(start, masters, lambda master: not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = cells / ((urx - llx) * (ury - lly))
-    low, high = STARTING_UTILIZATION
+    low, high = window(settings, "start_utilization_window", STARTING_UTILIZATION)
     print(f"  starting utilization {100 * utilization:.1f}% ({cells:.0f} um2 in {(urx - llx) * (ury - lly):.0f} um2)")
     check.expect(low <= utilization <= high,
                  f"starting utilization {100 * utilization:.1f}% outside {100 * low:.1f}-{100 * high:.1f}%")
@@ -335,15 +352,17 @@ def check_partition(check, design, masters, settings, start):
     placed, _ = check_common(check, "pdc_quad", design, masters, settings)
     if check.expect(start is not None, "no starting netlist given"):
         check.expect(start["die"] == design["die"], "starting and placed outlines differ")
-        check_start(check, start, masters)
+        check_start(check, start, masters, settings)
     check.expect(settings["routing_layers"].endswith("Metal5"), "partition routing must stop at Metal5")
-    check.expect(float(settings["utilization"]) == TARGET_UTILIZATION, f"utilization setting {settings['utilization']}")
+    if "start_utilization_window" not in settings:
+        check.expect(float(settings["utilization"]) == TARGET_UTILIZATION, f"utilization setting {settings['utilization']}")
     check.expect(abs((urx - llx) - (ury - lly)) < 3.78, "outline is not square")
     macros = area_of(design, masters, lambda master: master == SRAM)
     synthesized = placed - macros
     utilization = placed / ((urx - llx) * (ury - lly))
     print(f"  utilization as placed {100 * utilization:.1f}% ({synthesized:.0f} um2 cells, {macros:.0f} um2 SRAMs)")
-    check.expect(0.45 <= utilization <= 0.65, f"utilization {100 * utilization:.1f}% outside 45-65%")
+    low, high = window(settings, "placed_utilization_window", (0.45, 0.65))
+    check.expect(low <= utilization <= high, f"utilization {100 * utilization:.1f}% outside {100 * low:.0f}-{100 * high:.0f}%")
 
     rings = {name: value for name, value in design["components"].items() if value[0] == SRAM}
     check.expect(len(rings) == 2, f"{len(rings)} SRAMs, two expected")
@@ -446,6 +465,15 @@ def check_top(check, design, masters, settings):
             check.expect(y > ury - 1, f"pin {name} not on the north edge")
     check_chains(check, design, masters, {"core_clk": [16, 17, 18], "pclk": [19]})
     check_spares(check, design, masters)
+    if settings.get("spare_band_row") == "1":
+        band_bottom = max(box_of(design, masters, name)[3] for _, name in partitions)
+        band_top = min(box_of(design, masters, name)[1] for name in buffers.values())
+        in_band = [name for name, (master, x, y, orient) in design["components"].items()
+                   if name.startswith(SPARE) and not master.startswith("sg13g2_tie") and y is not None
+                   and band_bottom <= y < band_top]
+        flops = [name for name in in_band if "dfrbp" in design["components"][name][0]]
+        print(f"  spare cells in the band ({band_bottom:.2f}-{band_top:.2f} um): {len(in_band)}, {len(flops)} of them flops")
+        check.expect(in_band, "no spare cells in the band")
 
 
 def main():

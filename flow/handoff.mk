@@ -18,8 +18,9 @@ include tools/tools.mk
 FORCE:
 
 # Revision B, the release's, by default; REVISION=A writes the views of the layout flow's own, and
-# GRADE=g140 those of the 140 MHz grade of revision B (flow/g140), and GRADE=lp those of revision B's
-# low-power implementation (flow/lp).
+# GRADE=g140 those of the 140 MHz grade of revision B (flow/g140), GRADE=lp those of revision B's
+# low-power implementation (flow/lp), and GRADE=compact those of lp's compact derivative
+# (flow/compact).
 REVISION ?= B
 GRADE ?=
 ifeq ($(GRADE),g140)
@@ -45,6 +46,19 @@ SOURCED_SDC := pdc_common.sdc
 SCRIPT_SOURCES := flow/*.tcl flow/g140/reset_tree.tcl flow/g140/reset_report.tcl \
     flow/g140/pdc_quad.floorplan.tcl flow/g140/write_sdc.tcl flow/lp/*.tcl
 CONSTRAINT_SCRIPT := flow/handoff_constraints.tcl
+else ifeq ($(GRADE),compact)
+override REVISION := compact
+HANDOFF_LAYOUT := build/compact
+HANDOFF := build/handoff_compact
+# The compact derivative's scripts and settings run from its run folder; it reads revision A's SDC
+# files.
+SCRIPTS := build/compact/flow
+level_sdc = constraints/$(1).$(2).sdc
+level_settings = flow/compact/$(1).settings.tcl
+SOURCED_SDC := pdc_common.sdc
+SCRIPT_SOURCES := flow/*.tcl flow/g140/reset_tree.tcl flow/g140/reset_report.tcl \
+    flow/g140/pdc_quad.floorplan.tcl flow/g140/write_sdc.tcl flow/lp/*.tcl flow/compact/*.tcl
+CONSTRAINT_SCRIPT := flow/handoff_constraints.tcl
 else ifeq ($(GRADE),)
 HANDOFF_LAYOUT := $(if $(filter A,$(REVISION)),build,build/eco)
 HANDOFF := $(if $(filter A,$(REVISION)),build/handoff_a,build/handoff)
@@ -54,7 +68,7 @@ level_settings = flow/$(1).settings.tcl
 SOURCED_SDC := pdc_common.sdc
 CONSTRAINT_SCRIPT := flow/handoff_constraints.tcl
 else
-$(error GRADE=$(GRADE) is not known here: g140 names the 140 MHz grade, lp the low-power implementation)
+$(error GRADE=$(GRADE) is not known here: g140 names the 140 MHz grade, lp the low-power implementation, compact its compact derivative)
 endif
 HANDOFF_LEVELS := pdc_quad pdc_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

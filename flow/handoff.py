@@ -53,8 +53,9 @@ def git(*args):
 LAYOUT = "build"
 REVISION = "A"
 FINISH_LOG = {"A": "{layout}/{level}/11_finish.log", "B": "{layout}/{level}/3_finish.log",
-              "g140": "{layout}/{level}/final.log", "lp": "{layout}/{level}/final.log"}
-LAYOUTS = {"A": "build", "B": "build/eco", "g140": "build/g140", "lp": "build/lp"}
+              "g140": "{layout}/{level}/final.log", "lp": "{layout}/{level}/final.log",
+              "compact": "{layout}/{level}/final.log"}
+LAYOUTS = {"A": "build", "B": "build/eco", "g140": "build/g140", "lp": "build/lp", "compact": "build/compact"}
 REVISION_TEXT = {
     "A": "A: the release 1.1 layout. ID reads 0x5044_4303.",
     "B": "B: the metal-only ECO on revision A (ageing in the channel choice, revision field in ID). "
@@ -66,6 +67,11 @@ REVISION_TEXT = {
           "(eco/lp.patch), laid out again on all layers at 115 MHz (flow/lp). The top's pins stand "
           "where revision B's stand, and its port budgets are revision B's. ID reads 0x5044_4313, "
           "as revision B's.",
+    "compact": "B, as the low-power implementation lp in its compact outline: lp's RTL laid out again "
+               "on all layers at 115 MHz in an outline at least 20% smaller at each level (flow/compact). "
+               "Every pin stands on lp's edge in lp's order along it, at a place that moves with the "
+               "outline, so it is not pin-compatible with revision B or lp; its port budgets are "
+               "revision B's. ID reads 0x5044_4313, as revision B's.",
 }
 
 
@@ -517,6 +523,7 @@ def manifest(level, folder, spef_sources, sdc_check, run=""):
     database = f"{LAYOUT}/{level}/final.odb"
     title = (f"{level} hand-off, grade g140 (140 MHz), revision B" if REVISION == "g140"
              else f"{level} hand-off, revision B, low-power implementation lp" if REVISION == "lp"
+             else f"{level} hand-off, revision B, low-power implementation lp, compact outline" if REVISION == "compact"
              else f"{level} hand-off, revision {REVISION}")
     lines = [title, "=" * len(title), ""]
     lines.append(f"Commit {head}" + (f", with uncommitted changes in {', '.join(changed)}" if changed
@@ -571,7 +578,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     current = commands.add_parser("current", help="fail unless the databases come from this checkout")
     current.add_argument("levels", nargs="+")
-    parser.add_argument("--revision", choices=("A", "B", "g140", "lp"), default="A",
+    parser.add_argument("--revision", choices=("A", "B", "g140", "lp", "compact"), default="A",
                         help="revision A or B, g140 for the 140 MHz grade of revision B, or lp for its "
                              "low-power implementation")
     written = commands.add_parser("manifest", help="check a level's views and write its manifest")
