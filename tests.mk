@@ -7,6 +7,7 @@ CI_OUT := build/ci
 
 .PHONY: test-function-eco test-function-g140 test-gate-g140 test-early-g140-quad test-early-g140-top
 .PHONY: test-function-lp test-gate-lp test-early-lp-quad test-early-lp-top
+.PHONY: test-gate-compact test-floorplan-compact test-early-compact-quad test-early-compact-top
 .PHONY: test test-function-quad test-function-top test-gate test-equivalence test-floorplan test-floorplan-broken \
         test-spares-broken \
         test-early-quad test-early-top
@@ -18,7 +19,8 @@ CI_CHECKS := test-function-top test-function-quad test-gate test-equivalence tes
              partition-ports-eco partition-ports-eco-broken xcheck-eco-pdc_quad \
              xcheck-eco-pdc_top reset-tree-eco \
              test-gate-g140 test-early-g140-quad test-early-g140-top \
-             test-function-lp test-gate-lp xcheck-lp-broken test-early-lp-quad test-early-lp-top
+             test-function-lp xcheck-lp-broken \
+             test-gate-compact test-floorplan-compact test-early-compact-quad test-early-compact-top
 
 # Every check runs, and the closing line counts them
 test:
@@ -122,6 +124,27 @@ test-gate-lp: build/lp/pdc_quad/7_detail_place.odb flow/placement_gate.tcl | lp-
 
 test-early-lp-quad: build/lp/pdc_quad/6_spare_cells.odb
 	signoff run signoff/pdc_quad_lp.toml --early build/lp/pdc_quad/6_spare_cells.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad_lp
+
+# The compact derivative: its partition flow through placement with the gate and the floorplan
+# check at the compact outline, and the early sign-off of both compact levels; the top's reads the
+# compact partition's views written from its placed database. Since release 1.5 CI leaves lp's gate
+# and early sign-off (test-gate-lp, test-early-lp-quad, test-early-lp-top) to make signoff, to stay
+# near 20 minutes: lp's layout is frozen and signed off in full there, and the compact
+# derivative's early runs read the same RTL and constraints. Its routed sign-off is left to make
+# signoff.
+test-gate-compact: build/compact/pdc_quad/7_detail_place.odb flow/placement_gate.tcl | compact-run-folder
+	$(pdc_quad_COMPACT_ENV) $(call run_layout,$(COMPACT_RUN)/placement_gate.tcl,build/compact/pdc_quad/gate.log) \
+	    || { tail -20 build/compact/pdc_quad/gate.log; exit 1; }
+	grep '^GATE' build/compact/pdc_quad/gate.log
+
+test-floorplan-compact: floorplan-compact-pdc_quad
+
+test-early-compact-quad: build/compact/pdc_quad/6_spare_cells.odb
+	signoff run signoff/pdc_quad_compact.toml --early build/compact/pdc_quad/6_spare_cells.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_quad_compact
+
+test-early-compact-top: build/compact/pdc_top/1_synth.v
+	$(MAKE) --no-print-directory COMPACT_VIEW_STAGE=7_detail_place pdc_quad-compact-views
+	signoff run signoff/pdc_top_compact.toml --early build/compact/pdc_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_top_compact
 
 test-early-lp-top: build/lp/pdc_top/1_synth.v
 	$(MAKE) --no-print-directory LP_VIEW_STAGE=7_detail_place pdc_quad-lp-views
