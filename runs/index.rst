@@ -52,6 +52,8 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 26  fce2007 pdc_top  lp sign-off PASS   +0.605    0        +0.122      46       0     7,616,741
 27  9aae835 pdc_quad release 1.4, lp    +1.080    0        +0.132      2        0     1,385,303
 27  9aae835 pdc_top  release 1.4, lp    +0.605    0        +0.122      46       0     7,616,741
+28  c60368e pdc_quad compact sign-off   +1.240    0        +0.138      0        0     1,060,074
+28  c60368e pdc_top  compact sign-off   +0.214    0        +0.119      0        0     6,078,206
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -90,3 +92,4 @@ Records
    run25_release_1_3
    run26_lp_layout
    run27_release_1_4
+   run28_compact_layout

@@ -20,6 +20,28 @@ pdc_quad,setup_slack_ns,1.31678
 pdc_quad,synth_cells,14629
 pdc_quad,timed_endpoints,24300
 pdc_quad,wire_length_um,1.02097e+06
+pdc_quad_compact,bench_coded_samples_per_kcycle,3217
+pdc_quad_compact,bench_coder_lanes,3
+pdc_quad_compact,bench_credit_to_word_cycles,3
+pdc_quad_compact,bench_cycles,35434
+pdc_quad_compact,bench_link_words_per_kcycle,1000
+pdc_quad_compact,bench_power_from_ns,11374
+pdc_quad_compact,bench_power_to_ns,63550
+pdc_quad_compact,bench_slow_channel_link_wait_cycles,3510
+pdc_quad_compact,cell_area_um2,497300
+pdc_quad_compact,coded_samples_per_lane,1072.33
+pdc_quad_compact,core_area_um2,1.06007e+06
+pdc_quad_compact,die_area_um2,1.07272e+06
+pdc_quad_compact,excepted_endpoints,2948
+pdc_quad_compact,exceptions,12
+pdc_quad_compact,hold_slack_ns,0.137516
+pdc_quad_compact,max_delays_ns,48.695
+pdc_quad_compact,period_ns,8.695
+pdc_quad_compact,power_mw,5.79399
+pdc_quad_compact,setup_slack_ns,1.24015
+pdc_quad_compact,synth_cells,14976
+pdc_quad_compact,timed_endpoints,24392
+pdc_quad_compact,wire_length_um,1.05051e+06
 pdc_quad_eco,bench_coded_samples_per_kcycle,3217
 pdc_quad_eco,bench_coder_lanes,3
 pdc_quad_eco,bench_credit_to_word_cycles,3
@@ -106,6 +128,27 @@ pdc_top,setup_slack_ns,0.789803
 pdc_top,synth_cells,10041
 pdc_top,timed_endpoints,17052
 pdc_top,wire_length_um,1.19384e+06
+pdc_top_compact,bench_coded_samples_per_kcycle,3217
+pdc_top_compact,bench_coder_lanes,3
+pdc_top_compact,bench_credit_to_word_cycles,3
+pdc_top_compact,bench_cycles,35434
+pdc_top_compact,bench_link_words_per_kcycle,1000
+pdc_top_compact,bench_power_from_ns,11374
+pdc_top_compact,bench_power_to_ns,63550
+pdc_top_compact,bench_slow_channel_link_wait_cycles,3510
+pdc_top_compact,cell_area_um2,361949
+pdc_top_compact,core_area_um2,6.07821e+06
+pdc_top_compact,die_area_um2,6.15463e+06
+pdc_top_compact,excepted_endpoints,2884
+pdc_top_compact,exceptions,16
+pdc_top_compact,hold_slack_ns,0.119263
+pdc_top_compact,max_delays_ns,48.695
+pdc_top_compact,period_ns,8.695
+pdc_top_compact,power_mw,29.1568
+pdc_top_compact,setup_slack_ns,0.214368
+pdc_top_compact,synth_cells,10276
+pdc_top_compact,timed_endpoints,17078
+pdc_top_compact,wire_length_um,1.36746e+06
 pdc_top_eco,bench_coded_samples_per_kcycle,3217
 pdc_top_eco,bench_coder_lanes,3
 pdc_top_eco,bench_credit_to_word_cycles,3
