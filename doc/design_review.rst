@@ -337,3 +337,75 @@ L12  A gate drives more sinks than its cell   low      The tree builder buffers 
 Mutant 111 of ``pdc_quad_lp``'s draw (the placement tail's comparison term held at 0) survives
 the bench, since the tail is loaded again whenever it is read, so no port shows it; the enable
 proof's ``dropped_tail`` case fails on the same change.
+
+The compact derivative
+----------------------
+
+The compact derivative lays lp's RTL out again at 115 MHz in an outline at least 20% smaller at
+each level (plan, The compact derivative). The plan was read by one reviewer for faults in its
+budgets and geometry before the layout; C1 to C3 and the link arrival are that reading's, C5 to
+C9 were found while the outline was judged at global route (run 28), and C4 and C10 to C12 are
+cases that the derivative can break which the project's checks hold. The checks named are make
+targets (flow README, The compact derivative).
+
+==== ======================================== ======== ====================================== ======================================
+Case Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ======================================
+C1   An outline that is not a whole number    medium   The partition is whole rows (274 of    ``die_area_um2`` goals of both compact
+     of rows misses the goal: 1,058 um                 3.78 um, 1,035.72 um); the top's       configurations; the floorplan check's
+     rounds up to 280 rows (1.12021 mm2),              width counts the two 4 um core         outline figures (die height in whole
+     and with a 106 um band the top rounds             margins and its height is whole rows   rows against ``outline_rows``, die
+     to 6.185 mm2.                                     (383, 1,447.74 um, 6.155 mm2).         area) in ``floorplan-compact-*``
+C2   lp's spare grid (360 x 120 um, centred   medium   The compact top's grid is 240 x        ``floorplan-compact-pdc_top`` (spares
+     on the core, 10 um clear of macros) puts          120 um with a row on the band's        by clock, share, none behind a gate,
+     no row in the compact band: 3 spare               centre line: 27 points, 13 flops (9    and spare cells in the band);
+     flops at most, or none, and the stage             on ``core_clk``, 4 on ``pclk``), 144   ``floorplan-compact-broken`` fails a
+     stops.                                            cells in the band.                     top whose band spares are gone
+C3   The inherited floorplan check's windows  low      The compact check takes its windows    ``floorplan-compact-pdc_quad``;
+     (51% to 53.5% at the start, 45% to 65%            from the compact plan (66% to 71%,     ``floorplan-compact-broken`` fails
+     as placed) fail every compact landing             65% to 80%) in the compact settings;   lp's partition under the compact
+     (68.2% and 70.2%).                                the partition stays square.            windows and the compact one under lp's
+C4   Link arrival: the link budgets are set   low      The integration notes give the         ``clock-report-compact-pdc_top`` (mean
+     against the mean ``core_clk`` arrival,            compact's mean arrival beside lp's     over all ``core_clk`` registers); the
+     which a shorter tree moves, and the               (2.448 against 2.660 ns, slow corner,  hand-off's SDC names the register
+     chip's clock plan is set to it.                   flow's parasitics).                    that each corner's budgets count from
+C5   Cells in the top's channel rows between  high     The channels lose their rows and the   the run record's count of cells beside
+     the partitions: their wires climb the             margins get placement blockages from   the partitions (none in the compact
+     20 um channel to the band, and its mouth          the south strip to the partitions'     top, 43 in lp's), the global route
+     overflows (lp's last global route: 24             north edge.                            overflow of each run and the
+     of its 34 overflowing gcells).                                                           congestion picture of the last
+C6   Removing the channel and margin rows     medium   Only the channels lose their rows;     the power grid stage's connectivity
+     cuts the south strip's rails off the              the margins keep theirs, which join    check (it stops on a cut-off part);
+     rest of the grid, and rails left in a             the strip's rails to the band's, under sign-off's ``grid``
+     channel that no strap crosses are cut             placement blockages.
+     off.
+C7   A band of 108 to 143 um (279 to 275-row  high     274-row partitions and a 154 um band,  the top's global route overflow by run
+     partitions) overflows at the top's                a placement density of 0.48, the VC    (run 28, none at the last), sign-off's
+     global route, horizontally under the              SRAMs' keep-out at 20 um and the       ``routing`` and ``drc``
+     VC SRAMs' pin edges and on the                    top's TopMetal1 strap pitch at 302.4
+     TopMetal1 strap columns.                          um; the detailed router is started
+                                                       only after a global route without
+                                                       overflow.
+C8   A 15 um south strip (the architecture's  low      The strip stays 30 um, as in lp.       the power grid stage's channel repair
+     figure) leaves the strip's rails no               Noted in the run record.               stops with PDN-0179 at 15, 18, 20 and
+     room for the grid's channel repair.                                                      22 um
+C9   Stale congestion reports: the global     low      The compact flow removes a stage's     the congestion picture of each level
+     route writes a report only where a                congestion reports before it runs.     (``doc/congestion_*_compact.png``)
+     gcell is over capacity, so an earlier
+     run's report would be read as this
+     one's.
+C10  Pins moved with the outline to another   medium   Each group of pins is mapped in order  ``pins-compact``: both levels against
+     edge or out of lp's order would break             along its own edge and pushed apart    lp's LEFs; copies of the top's LEF
+     the chip's route plan beyond the new              to two tracks.                         with ``link_valid`` on the north edge
+     positions.                                                                               and with two north pins swapped fail
+C11  The denser partition (68% at the start)  medium   lp's settings; the tree and hold       sign-off's ``slack``, ``clocks`` and
+     lengthens wires round the rings and               repair as in lp.                       ``electrical`` of ``pdc_quad_compact``;
+     moves hold and the trees.                                                                ``clock-report-compact-pdc_quad``
+C12  A netlist other than lp's RTL in the     medium   Synthesis runs lp's settings on lp's   ``equivalence-compact`` at both
+     smaller outline (synthesis set for area,          RTL.                                   levels; ``figures-compact`` (the
+     or a stale copy).                                                                        twelve runs' FIGURE lines against
+                                                                                              revision B's)
+==== ======================================== ======== ====================================== ======================================
+
+The reviewer did not check congestion cut by cut, tree and hold results of a real layout, or the
+power of a netlist synthesized for area; synthesis was not set for area here.

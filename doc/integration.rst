@@ -548,6 +548,51 @@ branches of ``core_clk``, ``adc_clk`` and ``pclk``, never behind a gate, as in t
 metal fix in lp can add a register in any clock domain (``core_clk`` 10 and ``adc_clk`` 4 in each
 partition, ``core_clk`` 7 and ``pclk`` 3 at the top).
 
+The compact derivative
+----------------------
+
+The compact derivative is lp in a smaller outline: lp's RTL, and so revision B's function,
+ports, registers, ``ID`` (0x5044_4313) and every cycle at the ports, laid out again on all layers
+at 115 MHz in an outline at least 20% smaller at each level (``make handoff GRADE=compact`` writes
+its views to ``build/handoff_compact``, with a manifest that names "revision B, low-power
+implementation lp, compact outline"). Its port budgets and constraints are revision A's files,
+unchanged, so every budget above holds for it as written, in both modes; like the grade and lp it
+cannot be told from revision B by ``ID``.
+
+Outline. The partition is a square of 1,035.72 um (274 rows of 3.78 um, 1.0727 mm2, lp's 1.3998
+mm2). The top is 4,251.20 x 1,447.74 um (6.1546 mm2, lp's 7.7033 mm2): the four partitions in a
+row along the south edge, 30 um above it, with 20 um channels and margins; a VC SRAM in R0
+centred above each partition and flush with the north edge; a band of 153.3 um between them. The
+layers, the closed layers over the block and the supply pins' layer (TopMetal2) are lp's.
+
+Pins. The compact derivative is not pin-compatible with revision B or lp. Every pin stands on
+the edge that revision B and lp give it, in the same order along that edge, with the same name,
+direction and layer, but its place moved with the outline: each quadrant's ADC pins shift with
+their partition, the 128 host-side pins on the north edge lie in the middle gap of the SRAM row
+(x = 1,958.40 to 2,284.32 um), and the 44 link pins on the east edge in the band (y = 1,091.58
+to 1,198.26 um). A chip that takes it routes its link, ADC, APB, clock, reset and test nets to
+the new places. The pin tables of both levels are in Rosebud-PDC compact derivative: pin tables;
+``make pins-compact`` checks them against lp's abstracts (name, direction, layer, edge and order).
+
+Supply. ``VDD`` and ``VSS`` are horizontal TopMetal2 straps from the west to the east die edge
+at lp's pitch and offset (75.6 um a net, 30.0 um from the core's south edge), with the two
+straps over the south strip at y = 14.0 and 22.0 um; the chip joins them at x = 0 and
+x = 4,251.20 um. The top's TopMetal1 straps stand at 302.4 um a net (lp's 75.6 um), which gives
+the band's signals room; they are inside the block and the chip does not see them.
+
+Link arrival. The link budgets count from the register nearest the mean ``core_clk`` arrival,
+and the link layer is assumed to be clocked at that arrival (Link, above). The compact's trees
+are shorter: at the slow corner on the flow's parasitics the mean ``core_clk`` arrival over all
+the block's registers is 2.448 ns, against lp's 2.660 ns, and the top's own tree inserts 2.34 to
+2.69 ns (lp 2.60 to 3.03 ns). The chip's clock plan for the link layer takes the compact's
+arrival; the delivered SDC of each corner names the register that the budgets count from.
+
+Power over the whole workload run (35,434 core cycles, typical corner, sign-off's per-instance
+report, run 28), beside lp's: the partition 5.794 mW (lp 6.021, -3.8%), the top with its four
+partitions 29.157 mW (lp 30.186, -3.4%), of which the top's own cells 5.981 mW (lp 6.103). The
+shorter wires and trees take the difference. The top's grid drops 0.26% at worst (lp 0.07%),
+with its TopMetal1 straps at four times lp's pitch; the limit is 1.5% a level.
+
 Open items
 ----------
 

@@ -513,3 +513,106 @@ paths into the gates' enables by an XOR and an OR tree; they start at registers 
 gate's latch. After routing the
 partition's worst path is revision B's SRAM read (+1.080 ns), and the top's ends at a VC buffer
 gate's enable (+0.605 ns at sign-off, run 26).
+
+The compact derivative
+----------------------
+
+The compact derivative is lp laid out again on all layers at 115 MHz in an outline at least 20%
+smaller at each level, for a chip with less room for the block (flow README, The compact
+derivative). Its RTL, constraints and netlists are lp's: synthesis runs lp's settings on lp's
+RTL, and the equivalence job proves the netlist equal to that RTL. Levels, modes, clocks,
+budgets, pin sides and their order, the macro set and the partition row are lp's; the outline,
+macro places, pin places, grid, trees and routing are new. This section was written while the
+first compact layouts were judged (run 28), not before them; its figures are those of the
+outline that was signed off, and the attempts before it are in the run record.
+
+Goals. ``die_area_um2`` at most 1,120,000 um2 for the partition and 6,160,000 um2 for the top
+(20% below lp's 1,399,820 and 7,703,300 um2), power within 3% of lp's (6.20 and 31.1 mW), and
+every other target of the specification at 115 MHz. The area goal takes the place of the 52%
+starting utilization for this derivative only.
+
+Partition outline. Outlines are whole rows of 3.78 um; lp's side is 313 rows (1,183.14 um).
+279 rows (1,054.62 um, 1.1122 mm2) is the largest square under the goal, and 280 rows
+(1.1202 mm2) is over it. The partition is 274 rows, 1,035.72 um a side, 1,072,716 um2 (23.4%
+below lp), because the top's band needs the height that five fewer rows free (Top outline). The
+core starts 5 sites (2.40 um) from the west edge and one row from the south and north edges, and
+ends at the last whole site 2 um inside the east edge: 2,148 sites (1,031.04 um) by 272 rows
+(1,028.16 um). The netlist that enters placement (scan flops counted as scan flops) holds
+430,143 um2 of cells and two SRAMs of 301,300 um2: 68.2% of the die with the SRAMs, 55.8% of the
+die without them, and 58.6% of the rows beside the SRAMs and their halos. As placed, before the
+tree, the cells and SRAMs fill 70.2% of the die (lp: 52.3% at the start, 53.9% as placed). The
+compact floorplan check holds the starting utilization to 66% to 71% and the placed one to 65% to
+80%, windows about these figures that leave room for a synthesis that moves the cell area by a
+few percent (design review, case C3).
+
+Partition floorplan. lp's: ``u_ring0`` in the north-west corner in R0 and ``u_ring1`` in the
+south-west corner in MX, flush with the core's west edge, pins facing the band between them,
+halos of 10 um east and 15 um towards the band. Each SRAM is 685.5 x 219.77 um, so the band
+between the rings is 1,031 um wide and 558.6 um high (y = 238.55 to 797.17 um), and the east
+column beside the rings 335.5 um wide (x = 697.9 to 1,033.4 um); lp's column was 483 um. Each
+ring's 32 ``DOUT`` capture flops (about 2,000 um2 as scan flops) and its inputs' hold cells
+(10,540 um2 of hold buffers in the whole partition at the end) sit along its 685.5 um pin edge:
+a strip of five rows (18.9 um) there holds 12,950 um2, enough for both. The ADC pins keep lp's
+places, 698.40 to 754.08 um along the south edge, beside the capture logic; the north pins start
+at lp's 698.40 um and end as far from the east edge as lp's last did (1,044.00 um).
+
+Top outline. Four partitions, three 20 um channels and two 20 um margins are 4,242.88 um wide,
+8,840 sites (4,243.20 um), and the two 4 um core margins make 4,251.20 um. The height is the
+30 um south strip, a partition, the band and a VC SRAM (219.77 um) with the two core margins, in
+whole rows. At 6,160,000 um2 the top is at most 1,449.01 um, 383 rows (1,447.74 um), which leaves
+a band of 154.2 um: the top is 4,251.20 x 1,447.74 um, 6,154,632 um2 (20.1% below lp). With
+279-row partitions the same goal leaves at most 1,421.28 um and a band of about 109 um, 128 um
+with 277 rows and 143 um with 275 rows; the top's global route overflowed in the band at each
+of these (run 28), and the band of 154 um is the first that routed without overflow, with the
+placement density and keep-outs below. The top's own cells take 30% of the rows free for them
+as global placement starts (placement's own count; 0.36 mm2 at the end).
+
+Top floorplan. Each VC SRAM in R0 above its own partition, centred on it and flush with the core's
+north edge (x = 194.88, 1,250.88, 2,306.40 and 3,362.40 um, y = 1,219.05 um), pins facing south;
+a 20 um keep-out round each (lp: 10 um), since the band's last overflowing gcells lay under the
+SRAMs' pin edges, where their hold and capture cells crowded the pins' wires. The gaps between the
+SRAMs are 370.5 um wide (330.5 um between keep-outs). The band between the partitions' north edge
+(1,065.72 um) and the SRAMs' south edge is 153.3 um high, 129.3 um free between the partitions'
+4 um halo and the SRAMs' keep-out. The channels between the partitions lose their rows and the
+margins beside the row of partitions get placement blockages from the south strip up to the
+partitions' north edge: in lp, 43 cells stood in those rows, and the wires of those in the
+channel between partitions 1 and 2 climbed its 20 um to the band, where they made 24 of the 34
+overflowing gcells of lp's last global route. Global placement aims at a density of 0.48 (lp's
+0.60), since the free rows are only 30% full, and the SRAM gaps stood half empty while the band
+under the SRAMs' pin edges overflowed. It is also asked to be routability driven; its log
+does not show what that changed.
+
+Pins. Every signal pin stays on lp's edge and in lp's order along it, and moves with the
+outline: along each edge a group is mapped linearly from its span in lp onto its span in the
+compact outline, put on the pin layer's tracks and pushed apart to at least two tracks
+(``flow/compact/floorplan.tcl``). Each quadrant's ADC pins shift with its partition, so that
+they stay under its ADC pins; the 128 host-side pins go to the middle gap of the SRAM row
+(1,958.40 to 2,284.32 um, from lp's 2,168.16 to 2,664.48 um); the 44 link pins go to the same
+share of the band's height on the east edge (1,091.58 to 1,198.26 um). A check compares each
+level's LEF with lp's (name, direction, layer, edge and order).
+
+Link port region. The 45 registers on the link's port paths stand in a region at the east end of
+the band at a density of 0.5 over the band's free height: 44.64 x 129.33 um at x = 4,202.40 um,
+so every one lies within 46 um of the east edge (the check allows 100 um).
+
+Spare cells. The partition keeps lp's grid (180 x 180 um, spare flops on ``core_clk`` and
+``adc_clk`` in turn, none behind a gate): 145 gates and flops, 9 of them flops (6 and 3),
+0.82% of its cells. At the top lp's 360 x 120 um grid, centred on the core, would put no row in
+the band (design review, case C2). The compact top's grid is 240 x 120 um with a row on the
+band's centre line (y = 1,142.38 um): 27 points, 229 gates and flops, 13 of them flops (9 on
+``core_clk``, 4 on ``pclk``), 1.66% of the top's cells as placed; 144 of them, 8 flops, lie in
+the band.
+
+Grid. The partition keeps lp's grid (TopMetal1 straps at 75.6 um, Metal5 over the SRAMs). The
+top's TopMetal2 straps keep lp's pitch (75.6 um per net); its TopMetal1 straps go from 75.6 to
+302.4 um per net (151.2 um between ``VDD`` and ``VSS``), since each strap's via stack to the rails
+takes Metal2 to Metal5 tracks and the band's overflowing gcells lay on the strap columns. lp's
+drops were 0.04% and 0.07% of the 1.5% a level; four times fewer straps in the band cannot bring
+the top near its limit.
+
+Trees and timing. The trees are lp's settings on shorter wires: at the slow corner on the flow's
+parasitics the top's ``core_clk`` tree inserts 2.34 to 2.69 ns (lp 2.60 to 3.03) and the mean
+arrival over all ``core_clk`` registers falls from 2.660 to 2.448 ns. The link budgets are set
+against that mean arrival, so the chip's clock plan sees the compact's (integration notes).
+Synthesis keeps lp's settings: its area recovery was not needed for the outline, since the cells
+fill the compact partition's free rows to 59% at the start.

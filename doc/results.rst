@@ -158,6 +158,58 @@ behind a gate. The top's worst setup path ends at a VC buffer gate's enable (des
 Pictures of lp's routed levels: ``layout_quad_lp.png`` and ``layout_top_lp.png`` in this folder
 (``make lp-pictures``).
 
+The compact derivative
+----------------------
+
+The compact derivative (runs 28 and 29): lp's RTL laid out again on all layers at 115 MHz in an
+outline 23.4% smaller at the partition and 20.1% smaller at the top. Sign-off figures are the
+worst over its corners and modes; the clock and flat figures are the project's own reports on
+sign-off's extraction, SRAM clock pins included. lp's figures (run 26) are beside them.
+
+====================================== ================== ===================== =====================
+Figure                                 Limit              ``pdc_quad_compact``  ``pdc_top_compact``
+====================================== ================== ===================== =====================
+Die (um)                               square partition   1035.72 (lp 1183.14)  4251.20 x 1447.74
+                                                                                (lp 4840.64 x 1591.38)
+Die area (mm2)                         1.12 / 6.16        1.0727 (lp 1.3998)    6.1546 (lp 7.7033)
+Starting / final utilization           66% to 71% at the  68.2% / 74.4% (lp     --
+                                       start (plan)       52.3% / 57.6%)
+Power in the workload (mW)             6.20 / 31.1        5.794 (lp 6.021)      29.157 (lp 30.186)
+Setup slack, slow corner, func (ns)    0 or better        +1.240 (lp +1.080)    +0.214 (lp +0.605)
+Setup slack, shift (ns)                0 or better        +16.851               +15.412
+Hold slack, fast / slow, func (ns)     0 or better        +0.138 / +0.363       +0.140 / +0.360
+Hold slack, fast / slow, shift (ns)    0 or better        +0.138 / +0.363       +0.119 / +0.193
+core_clk tree spread, SRAM pins in     0.6 ns             0.326                 0.346 (top tree)
+core_clk tree means across partitions  0.8 ns             --                    0.207
+scan_clk spread over all registers     0.6 ns             0.349                 0.518 (flat)
+Insertion (core_clk / adc_clk)         5.1 / 4.6 ns       1.73 / 1.42           2.69 / 1.50
+Mean core_clk arrival, flat, slow (ns) --                 --                    2.448 (lp 2.660), flow
+Flat setup / hold, func (ns)           0 or better        --                    +0.378 / +0.138
+Flat hold, shift, fast (ns)            0 or better        --                    +0.079
+IR drop                                1.5% each          0.03%                 0.26%
+DRC, LVS, antennas                     clean              clean                 clean
+Global route overflow, last            none               0 gcell edges         0 gcell edges
+Spare gates and flops (flops)          --                 145 (9)               229 (13), 144 in the
+                                                                                band
+Mutants caught (all / control)         85%, 70%           93% / 85%             93% / 90%
+Equivalence with lp's RTL              equal              equivalent            equivalent
+Pins against lp (edge and order)       same               89 of 89              304 of 304
+Coded samples per lane, 1000 cycles    950                1,072 (3,217 / 3)     --
+Link words per 1000 cycles             980                1,000                 --
+Credit to first word                   6 cycles           3 cycles              --
+Slow channel to the link               6,000 cycles       3,510 cycles          3,510 cycles
+====================================== ================== ===================== =====================
+
+The worst setup path of the partition is lp's and revision B's: ring 0's read data into its
+output register, bound by the SRAM's access time. The top's is ``link_ready`` into the link data
+registers (7 cells after a 0.62 ns hold delay cell on the input), against the link budget of
+5.65 ns after the mean ``core_clk`` arrival; lp's ended at a VC buffer gate's enable. Cell area
+by kind, lp's beside the compact's, is in run 28 (``make area-report-compact``): the standard
+cells shrink by 1.5% and 0.8%, mostly hold buffers, and the fillers by 58% and 36%.
+Pictures: ``layout_quad_compact.png``, ``layout_top_compact.png`` and the congestion pictures
+``congestion_pdc_quad_compact.png`` and ``congestion_pdc_top_compact.png`` in this folder
+(``make compact-pictures``).
+
 Throughput
 ----------
 
