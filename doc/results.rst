@@ -161,7 +161,7 @@ Pictures of lp's routed levels: ``layout_quad_lp.png`` and ``layout_top_lp.png``
 The compact derivative
 ----------------------
 
-The compact derivative (runs 28 and 29): lp's RTL laid out again on all layers at 115 MHz in an
+The compact derivative (run 28): lp's RTL laid out again on all layers at 115 MHz in an
 outline 23.4% smaller at the partition and 20.1% smaller at the top. Sign-off figures are the
 worst over its corners and modes; the clock and flat figures are the project's own reports on
 sign-off's extraction, SRAM clock pins included. lp's figures (run 26) are beside them.

@@ -54,6 +54,7 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 27  9aae835 pdc_top  release 1.4, lp    +0.605    0        +0.122      46       0     7,616,741
 28  c60368e pdc_quad compact sign-off   +1.240    0        +0.138      0        0     1,060,074
 28  c60368e pdc_top  compact sign-off   +0.214    0        +0.119      0        0     6,078,206
+29  ddb704c pdc_quad release 1.5, part  +1.240    0        +0.138      0        0     1,060,074
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -93,3 +94,4 @@ Records
    run26_lp_layout
    run27_release_1_4
    run28_compact_layout
+   run29_release_1_5
