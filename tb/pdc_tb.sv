@@ -2109,9 +2109,84 @@ module pdc_tb;
         report_restarts($sformatf("%0d", RESTART_BOUND));
     endtask
 
+    // A block completed at the last adc_clk edge before its clock stops reaches the link while
+    // the clock stands, and a fresh start afterwards loses nothing. Quadrant q sends the eight
+    // words of block 0 of channel c at edges n+1 to n+8, with no other ADC traffic, FRAME_TIMEOUT
+    // at 0 and a credit for every frame. The clock stops right after edge n+8, or after one more
+    // rising edge with adc_valid at 0 (idle_edge), high at once or low after its falling edge. It
+    // stands for 800 core cycles, the quadrant is then cleared, the clock runs again and the
+    // quadrant is set.
+    localparam int HELD_STAND = 800;
+
+    task automatic held_block(input int q, input int c, input bit idle_edge, input bit level);
+        int target;
+        longint rx_before;
+        longint stop_cycle;
+        longint arrival;
+        realtime stop_time;
+        target = log_time[q].size() + 8;
+        rx_before = packets_rx[q];
+        adc_fixed_channel[q] = c;
+        set_adc(q, ADC_NOISE, ORDER_FIXED, 100);
+        adc_burst[q] = 8;
+        while (log_time[q].size() < target) begin
+            @(posedge adc_clk[q]);
+            #1ns;
+        end
+        if (idle_edge) begin
+            @(posedge adc_clk[q]);
+            #1ns;
+        end
+        adc_hold_level[q] = level;
+        adc_hold[q] = 1'b1;
+        while (!adc_stopped[q])
+            @(posedge core_clk);
+        stop_time = $realtime;
+        stop_cycle = core_cycles;
+        if (log_time[q].size() != target)
+            fail($sformatf("quadrant %0d took %0d words in the held-block burst, expected 8", q,
+                           log_time[q].size() - target + 8));
+        arrival = -1;
+        for (int i = 0; i < HELD_STAND; i++) begin
+            @(posedge core_clk);
+            if (arrival < 0 && packets_rx[q] > rx_before)
+                arrival = core_cycles - stop_cycle;
+        end
+        if (!adc_stopped[q] || log_time[q].size() != target)
+            fail($sformatf("adc_clk%0d ran during the held-block stand", q));
+        $display("MEASURE held_block quad=%0d channel=%0d idle_edges=%0d stopped=%0s cycles=%0d", q, c,
+                 idle_edge, level ? "high" : "low", arrival);
+        if (arrival < 0)
+            fail($sformatf("quadrant %0d: block 0 of channel %0d, complete at the last adc_clk edge%s before the clock stopped %s at %0t, did not reach the link in %0d core cycles",
+                           q, c, idle_edge ? " but one" : "", level ? "high" : "low", stop_time, HELD_STAND));
+        // The fresh start of the interface specification, Quadrant enable
+        quad_enable_write(reg_quad_enable & ~(4'b1 << q));
+        wait_cycles(20);
+        adc_hold[q] = 1'b0;
+        while (adc_stopped[q])
+            @(posedge core_clk);
+        wait_cycles(8);
+        quad_enable_write(4'hF);
+        if (packets_rx[q] != rx_before + 1)
+            fail($sformatf("quadrant %0d: %0d packets of the held block arrived, expected 1", q, packets_rx[q] - rx_before));
+        set_adc(q, ADC_NOISE, ORDER_ROUND_ROBIN, 100);
+        wait_restart_frame(q, 3000);
+        set_adc(q, ADC_IDLE, ORDER_ROUND_ROBIN, 100);
+    endtask
+
     task automatic test_disable();
         bit seen;
         bit [31:0] status;
+
+        // Held blocks first, from the chip reset with no other ADC traffic: each quadrant stops
+        // its clock in one of the four ways
+        reg_write(REG_FRAME_TIMEOUT, 0);
+        link_normal();
+        credits_all(4);
+        wait_cycles(100);
+        for (int q = 0; q < QUADS; q++)
+            held_block(q, (2 * q + 3) % CHANNELS, q >= 2, q % 2 == 0);
+        wait_cycles(200);
 
         reg_write(REG_FRAME_TIMEOUT, 128);
         adc_all(ADC_NOISE, ORDER_ROUND_ROBIN, 100);

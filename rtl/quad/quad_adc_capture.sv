@@ -1,9 +1,10 @@
 // ADC word capture, block admission and ring writes.
-// The ADC bus goes into port registers at the pins. In the next cycle we look up
-// the channel's word counter, block number and write pointer, decide at a
-// block's first word whether the ring has a free slot for it, and write the word
-// into the ring, or drop it with the rest of its block. The write pointer is
-// published to the core only once the block's eighth word is in the ring.
+// At the adc_clk edge that takes a word from the pins, the channel's word counter, block number
+// and write pointer, looked up by the channel at the pins, decide at a block's first word whether
+// the ring has a free slot for it, and the ring's port A takes the word at the same edge, or the
+// word is dropped with the rest of its block. At the edge that takes a block's eighth word the
+// channel's write pointer and its Gray copy for the core advance, so no word taken waits for a
+// later adc_clk edge to reach the ring or the core.
 module quad_adc_capture import pdc_pkg::*; (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -18,11 +19,6 @@ module quad_adc_capture import pdc_pkg::*; (
     output logic [8:0]               ring_address,
     output logic [31:0]              ring_data
 );
-
-    logic                         port_valid;
-    logic [2:0]                   port_channel;
-    logic [SAMPLE_BITS-1:0]       port_sample0;
-    logic [SAMPLE_BITS-1:0]       port_sample1;
 
     logic [2:0]                   word_count [CHANNELS];
     logic [BLOCK_NUMBER_BITS-1:0] block_number [CHANNELS];
@@ -44,30 +40,15 @@ module quad_adc_capture import pdc_pkg::*; (
     logic [2:0]                   next_word;
     logic [BLOCK_NUMBER_BITS-1:0] next_block;
     logic [4:0]                   next_pointer;
+    logic [4:0]                   next_gray;
     logic [CHANNELS-1:0]          channel_hit;
-    logic                         write_clk;
 
-    // Port registers
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            port_valid <= 1'b0;
-        end else begin
-            port_valid <= adc_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        port_channel <= adc_channel;
-        port_sample0 <= adc_sample0;
-        port_sample1 <= adc_sample1;
-    end
-
-    // Channel lookup
-    assign current_word = word_count[port_channel];
-    assign current_block = block_number[port_channel];
-    assign current_admitted = admitted[port_channel];
-    assign current_pointer = write_pointer[port_channel];
-    assign current_free = free_gray[port_channel];
+    // Channel lookup, by the channel at the pins
+    assign current_word = word_count[adc_channel];
+    assign current_block = block_number[adc_channel];
+    assign current_admitted = admitted[adc_channel];
+    assign current_pointer = write_pointer[adc_channel];
+    assign current_free = free_gray[adc_channel];
 
     // Admission
     // The ring is full when the write pointer is exactly one wrap ahead of the
@@ -76,12 +57,13 @@ module quad_adc_capture import pdc_pkg::*; (
     assign last_word = current_word == 3'(BLOCK_WORDS - 1);
     assign ring_full = (current_pointer ^ (current_pointer >> 1)) == {~current_free[4:3], current_free[2:0]};
     assign admit = first_word ? !ring_full : current_admitted;
-    assign store = port_valid && admit;
+    assign store = adc_valid && admit;
 
     // Next channel state
     assign next_word = current_word + 3'd1;
     assign next_block = last_word ? current_block + 1'b1 : current_block;
     assign next_pointer = (store && last_word) ? current_pointer + 5'd1 : current_pointer;
+    assign next_gray = next_pointer ^ (next_pointer >> 1);
 
     // Channel state banks
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -91,7 +73,7 @@ module quad_adc_capture import pdc_pkg::*; (
         logic                         block_admitted;
         logic [4:0]                   pointer;
 
-        assign channel_hit[c] = port_valid && (port_channel == 3'(c));
+        assign channel_hit[c] = adc_valid && (adc_channel == 3'(c));
 
         pdc_clock_gate u_gate (
             .clk         (clk),
@@ -121,19 +103,23 @@ module quad_adc_capture import pdc_pkg::*; (
     end
 
     // Pointer publication
-    // The Gray copy follows the pointer one edge later, which is the edge at
-    // which the ring takes the block's eighth word.
+    // The Gray copy of a channel's write pointer loads at the edge that loads the pointer, which
+    // is the edge at which the ring takes the block's eighth word.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_gray <= '0;
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
-                write_gray[c] <= write_pointer[c] ^ (write_pointer[c] >> 1);
+                if (channel_hit[c]) begin
+                    write_gray[c] <= next_gray;
+                end
             end
         end
     end
 
-    // Ring write registers
+    // Ring writes
+    // Port A of the ring registers its inputs at adc_clk, so the word, its address and its write
+    // strobe go from the pins to the macro in the cycle that the word arrives.
     always_comb begin
         case (current_word)
             3'd0:    nibble = current_block[3:0];
@@ -143,25 +129,9 @@ module quad_adc_capture import pdc_pkg::*; (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_write <= '0;
-        end else begin
-            ring_write[0] <= store && !port_channel[2];
-            ring_write[1] <= store && port_channel[2];
-        end
-    end
-
-    pdc_clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (store),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-        ring_address <= {port_channel[1:0], current_pointer[3:0], current_word};
-        ring_data <= {nibble, port_sample1, port_sample0};
-    end
+    assign ring_write[0] = store && !adc_channel[2];
+    assign ring_write[1] = store && adc_channel[2];
+    assign ring_address = {adc_channel[1:0], current_pointer[3:0], current_word};
+    assign ring_data = {nibble, adc_sample1, adc_sample0};
 
 endmodule
