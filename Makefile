@@ -39,6 +39,8 @@ summary: place
 SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco,signoff-pdc_quad_g140,signoff-pdc_quad_lp,signoff-pdc_quad_compact \
                  signoff-pdc_top,signoff-pdc_top_eco,signoff-pdc_top_g140,signoff-pdc_top_lp,signoff-pdc_top_compact
 SIGNOFF_RUN_JOBS ?= 3
+# Options of every sign-off run, such as --record for a run whose figures are to be kept
+SIGNOFF_RUN_OPTIONS ?=
 SIGNOFF_CHECKS := scan-shift-pdc_quad scan-shift-pdc_top \
                   xcheck-pdc_quad xcheck-pdc_top reset-tree partition-ports flat-timing-slow flat-timing-fast \
                   clock-report-pdc_quad clock-report-pdc_top signoff-checks-extracted
@@ -90,31 +92,31 @@ signoff: gds eco g140 lp compact
 	test $$failed -eq 0
 
 signoff-pdc_quad:
-	signoff run signoff/pdc_quad.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_quad.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_top:
-	signoff run signoff/pdc_top.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_quad_eco:
-	signoff run signoff/pdc_quad_eco.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_quad_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_top_eco:
-	signoff run signoff/pdc_top_eco.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_top_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_quad_g140:
-	signoff run signoff/pdc_quad_g140.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_quad_g140.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_top_g140:
-	signoff run signoff/pdc_top_g140.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_top_g140.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_quad_lp:
-	signoff run signoff/pdc_quad_lp.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_quad_lp.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_top_lp:
-	signoff run signoff/pdc_top_lp.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_top_lp.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_quad_compact:
-	signoff run signoff/pdc_quad_compact.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_quad_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff-pdc_top_compact:
-	signoff run signoff/pdc_top_compact.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pdc_top_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_OPTIONS)

@@ -1,4 +1,4 @@
-# Revision B: the patched copy of the RTL and testbench that the metal-only ECO implements
+# Revision B: the patched copy of the RTL and testbench, and its layout
 
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v))
@@ -49,56 +49,79 @@ $(eval $(call eco_synthesis_rules,pdc_top,TOP))
 .PHONY: eco-synth
 eco-synth: build/eco/pdc_quad/1_synth.v build/eco/pdc_top/1_synth.v
 
-# The ECO of level $(1) on its revision A database: the patch's connections, the routing of the
-# touched nets with every other net held, and the final database
-ECO_FLOW := flow/metal_eco.settings.tcl
-ECO_QUAD_VIEWS := $(subst build/pdc_quad/,build/eco/pdc_quad/,$(QUAD_VIEWS))
+# Revision B laid out again on all layers from its RTL, with revision A's stage scripts and
+# settings, in build/eco. The scripts run from a folder of their own (build/eco/flow): a copy of
+# flow/ in which the top's settings read revision B's partition views, refreshed by content
+# before every stage. The metal-only ECO scripts in eco/ and flow/metal_eco* are not built here:
+# they run on the layouts of the commit that the README names.
+ECO := build/eco
+ECO_RUN := $(ECO)/flow
+ECO_QUAD_VIEWS := $(subst build/pdc_quad/,$(ECO)/pdc_quad/,$(QUAD_VIEWS))
 pdc_quad_ECO_VIEWS :=
 pdc_top_ECO_VIEWS := $(ECO_QUAD_VIEWS)
 pdc_quad_ECO_GDS :=
-pdc_top_ECO_GDS := build/eco/pdc_quad/final.gds
+pdc_top_ECO_GDS := $(ECO)/pdc_quad/final.gds
 
-define metal_eco_rules
-$(1)_ECO_ENV := LEVEL=$(1) RESULTS=build/eco/$(1) SDC=constraints/$(1).func.sdc
+.PHONY: eco-run-folder
+eco-run-folder:
+	@mkdir -p $(ECO_RUN) $(ECO)/tools/hooks
+	@for file in $(filter-out flow/pdc_top.settings.tcl,$(wildcard flow/*.tcl)); do \
+	    cmp -s $$file $(ECO_RUN)/$$(basename $$file) || cp $$file $(ECO_RUN)/; \
+	done
+	@sed 's#build/pdc_quad/views/#$(ECO)/pdc_quad/views/#g' flow/pdc_top.settings.tcl > $(ECO_RUN)/pdc_top.settings.tcl.new
+	@if cmp -s $(ECO_RUN)/pdc_top.settings.tcl.new $(ECO_RUN)/pdc_top.settings.tcl; then \
+	    rm $(ECO_RUN)/pdc_top.settings.tcl.new; else mv $(ECO_RUN)/pdc_top.settings.tcl.new $(ECO_RUN)/pdc_top.settings.tcl; fi
+	@for file in tools/hooks/*; do \
+	    cmp -s $$file $(ECO)/tools/hooks/$$(basename $$file) || cp $$file $(ECO)/tools/hooks/; \
+	done
 
-build/eco/$(1)/stamps/1_connect.sum: build/$(1)/final.odb eco/$(1).eco.tcl flow/metal_eco.tcl $$(ECO_FLOW) \
-        $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
+define eco_level_rules
+$(1)_ECO_ENV := LEVEL=$(1) RESULTS=$(ECO)/$(1) SDC=constraints/$(1).func.sdc
+
+$(ECO)/$(1)/stamps/2_floorplan.sum: $(ECO)/$(1)/1_synth.v flow/$(1).floorplan.tcl $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
 	$$(write_stamp)
 
-build/eco/$(1)/1_connect.odb: build/eco/$(1)/stamps/1_connect.sum
-	$$($(1)_ECO_ENV) ECO_START=build/$(1)/final.odb ECO_PATCH=eco/$(1).eco.tcl \
-	    $$(call run_layout,flow/metal_eco.tcl,build/eco/$(1)/1_connect.log) || { tail -5 build/eco/$(1)/1_connect.log; exit 1; }
+$(ECO)/$(1)/2_floorplan.odb: $(ECO)/$(1)/stamps/2_floorplan.sum | eco-run-folder
+	$$($(1)_ECO_ENV) NETLIST=$(ECO)/$(1)/1_synth.v $$(call run_layout,$(ECO_RUN)/$(1).floorplan.tcl,$(ECO)/$(1)/2_floorplan.log) \
+	    || { tail -5 $(ECO)/$(1)/2_floorplan.log; exit 1; }
 
-build/eco/$(1)/stamps/2_route.sum: build/eco/$(1)/1_connect.odb flow/metal_eco_route.tcl flow/metal_eco_splice.py \
-        $$(ECO_FLOW) $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
-	$$(write_stamp)
-
-build/eco/$(1)/2_route.def: build/eco/$(1)/stamps/2_route.sum
-	$$($(1)_ECO_ENV) ECO_DEF=build/eco/$(1)/1_connect.def ECO_NETS=build/eco/$(1)/reports/eco_nets.txt \
-	    ECO_ROUTED_DEF=build/eco/$(1)/2_route_scratch.def \
-	    $$(call run_layout,flow/metal_eco_route.tcl,build/eco/$(1)/2_route.log) || { tail -5 build/eco/$(1)/2_route.log; exit 1; }
-	python3 flow/metal_eco_splice.py --patched build/eco/$(1)/1_connect.def --routed build/eco/$(1)/2_route_scratch.def \
-	    --nets build/eco/$(1)/reports/eco_route.nets.txt --out $$@
-
-build/eco/$(1)/stamps/final.sum: build/eco/$(1)/2_route.def flow/metal_eco_finish.tcl $$(ECO_FLOW) $$($(1)_FLOW) \
-        $$($(1)_ECO_VIEWS) FORCE
-	$$(write_stamp)
-
-build/eco/$(1)/final.odb: build/eco/$(1)/stamps/final.sum
-	$$($(1)_ECO_ENV) ECO_DEF=build/eco/$(1)/2_route.def \
-	    $$(call run_layout,flow/metal_eco_finish.tcl,build/eco/$(1)/3_finish.log) || { tail -5 build/eco/$(1)/3_finish.log; exit 1; }
-
-build/eco/$(1)/final.gds: build/eco/$(1)/final.odb flow/stream_gds.py $$($(1)_ECO_GDS)
-	$$(PYTHON_EXE) flow/stream_gds.py --def build/eco/$(1)/final.def --out $$@ --map $$(PLATFORM_DIR)/sg13g2.map \
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/final.odb flow/stream_gds.py $$($(1)_ECO_GDS)
+	$$(PYTHON_EXE) flow/stream_gds.py --def $(ECO)/$(1)/final.def --out $$@ --map $$(PLATFORM_DIR)/sg13g2.map \
 	    --lef $$(KIT_LEFS) $$(filter %.lef,$$($(1)_ECO_VIEWS)) --gds $$(KIT_GDS) $$($(1)_ECO_GDS) \
-	    > build/eco/$(1)/4_gds.log 2>&1 || { cat build/eco/$(1)/4_gds.log; exit 1; }
+	    > $(ECO)/$(1)/12_gds.log 2>&1 || { cat $(ECO)/$(1)/12_gds.log; exit 1; }
 
-$(1)-eco: build/eco/$(1)/final.gds
-.PHONY: $(1)-eco
+$(1)-eco-place: $(ECO)/$(1)/7_detail_place.odb
+$(1)-eco: $(ECO)/$(1)/final.gds
+.PHONY: $(1)-eco-place $(1)-eco
 endef
 
-$(eval $(call metal_eco_rules,pdc_quad))
-$(eval $(call metal_eco_rules,pdc_top))
+# One stage $(2) of level $(1), by revision A's script $(3) on the database of stage $(4)
+define eco_stage_rules
+$(ECO)/$(1)/stamps/$(2).sum: $(ECO)/$(1)/$(4).odb flow/$(3) $$($(1)_FLOW) $$($(1)_ECO_VIEWS) FORCE
+	$$(write_stamp)
+
+$(ECO)/$(1)/$(2).odb: $(ECO)/$(1)/stamps/$(2).sum | eco-run-folder
+	$$($(1)_ECO_ENV) $(5) $$(call run_layout,$(ECO_RUN)/$(3),$(ECO)/$(1)/$(2).log) \
+	    || { tail -5 $(ECO)/$(1)/$(2).log; exit 1; }
+endef
+
+$(foreach level,pdc_quad pdc_top,\
+    $(eval $(call eco_level_rules,$(level)))\
+    $(eval $(call eco_stage_rules,$(level),3_scan_swap,scan_swap.tcl,2_floorplan))\
+    $(eval $(call eco_stage_rules,$(level),4_power_grid,$(level).power_grid.tcl,3_scan_swap))\
+    $(eval $(call eco_stage_rules,$(level),5_global_place,global_place.tcl,4_power_grid))\
+    $(eval $(call eco_stage_rules,$(level),6_scan_stitch,scan_stitch.tcl,5_global_place))\
+    $(eval $(call eco_stage_rules,$(level),6_spare_cells,spare_cells.tcl,6_scan_stitch))\
+    $(eval $(call eco_stage_rules,$(level),7_detail_place,detail_place.tcl,6_spare_cells))\
+    $(eval $(call eco_stage_rules,$(level),8_cts,cts.tcl,7_detail_place))\
+    $(eval $(call eco_stage_rules,$(level),8_scan_clock,scan_clock.tcl,8_cts))\
+    $(eval $(call eco_stage_rules,$(level),8_shift_hold,shift_hold.tcl,8_scan_clock))\
+    $(eval $(call eco_stage_rules,$(level),9_global_route,global_route.tcl,8_shift_hold))\
+    $(eval $(call eco_stage_rules,$(level),10_detail_route,detail_route.tcl,9_global_route))\
+    $(eval $(call eco_stage_rules,$(level),11_eco_func,eco.tcl,10_detail_route,ECO_MODE=func ECO_INPUT=10_detail_route ECO_STAGE=11_eco_func))\
+    $(eval $(call eco_stage_rules,$(level),11_eco_shift,eco.tcl,11_eco_func,ECO_MODE=scan_shift ECO_INPUT=11_eco_func ECO_STAGE=11_eco_shift))\
+    $(eval $(call eco_stage_rules,$(level),11_eco_scan_clock,eco.tcl,11_eco_shift,ECO_MODE=scan_shift ECO_INPUT=11_eco_shift ECO_STAGE=11_eco_scan_clock))\
+    $(eval $(call eco_stage_rules,$(level),final,finish.tcl,11_eco_scan_clock)))
 
 # The partition's revision B views for the top, each in a session of its own as for revision A
 build/eco/pdc_quad/stamps/views.sum: build/eco/pdc_quad/final.odb flow/pdc_quad.abstract.tcl \
@@ -232,12 +255,12 @@ $(eval $(call eco_clock_rules,pdc_top))
 
 # Floorplan and scan targets of revision B, with its used and free spare cells counted apart
 floorplan-eco-pdc_quad: build/eco/pdc_quad/final.odb
-	python3 flow/check_floorplan.py pdc_quad build/eco/pdc_quad/final.def build/pdc_quad/4_power_grid.def
+	python3 flow/check_floorplan.py pdc_quad build/eco/pdc_quad/final.def build/eco/pdc_quad/4_power_grid.def
 
 # The top's chains are checked by the scan shift simulation alone, since the trace of this check
 # stops at the hold and balance buffers of a routed top (revision A's routed top fails it too).
 floorplan-eco-pdc_top: build/eco/pdc_top/final.odb
-	SPARES_ONLY=1 python3 flow/check_floorplan.py pdc_top build/eco/pdc_top/final.def build/pdc_top/4_power_grid.def
+	SPARES_ONLY=1 python3 flow/check_floorplan.py pdc_top build/eco/pdc_top/final.def build/eco/pdc_top/4_power_grid.def
 
 .PHONY: scan-shift-eco-pdc_quad scan-shift-eco-pdc_top xcheck-eco-pdc_quad xcheck-eco-pdc_top reset-tree-eco \
         floorplan-eco-pdc_quad floorplan-eco-pdc_top

@@ -7,7 +7,10 @@ link_design $level
 read_constraints
 set block [ord::get_db_block]
 
-# Outline from the starting netlist
+# Outline
+# The outline is fixed (outline_side in the settings), so that the top's row of partitions stays
+# as it is; the starting utilization is only reported here, and the floorplan check holds it to
+# its window.
 # Placement starts from the scan netlist, so each flop counts at the area of the scan flop that
 # will replace it (3_scan_swap), not at its own.
 set db [ord::get_db]
@@ -29,12 +32,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set side $outline_side
 set row_height [expr {[[find_site $site] getHeight] / 1000.0}]
 set site_width [expr {[[find_site $site] getWidth] / 1000.0}]
 set margin_rows [expr {int(ceil($core_margin / $row_height))}]
 set margin_sites [expr {int(ceil($core_margin / $site_width))}]
 set width [expr {round($side / $row_height) * $row_height}]
+if {abs($width - $outline_side) > 0.001} { error "outline side $outline_side is not a whole number of rows" }
 set height $width
 set core_left [expr {$margin_sites * $site_width}]
 set core_right [expr {floor(($width - $core_margin) / $site_width) * $site_width}]
