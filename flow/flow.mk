@@ -20,7 +20,8 @@ pdc_top_CLOCKS := core_clk pclk adc_clk0 adc_clk1 adc_clk2 adc_clk3 scan_clk
 pdc_top_RESETS := rst_n presetn
 pdc_top_VIEWS := $(QUAD_VIEWS)
 
-FLOW_COMMON := flow/common.tcl flow/scan_balance.tcl tools/tools.mk constraints/pdc_common.sdc /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/common.tcl flow/scan_balance.tcl tools/tools.mk constraints/pdc_common.sdc /opt/signoff/sdc.tcl \
+    flow/released_pins.tcl flow/lp/pdc_quad.pins.tcl flow/lp/pdc_top.pins.tcl
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so
 # that make follows content rather than dates.

@@ -93,6 +93,7 @@ set south [get_ports {adc_clk adc_sample0* adc_sample1* adc_channel* adc_valid}]
 set_io_pin_constraint -pin_names $north -region top:$pin_start-$width
 set_io_pin_constraint -pin_names $south -region bottom:$pin_start-$width
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source [file dirname [info script]]/released_pins.tcl
 
 report_stage 2_floorplan
 save_stage 2_floorplan

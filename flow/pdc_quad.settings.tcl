@@ -13,6 +13,8 @@ set core_margin 2.0
 set macro_halo_x 10.0
 set macro_halo_y 15.0
 set pin_layer_vertical Metal2
+# The signal pins of revisions A and B as released (release 1.1 on), which lp keeps as well
+set released_pins_file flow/lp/pdc_quad.pins.tcl
 set pin_layer_horizontal Metal3
 set routing_layers Metal2-Metal5
 set track_pitch_x 0.48

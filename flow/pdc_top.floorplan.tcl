@@ -111,6 +111,7 @@ foreach {index partition} $partitions {
         -region bottom:[expr {$x + $adc_start - 10}]-[expr {$x + $adc_end + 10}]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source [file dirname [info script]]/released_pins.tcl
 
 # Link port registers by the link pins
 # The link's budgets leave about 3 ns inside the top for launch and capture, so the registers on

@@ -22,6 +22,8 @@ set sram_halo 10.0
 set link_port_cells {u_link_port.link_* u_link_port.ready_reg* u_link_port.valid_reg* u_link_port.credit_strobe* u_link_port.lanes*}
 set link_port_density 0.5
 set pin_layer_vertical Metal2
+# The signal pins of revisions A and B as released (release 1.1 on), which lp keeps as well
+set released_pins_file flow/lp/pdc_top.pins.tcl
 set pin_layer_horizontal Metal3
 set routing_layers Metal2-TopMetal1
 set track_pitch_x 0.48

@@ -44,8 +44,9 @@ global_route -start_incremental
 # SRAM clock pin set the tree's spread. Each SRAM whose read clock is more than sram_clock_window
 # before the latest one gets a buffer in front of its clock pins; where its capture registers have
 # no slack to give, their gated tree gets a buffer too, so that both move together. A capture
-# group with more than trim_high of slack loses a delay buffer where it keeps trim_low. The steps
-# are predicted from the delay buffers in place, at most trim_rounds a group.
+# group with more than trim_high of slack loses a delay buffer where it keeps trim_low, and one
+# with less than trim_low gains one. The steps are predicted from the delay buffers in place, at
+# most trim_rounds a group.
 proc gated_registers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -151,6 +152,10 @@ dict for {name pair} $pairs {
                 delay_in_front [[$gate findITerm GCLK] getNet] ${name}_capture_trim_$round
                 puts $trim [format "  round %d: SRAM clock pins and capture clock +%.3f ns, capture slack about %.3f ns" $round $step $slack]
             }
+        } elseif {$slack < $trim_low} {
+            delay_in_front [[$gate findITerm GCLK] getNet] ${name}_capture_trim_$round
+            set slack [expr {$slack + 0.95 * $step}]
+            puts $trim [format "  round %d: capture clock +%.3f ns, capture slack about %.3f ns" $round $step $slack]
         } elseif {$slack > $trim_high && $slack - 0.95 * $step >= $trim_low} {
             set last ""
             foreach inst [$block getInsts] {

@@ -29,7 +29,8 @@ pdc_top_G140_VIEWS := $(G140_QUAD_VIEWS)
 pdc_quad_G140_GDS :=
 pdc_top_G140_GDS := $(G140)/pdc_quad/final.gds
 G140_COMMON := flow/common.tcl flow/scan_balance.tcl tools/tools.mk $(wildcard tools/hooks/*) \
-    constraints/pdc_common.sdc constraints/g140_budgets.sdc /opt/signoff/sdc.tcl
+    constraints/pdc_common.sdc constraints/g140_budgets.sdc /opt/signoff/sdc.tcl flow/released_pins.tcl \
+    flow/g140/pdc_quad.pins.tcl flow/g140/pdc_top.pins.tcl
 
 # Synthesis of revision B's RTL (the patched copy of eco/) under the grade's constraints
 define g140_level_rules

@@ -24,6 +24,8 @@ set sram_halo 10.0
 set link_port_cells {u_link_port.link_* u_link_port.ready_reg* u_link_port.valid_reg* u_link_port.credit_strobe* u_link_port.lanes*}
 set link_port_density 0.5
 set pin_layer_vertical Metal2
+# The grade's signal pins as released (release 1.3 on)
+set released_pins_file flow/g140/pdc_top.pins.tcl
 set pin_layer_horizontal Metal3
 set routing_layers Metal2-TopMetal1
 set track_pitch_x 0.48

@@ -52,7 +52,7 @@ pdc_top_LP_VIEWS := $(LP_QUAD_VIEWS)
 pdc_quad_LP_GDS :=
 pdc_top_LP_GDS := $(LP)/pdc_quad/final.gds
 LP_COMMON := flow/common.tcl flow/scan_balance.tcl tools/tools.mk $(wildcard tools/hooks/*) \
-    constraints/pdc_common.sdc /opt/signoff/sdc.tcl
+    constraints/pdc_common.sdc /opt/signoff/sdc.tcl flow/released_pins.tcl
 
 # Synthesis of the lp RTL under revision A's constraints, and the proof that it equals revision
 # B's RTL register by register with the new gates read as enables
