@@ -5,9 +5,10 @@ set block_lefs {}
 set block_libs {}
 
 # Floorplan
-# The outline is a square of this side, 313 rows, which gives the netlist a starting utilization
-# near 52%; the floorplan check holds it to its window.
+# The outline is a square of this side, 313 rows, in which the netlist starts near the
+# utilization target below; the floorplan check holds it to its window.
 set outline_side 1183.14
+set utilization 0.52
 set site CoreSite
 set core_margin 2.0
 set macro_halo_x 10.0
