@@ -253,9 +253,10 @@ endef
 $(eval $(call eco_clock_rules,pdc_quad))
 $(eval $(call eco_clock_rules,pdc_top))
 
-# Floorplan and scan targets of revision B, with its used and free spare cells counted apart
-floorplan-eco-pdc_quad: build/eco/pdc_quad/final.odb
-	python3 flow/check_floorplan.py pdc_quad build/eco/pdc_quad/final.def build/eco/pdc_quad/4_power_grid.def
+# Floorplan and scan targets of revision B: the partition placed, as revision A's check takes it,
+# since the chain trace stops at the routed level's hold buffers
+floorplan-eco-pdc_quad: build/eco/pdc_quad/7_detail_place.odb
+	python3 flow/check_floorplan.py pdc_quad build/eco/pdc_quad/7_detail_place.def build/eco/pdc_quad/4_power_grid.def
 
 # The top's chains are checked by the scan shift simulation alone, since the trace of this check
 # stops at the hold and balance buffers of a routed top (revision A's routed top fails it too).

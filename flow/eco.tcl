@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
     set place_before([$inst getName]) [$inst getLocation]
 }
 
+# Output hold in shift mode against the flat netlist's reference
+# The shift-mode port budgets are set against the register nearest the mean scan_clk arrival. Here
+# the partitions are views, so that register is one of the top's own; in the flat netlist the
+# partitions' registers join the mean, which lies later, and the outputs' hold has that much less
+# slack there. Where the settings give eco_shift_output_hold_extra, the outputs' minimum delay is
+# lowered by it in this session alone, so that repair leaves room for the difference.
+if {$mode eq "scan_shift" && [info exists eco_shift_output_hold_extra]} {
+    set reference [at_mean_arrival scan_clk]
+    set_output_delay {*}$reference -min [expr {-$eco_shift_output_hold_extra}] [all_outputs]
+    puts [format "Shift-mode output hold: minimum output delay -%.3f ns against %s" \
+        $eco_shift_output_hold_extra [get_full_name [lindex $reference end]]]
+}
+
 # Repair
 remove_fillers
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

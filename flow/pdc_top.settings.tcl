@@ -89,3 +89,7 @@ set route_threads 8
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.1
+# In shift mode the flat netlist's mean scan_clk arrival, which its output budgets are set
+# against, lay 0.13 ns after this session's at the slow corner (run 30), so the outputs' hold is
+# repaired with that much more and some to spare (flow/eco.tcl).
+set eco_shift_output_hold_extra 0.15
