@@ -314,12 +314,15 @@ L8   Hold at the fast corner in shift mode    high     Shift-mode hold is repair
      register early on one chain.
 L9   A gated register without a reset whose   medium   Every gated register that its gate's   ``xcheck-lp-pdc_quad`` and
      gate's enable reads it stays unknown              enable reads has a reset, as in        ``-pdc_top`` (four-state, from X);
-     after reset, which no port shows for a            revision B; the four-state check       ``xcheck-lp-broken`` fails copies
-     while (sign-off's mutants 93 and 96 of            holds it.                              without the reset of ``pkt_eop`` and
-     ``pdc_quad_lp``).                                                                        of ``assign_valid``; for the ready
-                                                                                              flag without reset (mutant 101 of
-                                                                                              ``pdc_top_lp``), which no port
-                                                                                              shows, ``equivalence-lp-broken``
+     after reset, which no port shows for a            revision B, but for the channel        ``xcheck-lp-broken`` fails copies
+     while (sign-off's mutants 93 and 96 of            arbiter's copy of ``cfg_watermark``    without the reset of ``pkt_eop`` and
+     ``pdc_quad_lp``).                                 (``u_arbiter.watermark``), whose       of ``assign_valid``; for the ready
+                                                       gate's enable is 1 while the copy      flag without reset (mutant 101 of
+                                                       differs from ``cfg_watermark``:        ``pdc_top_lp``), which no port shows,
+                                                       whatever it starts at, the gate opens  ``equivalence-lp-broken``
+                                                       until the copy equals its input, so no
+                                                       start state harms; the four-state
+                                                       check holds the rest.
 L10  The spare flop stage's clock search      medium   lp's copy of the stage stops its       ``floorplan-lp-LEVEL`` (spare flops
      walked through a lane's bank gate, so             search at clock gates, so every spare  by clock, none behind a gate);
      spare flops on ``core_clk`` landed                flop stands on a free branch.          ``floorplan-lp-broken`` fails a copy

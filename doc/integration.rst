@@ -596,10 +596,11 @@ with its TopMetal1 straps at four times lp's pitch; the limit is 1.5% a level.
 Open items
 ----------
 
-- The channel choice has no ageing. A channel below the watermark can wait without bound while
-  others stay at or above it (the interface specification, section Channel choice). With one
-  channel fed at an eighth of the rate its longest wait was 12,959 core cycles (run 18, the
-  same RTL).
+- Revision A's channel choice has no ageing. A channel below the watermark can wait without
+  bound while others stay at or above it (the interface specification, section Channel
+  choice). With one channel fed at an eighth of the rate its longest wait was 12,959 core
+  cycles (run 18). Revision B, the grade, lp and the compact derivative have the forced choice
+  with its bound.
 - Data whose packets take 6 words drains at 870 samples a lane per 1000 cycles, limited by the
   link (run 18).
 - The thinnest timing margin is hold in ``scan_shift`` at the fast corner on the link inputs,

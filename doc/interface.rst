@@ -67,8 +67,8 @@ scan_in[19:0]       in  scan    chain inputs
 scan_out[19:0]      out scan    chain outputs
 =================== === ======= ==========================================
 
-In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
-ignored. Chains 0 to 15 belong to the partitions (chain ``4q + i`` is chain
+In functional mode ``test_mode`` and ``scan_en`` are 0, and ``scan_in`` and
+``scan_clk`` are ignored. Chains 0 to 15 belong to the partitions (chain ``4q + i`` is chain
 ``i`` of ``u_quadq``), chains 16 to 18 to the top's core domain and chain 19 to
 its pclk domain.
 
@@ -109,7 +109,8 @@ top never stalls a word once it is presented. Flow control is by ``pkt_ready``,
 which the partition registers. The partition presents a new word at edge
 ``t + 1`` only if ``pkt_ready`` was 1 at edge ``t``, so at most two words
 follow the edge at which ``pkt_ready`` falls. The top holds ``pkt_ready`` at 1
-only while VC buffer ``q`` has at least 8 free words. ``pkt_valid`` may drop
+while VC buffer ``q`` has at least 8 free words and fewer than six closed
+frames, and at 0 otherwise. ``pkt_valid`` may drop
 inside a packet. Chains 0 to 2 of the partition are on ``core_clk`` and chain 3
 on ``adc_clk``.
 
@@ -124,10 +125,14 @@ and every 8th word after it opens the next block. Words of different channels
 may interleave in any order.
 
 Each channel has a ring of 16 blocks. At the first word of a block the
-partition decides whether the block is admitted. It is admitted only if the
-channel's ring has a free block slot, which is the case while fewer than 16
+partition decides whether the block is admitted. It is admitted if and only if
+the channel's ring has a free block slot, which is the case while fewer than 16
 blocks of that channel are waiting or being read. A block that is not
 admitted is dropped whole (all 8 words), and its block number is still used.
+A freed slot serves a block whose first word is taken from the third
+``adc_clk`` edge after the core edge at which the ring takes the read address
+of the freed block's last word (in simulation; as for the APB, a synchronizer
+can take one edge more in silicon).
 Block numbers count from 0 per channel and wrap at 4096. The input delay of
 the ADC bus is 2 ns minimum and 11 ns maximum, against the ``adc_clk`` pin.
 
@@ -253,10 +258,18 @@ Since a channel holds at most 16 blocks, no block waits behind more than
 63 x 16 + 21 = 1,029 headers of other channels. The partition port check
 holds every block of every run to 63w + 21.
 
-End to end, the slow-channel run of the testbench (``slow_channel_link``) has
-all four quadrants at the full ADC rate with noise samples, channel 5 of
-quadrant 1 at a 64th of that rate, ``link_ready`` always 1 and every credit
-returned, so the link is the only limit. Its bound from the ADC word that
+End to end, the slow-channel run of the testbench (``slow_channel_link``, seed
+13) has all four quadrants at the full ADC rate with noise samples, channel 5
+of quadrant 1 at a 64th of that rate, ``link_ready`` always 1 and, once the VC
+buffers have filled, every credit returned, so the link is the only limit. It
+has three phases. For its first 8,000 core cycles credits come back slowly (a
+strobe in 2% of the cycles while a VC holds fewer than 2 credits), which fills
+the VC buffers. For the next 60,000 cycles every credit is returned (each VC's
+count is topped up to 8), and the blocks of the slow channel completed in this
+phase are measured. The ADCs then stop and the link drains, for at most 30,000
+cycles. The longest wait depends on which phases between the quadrants' ADC
+clocks and ``core_clk`` the measured phase covers, so its figure holds for
+this length and seed. Its bound from the ADC word that
 completes a block of the slow channel to that block's header on the link is
 6,000 core cycles:
 
@@ -323,8 +336,9 @@ A word is transferred at every ``core_clk`` edge at which ``link_valid`` and
 ``link_valid`` = 0, at every edge at which ``link_ready`` is 1 or
 ``link_valid`` is 0. So ``link_ready`` may wait for ``link_valid``. Words of one
 frame are contiguous. From a frame's header to its last word ``link_valid``
-stays 1 and only that frame's words are presented. A low ``link_ready`` is a
-retry stall and holds the presented word for as long as it lasts.
+stays 1 and only that frame's words are presented. ``link_ready`` = 0 while
+``link_valid`` = 1 is a retry stall, and holds the presented word for as long
+as it lasts.
 
 Every link output comes straight from a register and every link input goes
 straight into one. Input and output delays are 5.65 ns against the link
@@ -336,8 +350,9 @@ Credits and grant
 
 A 1 on ``link_credit[v]`` at an edge gives VC ``v`` one frame credit. Credit
 counts are 8 bits, start at 0 after chip reset and saturate at 255. Strobes on
-several VCs in one cycle all count. Starting a frame takes one credit. A
-strobe and a grant of the same VC in one cycle leave the count unchanged.
+several VCs in one cycle all count. Granting a frame takes one credit. A
+strobe sampled at edge ``k`` and a grant of the same VC set at edge ``k + 1``
+leave the count unchanged.
 
 A VC is granted its next frame when it has a frame ready and a credit, the frame
 builder has passed the last word of the previous frame to the link port,
@@ -349,8 +364,10 @@ those words, and the grant can then come many cycles before the previous frame's
 last word is presented.
 
 Among the VCs that qualify, a VC with its restart flag set wins first, then a
-VC whose buffer holds at least ``VC_WATERMARK`` words. Ties go round-robin from
-the last VC granted.
+VC whose VC SRAM holds at least ``VC_WATERMARK`` packet words not yet read
+towards the link port. The up to 8 words in its prefetch FIFO and read pipeline
+do not count, so the order is free for a VC holding ``VC_WATERMARK`` to
+``VC_WATERMARK`` + 7 words. Ties go round-robin from the last VC granted.
 
 A lane count of 0 means the link is down. No frame is then granted, and a frame
 already granted finishes as ``link_ready`` allows, even if the lane count fell
@@ -419,13 +436,17 @@ Writing 0 to ``QUAD_ENABLE[q]`` stops quadrant ``q`` in this order:
    taken is discarded.
 2. Two edges later ``quad_rst_n[q]`` falls, and partition ``q`` is reset.
 3. VC ``q`` is flushed at its next frame boundary. A frame of VC ``q`` already
-   started on the link completes from the buffer, and every other word of VC
-   ``q`` (whole packets, the open frame, the prefetched words) is discarded.
-   With no frame of VC ``q`` started, the flush happens at once.
+   granted (its credit taken) completes from the buffer, and every other word
+   of VC ``q`` (whole packets, the open frame, the prefetched words) is
+   discarded. With no frame of VC ``q`` granted, the flush happens at once.
 
-Writing 1 to ``QUAD_ENABLE[q]`` restarts it. ``quad_rst_n[q]`` rises at the
-second edge after the write, or after the flush if that is still pending,
-and never less than 8 edges after it fell. The top takes ``pkt_`` words again
+Writing 1 to ``QUAD_ENABLE[q]`` restarts it. Writing a bit with the value it
+already holds changes nothing. ``quad_rst_n[q]`` rises at the second edge after
+the write, or, if the flush is still pending, at the third edge after the
+frame builder passes that frame's last word to the link port, which the ports
+show only to within the words that the link port holds ahead of its output
+register (``QUAD_STATUS`` shows the rise), and never less than 8 edges after it
+fell. The top takes ``pkt_`` words again
 from edge 4 after the rise. The VC's restart flag is set by the flush, and its
 next frame carries restart = 1 and is granted ahead of the other VCs at the
 next frame boundary. The partition starts again with block 0 on every
@@ -453,12 +474,15 @@ data bits 31:16, since no writable register is wider than 16 bits. Every
 transfer is carried out in the core domain, so ``apb_pready`` stays low for
 about four to eight ``pclk`` cycles. A read returns the register's value in the
 core domain at the moment the core carries it out, so a 32-bit counter is read
-whole. An address that no register has returns ``apb_pslverr`` = 1 and
-read data 0. A write to a read-only register is ignored without error.
+whole. A read carried out at edge E shows the credit strobes sampled up to
+edge E - 2. An address that no register has returns ``apb_pslverr`` = 1 and
+read data 0. A write to a read-only register is ignored without error. Bits
+outside a register's field read 0, and writes to them are ignored.
 
 The core carries a transfer out at a known edge when the slave is idle, that is
 when no transfer has been on the bus for six ``pclk`` cycles. The request then
-rises at the first rising ``pclk`` edge of the access phase, passes two
+rises at the first rising ``pclk`` edge that samples ``apb_psel`` and
+``apb_penable`` at 1, passes two
 synchronizer flops in the core domain, and the core carries the transfer out at
 ``core_clk`` edge 3 after that ``pclk`` edge. A write to ``QUAD_ENABLE`` thus
 sets ``quad_rst_n[q]`` at edge 5, unless a flush holds it (see Quadrant
@@ -481,7 +505,9 @@ Offset Register         Type Reset        Contents
 0x020  PACKETS_Q0..3    RO   0            packets taken from partition q
                                           (0x020 + 4q), 32 bits, wrapping
 0x030  GAPS_Q0..3       RO   0            ``evt_gap`` pulses of partition q
-0x040  FRAMES_VC0..3    RO   0            frames started on VC v
+0x040  FRAMES_VC0..3    RO   0            frames granted on VC v, counted
+                                          between the grant and the
+                                          presentation of the header
 0x050  CREDITS_VC0..3   RO   0            credit count of VC v, bits 7:0
 ====== ================ ==== ============ ======================================
 
@@ -494,8 +520,9 @@ Where requests meet
 ================================== =============================================
 Case                               Outcome
 ================================== =============================================
-credit strobe and grant of one VC  count unchanged (one added, one taken)
-at one edge
+credit strobe sampled at edge k    count unchanged (one added, one taken)
+and a grant of its VC set at edge
+k + 1
 strobes on several VCs at one edge each VC gains one
 credit at 255                      stays 255
 two VCs ready at a frame boundary  restart flag first, then watermark, then
@@ -506,8 +533,8 @@ two lanes finish blocks of         order free
 different channels
 two channels with equal waiting    round-robin
 counts
-QUAD_ENABLE cleared during a frame frame completes, flush at its end
-of that VC on the link
+QUAD_ENABLE cleared after a frame  frame completes, flush at its end
+of that VC was granted
 QUAD_ENABLE set while the flush is release waits for the flush
 pending
 APB write and chip reset           the write is carried out after the core

@@ -155,7 +155,9 @@ on the ADC inputs.
 APB. The APB budget is 20 ns each way against pclk.
 
 Partition boundary. Every ``pkt_``, ``cfg_`` and ``evt_`` signal is registered
-on both sides, and each side gets half the period.
+on both sides. Each side's ports carry 4.78 ns (55% of the period) of external
+delay, so each side has 45%, and 10% is kept for the channel and the tree
+means.
 
 IR drop. 3% per rail, shared as 1.5% in the partition and 1.5% at the top,
 since their drops add.
