@@ -2,7 +2,7 @@
 source [file dirname [info script]]/common.tcl
 # Revision B's top is timed with the partition's revision B views.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-    source [file dirname [info script]]/metal_eco.settings.tcl
+    source [file dirname [info script]]/revision_b_views.tcl
 }
 
 set ::clock_tree_built 1
