@@ -30,10 +30,11 @@ summary: place
 
 # Sign-off of both revisions, the 140 MHz grade, the low-power implementation and its compact
 # derivative of both levels from the routed layouts, then the project's own checks of each; every
-# check runs, and the closing line counts them. Revision B is the metal-only ECO on revision A's
-# layouts (eco/), the grade g140 is revision B laid out again for 140 MHz (flow/g140), lp is
-# revision B with exact clock enables, laid out again at 115 MHz (flow/lp), and compact is lp laid
-# out again in a smaller outline (flow/compact). The sign-off runs go five at a time, revisions A
+# check runs, and the closing line counts them. Revision B is revision A's RTL with its patch,
+# laid out by revision A's flow (eco/), the grade g140 is revision B laid out again for 140 MHz
+# (flow/g140), lp is revision B with exact clock enables, laid out again at 115 MHz (flow/lp),
+# and compact is lp laid out again in a smaller outline (flow/compact). The sign-off runs go five
+# at a time, revisions A
 # and B, the grade, lp and compact of one level side by side, partitions first, since a top's run
 # reads its partition's, each with a fifth of the cores.
 SIGNOFF_PAIRS := signoff-pdc_quad,signoff-pdc_quad_eco,signoff-pdc_quad_g140,signoff-pdc_quad_lp,signoff-pdc_quad_compact \

@@ -42,13 +42,12 @@ test-function-top:
 test-function-quad:
 	signoff run signoff/pdc_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_quad
 
-# Revision B's bench on the patched RTL and testbench; its layout checks, coverage and mutants are
-# left to make signoff, since the ECO starts from revision A's routed databases. Since release 1.4
-# CI leaves this bench to make signoff too (pdc_quad_eco's full run), to stay near 20 minutes:
-# revision B's RTL and testbench are frozen, and CI's lp bench runs the same twelve runs of the
-# same testbench on lp's RTL, which the enable proof holds equal to revision B's. The target stays
-# for a run by hand. For the same reason CI leaves the grade's bench (test-function-g140: revision
-# B's frozen RTL and testbench at 7.143 ns, run in full by pdc_quad_g140's sign-off; the grade's
+# Revision B's bench on the patched RTL and testbench. CI leaves it to make signoff (pdc_quad_eco's
+# full run), with revision B's layout checks, coverage and mutants, to stay near 20 minutes: CI's
+# lp bench runs the same twelve runs of the same testbench on lp's RTL, which the enable proof
+# holds equal to revision B's. The target stays for a run by hand. For the same reason CI leaves
+# the grade's bench (test-function-g140: revision B's RTL and testbench at 7.143 ns, run in full
+# by pdc_quad_g140's sign-off; the grade's
 # constraints stay in CI through its early sign-off) and lp's equivalence proofs (equivalence-lp,
 # which make signoff runs among lp's own checks) to make signoff.
 test-function-eco: build/eco/src/patched

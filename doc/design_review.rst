@@ -412,3 +412,24 @@ C12  A netlist other than lp's RTL in the     medium   Synthesis runs lp's setti
 
 The reviewer did not check congestion cut by cut, tree and hold results of a real layout, or the
 power of a netlist synthesized for area; synthesis was not set for area here.
+
+ADC capture at a stopped clock
+------------------------------
+
+The cases that a stoppable ADC clock can break in the capture, which every implementation
+shares, each with its check at all ten configurations.
+
+==== ======================================== ======== ====================================== ======================================
+Case Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ======================================
+D1   A word reaches the ring and the core     high     The ring's port A and the channel      ``disable``: each quadrant sends one
+     only at later ``adc_clk`` edges, so a             registers take each word at the edge   whole block and its clock stops right
+     block completed at the last edge before           that takes it from the pins, and the   after the last word or one idle edge
+     the clock stops waits while the clock             write pointer's Gray copy advances at  later, high or low; the packet must
+     stands, and a fresh start loses it.               the edge of the block's eighth word.   reach the link within the 800-cycle
+                                                                                              stand, and the fresh start that
+                                                                                              follows must lose nothing
+D2   The pins-to-ring path in one cycle       medium   The ADC budget (11 ns maximum, 2 ns    sign-off's setup and hold of every
+     misses setup at the rings' port A or              minimum) constrains it as before;      partition at both corners
+     hold at the fast corner.                          hold is repaired in the flow.
+==== ======================================== ======== ====================================== ======================================

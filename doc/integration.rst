@@ -9,9 +9,10 @@ leaves on the east edge beside that band. Clocks, resets, APB and test pins are 
 edge, in the gap between the second and third VC SRAM. The block has one supply pair, ``VDD``
 and ``VSS``, on TopMetal2.
 
-Layout figures on this page come from the layout of run 20 (see the run records), read from its
-routed databases and from its flat clock reports. Revision B (run 22), the release 1.2 layout,
-changes only metal below Via4 and keeps every outline, pin, cell and supply shape given here.
+Layout figures on this page come from revision B's layout of run 30 (see the run records), read
+from its routed databases and from its flat clock reports. Revision A is laid out by the same flow
+from its own RTL, with the same outline, pins, macro places and supply shapes, which are those
+of the release 1.1 layout (run 20).
 
 Outline
 -------
@@ -186,36 +187,37 @@ Insertion delays for the chip's clock plan are the latest rise arrival at every 
 SRAM clock pin, measured from the block's clock pin at the slow corner with the 5% late derate,
 on the layout's slow-corner parasitics. They come from the flat clock reports of the top, in
 which each partition is timed from its own netlist
-(``build/pdc_top/flat/clocks_slow_1p08V_125C.rpt`` for ``func`` and
-``build/pdc_top/flat/clocks_slow_1p08V_125C_scan_shift.rpt`` for ``scan_shift``), on the flow's
-parasitics of run 20. Since release 1.1 the flow extracts with the kit's via resistance, as
-sign-off does, and the two extractions of one partition give mean clock arrivals within 11 ps
-(run 20). The reports cover the slow corner only.
+(``build/eco/pdc_top/flat/clocks_slow_1p08V_125C.rpt`` for ``func`` and
+``build/eco/pdc_top/flat/clocks_slow_1p08V_125C_scan_shift.rpt`` for ``scan_shift``), on the
+flow's parasitics of revision B's layout of run 30. The flow extracts with the kit's via
+resistance, as sign-off does; on sign-off's extraction the same report gives every tree's skew
+within 0.01 ns of these. The reports cover the slow corner only.
 
 ==================== ====== ========= ========= ========= ========= ======================
 Clock, tree          Sinks  Min (ns)  Max (ns)  Mean (ns) Skew (ns) Limits (ns)
 ==================== ====== ========= ========= ========= ========= ======================
-core_clk, all        22,981 2.078     2.748     2.513     0.671     insertion 5.1
-core_clk, top        3,297  2.361     2.748     2.659     0.388     skew 0.6 a tree
-core_clk, u_quad0    4,921  2.163     2.581     2.522     0.418     skew 0.6 a tree
-core_clk, u_quad1    4,921  2.149     2.567     2.508     0.418     skew 0.6 a tree
-core_clk, u_quad2    4,921  2.078     2.495     2.436     0.418     skew 0.6 a tree
-core_clk, u_quad3    4,921  2.131     2.549     2.490     0.418     skew 0.6 a tree
-adc_clk0             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
-adc_clk1             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
-adc_clk2             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
-adc_clk3             369    1.176     1.460     1.426     0.284     insertion 4.6, skew 0.6
-pclk                 71     2.490     2.545     2.530     0.054     skew 0.6
-scan_clk, scan_shift 24,528 3.859     4.373     4.250     0.514     skew 0.6
+core_clk, all        23,005 2.248     2.888     2.602     0.640     insertion 5.1
+core_clk, top        3,297  2.514     2.888     2.800     0.373     skew 0.6 a tree
+core_clk, u_quad0    4,927  2.306     2.649     2.593     0.343     skew 0.6 a tree
+core_clk, u_quad1    4,927  2.303     2.646     2.590     0.343     skew 0.6 a tree
+core_clk, u_quad2    4,927  2.248     2.591     2.535     0.343     skew 0.6 a tree
+core_clk, u_quad3    4,927  2.270     2.613     2.557     0.343     skew 0.6 a tree
+adc_clk0             294    1.034     1.253     1.222     0.219     insertion 4.6, skew 0.6
+adc_clk1             294    1.034     1.253     1.222     0.219     insertion 4.6, skew 0.6
+adc_clk2             294    1.034     1.253     1.222     0.219     insertion 4.6, skew 0.6
+adc_clk3             294    1.034     1.253     1.222     0.219     insertion 4.6, skew 0.6
+pclk                 71     2.717     2.779     2.744     0.062     skew 0.6
+scan_clk, scan_shift 24,252 5.159     5.598     5.513     0.439     skew 0.6
 ==================== ====== ========= ========= ========= ========= ======================
 
-The means of the five ``core_clk`` trees lie within 0.222 ns of each other (limit 0.8 ns). A
+The means of the five ``core_clk`` trees lie within 0.265 ns of each other (limit 0.8 ns). A
 two-port SRAM counts once for each clock, so the sinks include the SRAM clock pins, and the
 spare flops are among the sinks of ``core_clk``.
 
 At the other corners we give sign-off's figure, the mean clock arrival at the top's registers
-as the top is timed with the partitions' views (run 20). It is also the reference that the port
-budgets below are set against:
+as the top is timed with the partitions' views, as run 20 measured it; run 30 did not measure
+it again. The port budgets below are set against the register nearest that mean, which the
+hand-off's constraints name for each corner of the delivered layout:
 
 ========== =============== ============= ===============
 Clock      slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -288,14 +290,17 @@ latency. The front end must present a word so that the bus changes no earlier th
 settles no later than 11.0 ns after the rising edge at the pin. Skew between the bus and
 ``adc_clkQ`` on the chip's wiring counts against this window. The block uses the other 14 ns
 of the 25 ns period, less the 0.75 ns setup uncertainty. Inside, the bus passes the port
-buffers of the south strip into the capture registers at the partition's south edge. ``adc_clkQ``
-reaches them within 1.28 ns at the slow corner (flat clock report above). An insertion above
-about 2 ns, the minimum delay, would need hold delay on the bus.
+buffers of the south strip and the capture logic at the partition's south edge into the channel
+registers and the rings' port A, which take each word at the edge that takes it from the pins.
+``adc_clkQ`` reaches them within 1.25 ns at the slow corner (flat clock report above). An
+insertion above about 2 ns, the minimum delay, would need hold delay on the bus.
 
 A word is taken at every ``adc_clkQ`` edge at which ``adcQ_valid`` is 1. It holds two
 consecutive samples of one channel, ``adcQ_sample0`` first, and each channel's words form
 blocks of 8 words in arrival order. An ADC clock may stop at any time and restart later, and
 the stream continues where it stopped (the interface specification, section Quadrant enable).
+A block completed by the word of the last edge before a stop is sent while the clock stands, so
+a front end may stop its clock right after a readout's last word.
 
 Resets
 ------
@@ -486,8 +491,8 @@ The grade ``g140`` has revision B's function, RTL and ``ID`` (0x5044_4313), laid
 (``make handoff GRADE=g140`` writes its views to ``build/handoff_g140``, with a manifest that
 names the grade and the revision). The block cannot tell the chip which grade it is: ``ID``
 reads the same in both, so the chip's own part ID must tell the grades apart, and software that
-needs the link rate reads it from there. Pin positions along each edge come from the grade's own
-pin placement and differ from revision B's; take them from the grade's LEF.
+needs the link rate reads it from there. Pin positions along each edge are the grade's as
+released in release 1.3, which differ from revision B's; take them from the grade's LEF.
 
 Port budgets of the grade, in ``func``. Every budget on ``core_clk`` follows the period, each
 rounded up to the picosecond (``constraints/g140_budgets.sdc``); the others are as above.
@@ -524,20 +529,20 @@ like the grade it cannot be told from revision B by ``ID``.
 
 lp is pin-compatible with revision B at the top: every pin of ``pdc_top`` stands where revision
 B's stands, with the same name, direction, layer, shape and place (``make pins-lp`` compares the
-two routed abstracts, 304 signal pins, none differing; run 26). A chip built with revision B
+two routed abstracts, 304 signal pins, none differing; run 30). A chip built with revision B
 takes lp's GDS and LEF in place of revision B's without rerouting its link, ADC, APB, clock,
 reset or test nets. The partition's pins inside the top also stand where revision B's stand (89
 signal pins, none differing), though the chip does not see them. The port budgets and the constraints are revision A's files, unchanged, so every budget
 above holds for lp as written, in both modes.
 
 Power over the whole workload run of the testbench (35,434 core cycles, typical corner, from
-sign-off's per-instance report, run 26), beside revision B's:
+sign-off's per-instance report, run 30), beside revision B's:
 
 ================================= ================ ================ ================
 Level                             Revision B (mW)  lp (mW)          Change
 ================================= ================ ================ ================
-``pdc_quad``                      12.35            6.02             -51.3%
-``pdc_top`` with four partitions  60.41            30.19            -50.0%
+``pdc_quad``                      11.78            5.69             -51.7%
+``pdc_top`` with four partitions  58.47            29.07            -50.3%
 ================================= ================ ================ ================
 
 The saving is in the flops and in the clock tree above the gates: the registers of the coder
@@ -583,14 +588,14 @@ the band's signals room; they are inside the block and the chip does not see the
 Link arrival. The link budgets count from the register nearest the mean ``core_clk`` arrival,
 and the link layer is assumed to be clocked at that arrival (Link, above). The compact's trees
 are shorter: at the slow corner on the flow's parasitics the mean ``core_clk`` arrival over all
-the block's registers is 2.448 ns, against lp's 2.660 ns, and the top's own tree inserts 2.34 to
-2.69 ns (lp 2.60 to 3.03 ns). The chip's clock plan for the link layer takes the compact's
+the block's registers is 2.545 ns, against lp's 2.580 ns, and the top's own tree inserts 2.41 to
+2.75 ns (lp 2.51 to 2.85 ns; run 30). The chip's clock plan for the link layer takes the compact's
 arrival; the delivered SDC of each corner names the register that the budgets count from.
 
 Power over the whole workload run (35,434 core cycles, typical corner, sign-off's per-instance
-report, run 28), beside lp's: the partition 5.794 mW (lp 6.021, -3.8%), the top with its four
-partitions 29.157 mW (lp 30.186, -3.4%), of which the top's own cells 5.981 mW (lp 6.103). The
-shorter wires and trees take the difference. The top's grid drops 0.26% at worst (lp 0.07%),
+report, run 30), beside lp's: the partition 5.542 mW (lp 5.688, -2.6%), the top with its four
+partitions 28.208 mW (lp 29.069, -3.0%), of which the top's own cells 6.041 mW (lp 6.316). The
+shorter wires and trees take the difference. The top's grid drops 0.26% at worst (lp 0.06%),
 with its TopMetal1 straps at four times lp's pitch; the limit is 1.5% a level.
 
 Open items
@@ -603,8 +608,9 @@ Open items
   with its bound.
 - Data whose packets take 6 words drains at 870 samples a lane per 1000 cycles, limited by the
   link (run 18).
-- The thinnest timing margin is hold in ``scan_shift`` at the fast corner on the link inputs,
-  +0.104 ns at sign-off and +0.088 ns flat (run 20). It is set against the mean ``scan_clk``
+- The thinnest timing margin is hold in ``scan_shift`` at the fast corner, +0.122 ns at
+  sign-off and +0.055 ns flat (revision B, run 30). It is set against the mean ``scan_clk``
   arrival, so the chip's scan clock must reach ``scan_clk`` as the constraints assume.
-- ``link_ready`` reaches the link data registers through seven to nine cells after synthesis,
-  with +0.790 ns of setup slack at sign-off (run 20), although the registers stand by the pins.
+- ``link_ready`` reaches the link data registers through several cells after synthesis, with
+  +0.353 ns of setup slack at sign-off (revision B, run 30), although the registers stand by
+  the pins.

@@ -250,9 +250,10 @@ completing word:
 - 21 headers come from blocks already on their way: 12 started and not yet
   headed (the order queue holds four blocks a lane), 3 given and not yet
   started (one a lane), 2 given after B but started before it by the other
-  lanes, and 4 given while the completing word crosses into the core domain
-  (one reservation at most every three core cycles over the ten cycles of the
-  ring write and the pointer synchronizer).
+  lanes, 2 given while the completing word crosses into the core domain (one
+  reservation at most every three core cycles over the four cycles of the
+  pointer synchronizer and the arrival count; the ring takes the word at the
+  edge that completes B), and 2 that the bound keeps as margin.
 
 Since a channel holds at most 16 blocks, no block waits behind more than
 63 x 16 + 21 = 1,029 headers of other channels. The partition port check
@@ -461,7 +462,10 @@ earlier. Credits, the frame sequence number and the frames of the other VCs
 are not affected by a quadrant reset.
 
 An ADC clock may stop at any time. While it is stopped, the quadrant sends
-what it has already buffered and then nothing. Stopping it with
+what it has already buffered and then nothing. Every word taken before the
+stop counts as buffered: a block completed by the word of the last edge before
+the stop is coded and sent while the clock stands, whether the clock stops high
+or low. Stopping it with
 ``QUAD_ENABLE[q]`` = 1 and restarting it later continues the stream where it
 stopped. To start afresh, software clears ``QUAD_ENABLE[q]`` before the
 restart and sets it again once the clock runs.

@@ -16,8 +16,11 @@ Data flow
 
 Each quadrant's ADC bus delivers one word of two 14-bit samples of one channel
 per ``adc_clk`` cycle (40 MHz). In the partition, ``quad_adc_capture``
-registers the bus, counts each channel's words into blocks of 8 words and
-writes admitted blocks into the channel's ring. The eight rings live in two
+counts each channel's words into blocks of 8 words and writes admitted blocks
+into the channel's ring. The ring's port A registers each word, its address and
+its write strobe at the ``adc_clk`` edge that takes the word from the pins, and
+the channel's counters and write pointer load at the same edge, so a word never
+waits for a later edge of a clock that may stop. The eight rings live in two
 two-port SRAMs, ``u_ring0`` for channels 0 to 3 and ``u_ring1`` for channels 4
 to 7, 128 words (16 blocks) per channel. Port A writes on ``adc_clk`` and port
 B reads on ``core_clk``. Gray-coded block pointers cross between the domains
@@ -148,7 +151,10 @@ pin. SRAM input hold at the slow corner is up to 1.03 ns on DIN and BM and
 such pins (about 15,000 um2).
 
 ADC. The ADC bus has 11 ns maximum and 2 ns minimum input delay against the
-``adc_clk`` pin. The capture registers sit at the south edge. With 2 ns of
+``adc_clk`` pin. The bus goes from the pins through the channel lookup and the
+admission into the rings' port A and the channel registers within the cycle,
+so the capture logic sits at the south edge and the path crosses the band to
+the rings' pin edges in the 14 ns that the bus leaves. With 2 ns of
 minimum input delay, an adc insertion delay above about 2 ns needs hold delay
 on the ADC inputs.
 

@@ -1,9 +1,22 @@
 Rosebud-PDC release notes
 =========================
 
-The history of the releases before 1.5, with what each closed and left open, as the README gave
-it at release 1.4 (commit 9aae835). Figures name their runs (the run table); the measured
-results of every configuration are in Rosebud-PDC results.
+The history of the releases, with what each closed and left open; for releases 1.2 to 1.4 as the
+README gave it at release 1.4 (commit 9aae835). Figures name their runs (the run table); the
+measured results of every configuration are in Rosebud-PDC results.
+
+Release 1.5 and after
+---------------------
+
+Release 1.5 (commit ddb704c, tag ``v1.5``) adds the compact derivative of lp, signed off at both
+levels in run 28. Its release run from a clean checkout (run 29) was stopped with the session
+after the ten builds and four of the five partition sign-offs, and was not made again.
+
+After release 1.5 the ADC capture was repaired in the RTL that every implementation shares, so
+that a block completed at the last ``adc_clk`` edge before the clock stops reaches the link while
+the clock stands; all ten configurations were laid out again and signed off (run 30, not
+released). Revision B became a layout of its own RTL by revision A's flow; its metal-only ECO of
+releases 1.2 to 1.5 runs at commit ddb704c.
 
 Releases 1.2 to 1.4
 -------------------

@@ -1,11 +1,54 @@
 Rosebud-PDC results
 ===================
 
-These are the measured results of the design as released, each with the run that made it. The
-run records hold the reports behind them. Sign-off figures are the worst over its corners and
+These are the measured results of the design, each with the run that made it. The run records
+hold the reports behind them. Sign-off figures are the worst over its corners and
 modes, with extracted parasitics at sign-off's RC corners, 5% derates and the specification's
 uncertainty. "Flat" figures come from the project's own scripts, which time the top with each
 partition linked from its own netlist, on sign-off's extracted parasitics.
+
+Run 30: the ten configurations after the ADC capture repair
+------------------------------------------------------------
+
+All five implementations carry the repaired capture and were laid out again; one ``make
+signoff`` on commit e1057dd gave ``SIGNOFF PASS`` at all ten configurations, and 77 of the 79
+own checks passed (the two that failed are the grade's flat ``scan_clk``, 0.657 and 0.655 ns
+over 0.6). A cell gives the partition, then the top where they differ; "flat" figures are the
+project's scripts on sign-off's extraction.
+
+================================= ================== ================== ================== ================== ================== ==================
+Target                            Limit              A (run 30)         B (run 30)         g140 (run 30)      lp (run 30)        compact (run 30)
+================================= ================== ================== ================== ================== ================== ==================
+Clock                             115 MHz (8.695 ns) 8.695 ns           8.695 ns           7.143 ns (140 MHz) 8.695 ns           8.695 ns
+Setup slack, quad / top           0 or better        +1.407 / +0.445 ns +1.361 / +0.353 ns +0.073 / +0.046 ns +1.236 / +0.720 ns +1.198 / +0.505 ns
+Hold slack, quad / top            0 or better        +0.128 / +0.122 ns +0.137 / +0.122 ns +0.134 / +0.175 ns +0.139 / +0.120 ns +0.136 / +0.122 ns
+Flat setup / hold, func           0 or better        +0.311 / +0.128 ns +0.164 / +0.136 ns +0.063 / +0.133 ns +0.570 / +0.139 ns +0.655 / +0.139 ns
+Flat hold, shift, fast            0 or better        +0.057 ns          +0.055 ns          +0.134 ns          +0.028 ns          +0.099 ns
+Skew in each tree, flat           0.6 ns             0.417 ns           0.372 ns           0.582 ns           0.339 ns           0.341 ns
+core_clk tree means               0.8 ns             0.269 ns           0.270 ns           0.493 ns           0.262 ns           0.210 ns
+scan_clk, all registers           0.6 ns             0.530 ns           0.451 ns           0.655 ns (3)       0.457 ns           0.388 ns
+Insertion, core / adc             5.1 / 4.6 ns       2.95 / 1.41 ns     2.88 / 1.25 ns     3.19 / 1.59 ns     2.86 / 1.50 ns     2.75 / 1.34 ns
+IR drop, quad / top               1.5% each          0.04% / 0.07%      0.05% / 0.06%      0.06% / 0.09%      0.03% / 0.06%      0.03% / 0.26%
+DRC, LVS, antennas                clean              clean              clean              clean              clean              clean
+Partition die area                1.39-1.46 mm2 (1)  1.400 mm2          1.400 mm2          1.400 mm2          1.400 mm2          1.073 mm2
+Starting utilization              51%-53.5% (1)      51.8%              51.6%              51.6%              51.9%              67.8%
+Top die area                      8.1 mm2 (1)        7.703 mm2          7.703 mm2          7.703 mm2          7.703 mm2          6.155 mm2
+Power, quad / top                 (2)                11.74 / 58.14 mW   11.78 / 58.47 mW   14.40 / 70.64 mW   5.69 / 29.07 mW    5.54 / 28.21 mW
+Coded samples a lane, 1000 cycles 950                1,063              1,072              1,070              1,072              1,072
+Link words per 1000 cycles        980                1,000              1,000              1,000              1,000              1,000
+Credit to first word              6 cycles           3 cycles           3 cycles           3 cycles           3 cycles           3 cycles
+Restart to fresh frame            400 cycles         281 cycles         281 cycles         303 cycles         281 cycles         281 cycles
+Slow channel to the link          6,000 cycles       --                 3,505 cycles       1,799 cycles       3,505 cycles       3,505 cycles
+Mutants caught, quad / top        85%                93% / 93%          93% / 93%          90% / 93%          93% / 93%          93% / 93%
+Mutants caught, control           70%                100% / 90%         100% / 90%         100% / 90%         90% / 90%          90% / 90%
+Coverage, lines and branches      90%                100%, 98.8%        100%, 98.8%        100%, 98.8%        100%, 97.9%        100%, 97.9%
+================================= ================== ================== ================== ================== ================== ==================
+
+Last global route before the detailed route, overflowing gcell edges (partition / top):
+revision A 7 / 1, revision B 1 / 3, the grade 12 / 7, lp 22 / 40, compact 2 / 2; the detailed
+router cleared all of them. The held block of the ``disable`` run reached the link 64 to 69 core
+cycles after its clock stopped (the grade 63 to 68). The sections below give the figures of the
+layouts of releases 1.1 to 1.5, which run 30's replace.
 
 Sign-off
 --------
