@@ -55,6 +55,16 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 28  c60368e pdc_quad compact sign-off   +1.240    0        +0.138      0        0     1,060,074
 28  c60368e pdc_top  compact sign-off   +0.214    0        +0.119      0        0     6,078,206
 29  ddb704c pdc_quad release 1.5, part  +1.240    0        +0.138      0        0     1,060,074
+30  e1057dd pdc_quad A sign-off PASS    +1.407    0        +0.128      7        0     1,385,303
+30  e1057dd pdc_top  A sign-off PASS    +0.445    0        +0.122      1        0     7,616,741
+30  e1057dd pdc_quad B sign-off PASS    +1.361    0        +0.137      1        0     1,385,303
+30  e1057dd pdc_top  B sign-off PASS    +0.353    0        +0.122      3        0     7,616,741
+30  e1057dd pdc_quad g140 sign-off PASS +0.073    0        +0.134      12       0     1,385,303
+30  e1057dd pdc_top  g140 sign-off PASS +0.046    0        +0.175      7        0     7,616,741
+30  e1057dd pdc_quad lp sign-off PASS   +1.236    0        +0.139      22       0     1,385,303
+30  e1057dd pdc_top  lp sign-off PASS   +0.720    0        +0.120      40       0     7,616,741
+30  e1057dd pdc_quad compact sign-off   +1.198    0        +0.136      2        0     1,060,074
+30  e1057dd pdc_top  compact sign-off   +0.505    0        +0.122      2        0     6,078,206
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
@@ -95,3 +105,4 @@ Records
    run27_release_1_4
    run28_compact_layout
    run29_release_1_5
+   run30_capture_repair

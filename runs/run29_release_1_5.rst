@@ -6,7 +6,8 @@ build folder, beside a link to the folder of the locked limits where sign-off lo
 that sign-off's ``lock`` check compares the clone's copies with them. Then, with an empty HOME,
 ``make signoff`` started at 16:28 UTC. The session had to land at 18:10 UTC, before the run
 ended, and the run ends with the session; this record gives what it had done by then. The
-release run is to be made again in full, and ``make handoff GRADE=compact`` after it.
+release run was not made again: after release 1.5 the ADC capture was repaired and all ten
+configurations were laid out again (run 30).
 
 Done by 18:10 UTC (102 minutes):
 
