@@ -146,3 +146,9 @@ and at each the constraint check failed both bent SDC copies, as it must.
 
 The testbench test was written together with the capture repair; no separate author wrote it
 from the specification.
+
+The edge from which a freed ring slot serves a new block (the interface specification, ADC
+input: the third ``adc_clk`` edge after the core edge that frees it, one later than with the old
+capture's port registers) was read from the RTL: the free pointer's two-flop synchronizer into
+the ADC domain and the admission at the edge that takes the block's first word. No test
+measures that edge.
