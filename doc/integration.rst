@@ -548,7 +548,7 @@ Level                             Revision B (mW)  lp (mW)          Change
 The saving is in the flops and in the clock tree above the gates: the registers of the coder
 lanes, the channel arbiter, the packer, the VC buffers, the VC fetch pipelines and the VC arbiter
 now stand behind clock gates that open only when one of them changes. The top's own part falls
-from 11.01 to 6.10 mW and each partition from 12.35 to 6.02 mW. The spare flops stand on free
+from 11.36 to 6.32 mW and each partition from 11.78 to 5.69 mW (run 30). The spare flops stand on free
 branches of ``core_clk``, ``adc_clk`` and ``pclk``, never behind a gate, as in the grade, so a
 metal fix in lp can add a register in any clock domain (``core_clk`` 10 and ``adc_clk`` 4 in each
 partition, ``core_clk`` 7 and ``pclk`` 3 at the top).
