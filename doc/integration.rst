@@ -481,7 +481,7 @@ each clock, the register nearest the mean clock arrival of that corner in this l
 with ``-reference_pin``. The register differs between corners, hence a file per corner. Read it
 after the netlist, the Liberty files and the corner's SPEF. ``make handoff`` times every port of
 both levels with only these files and compares the slacks with the project's own constraints on
-the same layout: they agree within 0.1 ps at every corner and in both modes (run 20).
+the same layout: they agree within 0.1 ps at every corner and in both modes (revision B, run 30).
 
 The 140 MHz grade
 -----------------
