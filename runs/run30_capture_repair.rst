@@ -137,8 +137,9 @@ CI and hand-off
 
 ``.ci/run`` on a clean clone with an empty HOME, at commit 5c8196c (the code of e1057dd with
 documents), beside the second sign-off run: 35 checks passed, 0 failed, in 1,512 s. An earlier
-clone (6b43dd0, the code of 4d313fc) took 1,434 s beside the first. No run was made on the idle
-machine.
+clone (6b43dd0, the code of 4d313fc) took 1,434 s beside the first. On the idle machine, at
+commit ce87998 (the code of e1057dd with the hand-off's view settings and the documents): 35
+passed, 0 failed, in 994 s.
 
 ``make handoff`` after the second run, for revision B (the default), ``REVISION=A``,
 ``GRADE=g140``, ``GRADE=lp`` and ``GRADE=compact``: 51, 51, 53, 51 and 51 view checks passed,
