@@ -4,6 +4,8 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pdc_top"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+# The partitions' stage, the level's own where it is not given
+set partition_stage [expr {[info exists ::env(PARTITION_STAGE)] ? $::env(PARTITION_STAGE) : $stage}]
 # Folder of the levels' builds: revision B's are under build/eco
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set partitions [expr {$level eq "pdc_top" ? {u_quad0 u_quad1 u_quad2 u_quad3} : {}}]
@@ -53,7 +55,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 read_liberty [need $platform/lib/sg13g2_stdcell_$corner.lib]
 read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib]
-if {[llength $partitions]} { read_verilog [need $build/pdc_quad/$stage.v] }
+if {[llength $partitions]} { read_verilog [need $build/pdc_quad/$partition_stage.v] }
 read_verilog [need $build/$level/$stage.v]
 link_design $level
 

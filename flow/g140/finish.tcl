@@ -1,10 +1,10 @@
 # Extracted timing per corner, and the final database, netlist and parasitics of the 140 MHz
-# grade, after its routed setup ECO
+# grade, after its last routed ECO: the setup ECO in the partition, the scan clock trim at the top
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
 read_views
-read_db $results/11_eco_setup.odb
+read_db $results/$::env(FINISH_INPUT).odb
 read_constraints
 
 # Parasitics from the kit's one set of extraction rules, one file for each RC corner

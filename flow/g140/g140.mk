@@ -103,8 +103,28 @@ $(foreach level,pdc_quad pdc_top,\
     $(eval $(call g140_stage_rules,$(level),11_eco_shift,eco.tcl,11_eco_func,ECO_MODE=scan_shift ECO_INPUT=11_eco_func ECO_STAGE=11_eco_shift))\
     $(eval $(call g140_stage_rules,$(level),11_eco_scan_clock,eco.tcl,11_eco_shift,ECO_MODE=scan_shift ECO_INPUT=11_eco_shift ECO_STAGE=11_eco_scan_clock))\
     $(eval $(call g140_stage_rules,$(level),11_eco_setup,eco_setup.tcl,11_eco_scan_clock))\
-    $(eval $(call g140_stage_rules,$(level),final,finish.tcl,11_eco_setup))\
     $(eval $(call g140_finish_rules,$(level))))
+$(eval $(call g140_stage_rules,pdc_quad,final,finish.tcl,11_eco_setup,FINISH_INPUT=11_eco_setup))
+$(eval $(call g140_stage_rules,pdc_top,final,finish.tcl,11_eco_scan_trim,FINISH_INPUT=11_eco_scan_trim))
+
+# The top's scan clock trim after its setup ECO: the plan on the flat netlist of the top and its
+# partitions with their extracted parasitics, then the planned sizes on the routed database
+G140_TRIM_PLAN := $(G140)/pdc_top/11_eco_scan_trim.plan.tcl
+$(G140)/pdc_top/stamps/11_eco_scan_trim.sum: $(G140)/pdc_top/11_eco_setup.odb flow/g140/scan_trim_plan.tcl \
+        flow/g140/scan_trim.tcl flow/flat_timing.tcl $(G140)/pdc_quad/final.v $(G140)/pdc_quad/final_slow_1p08V_125C.spef \
+        $(pdc_top_G140_FLOW) $(pdc_top_G140_VIEWS) FORCE
+	$(write_stamp)
+
+$(G140)/pdc_top/11_eco_scan_trim.odb: $(G140)/pdc_top/stamps/11_eco_scan_trim.sum | g140-run-folder
+	BUILD=$(G140) LEVEL=pdc_top STAGE=11_eco_setup PARTITION_STAGE=final MODE=scan_shift CORNER=slow_1p08V_125C \
+	    SDC=constraints/pdc_top_g140.scan_shift.sdc TOP_SPEF=$(G140)/pdc_top/11_eco_setup.after_slow_1p08V_125C.spef \
+	    PARTITION_SPEF=$(G140)/pdc_quad/final_slow_1p08V_125C.spef PLAN=$(G140_TRIM_PLAN) \
+	    PLAN_REPORT=$(G140)/pdc_top/reports/11_eco_scan_trim.plan.rpt \
+	    $(call run_layout,$(G140_RUN)/scan_trim_plan.tcl,$(G140)/pdc_top/11_eco_scan_trim.plan.log) \
+	    || { tail -5 $(G140)/pdc_top/11_eco_scan_trim.plan.log; exit 1; }
+	@grep '^SCAN_TRIM_PLAN' $(G140)/pdc_top/11_eco_scan_trim.plan.log
+	$(pdc_top_G140_ENV) PLAN=$(G140_TRIM_PLAN) $(call run_layout,$(G140_RUN)/scan_trim.tcl,$(G140)/pdc_top/11_eco_scan_trim.log) \
+	    || { tail -5 $(G140)/pdc_top/11_eco_scan_trim.log; exit 1; }
 
 # The grade's partition views for the grade's top, each in a session of its own. CI takes them
 # from the placed partition (G140_VIEW_STAGE=7_detail_place) for the top's early run.
