@@ -224,9 +224,13 @@ G2   The capture offset spreads a tree        high     The SRAM clock pins are b
                                                        the routed trim evens out what         extraction
                                                        routing moved.
 G3   In shift mode the delayed capture        high     The same trees carry ``scan_clk``;     ``clock-report-g140-pdc_top``, shift
-     registers and the early SRAM pins of              the scan clock balance aligns the      mode, flat over all 24,552 sinks
-     five trees add up to more than 0.6 ns             entries, so the bound holds where
-     over the chip.                                    each tree stays within about 0.5 ns.
+     registers and the early SRAM pins of              the scan clock balance aligns the      mode, flat over all 24,252 sinks, on
+     five trees add up to more than 0.6 ns             entries in whole buffers, and the      the flow's and on sign-off's
+     over the chip.                                    top's scan clock trim after the setup  extraction; the trim's plan report
+                                                       ECO resizes balance buffers, chosen
+                                                       on the flat netlist, so that every
+                                                       partition's window lies within the
+                                                       top's ``core_clk`` window.
 G4   Hold at the SRAM inputs: the SRAM        medium   Hold is repaired at both corners with  hold at the fast corner in sign-off
      clock pins are delayed, so their input            0.1 ns in hand, the SRAM inputs        and ``flat-timing-g140-fast``
      registers launch earlier against them.            among them.

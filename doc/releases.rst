@@ -14,9 +14,11 @@ after the ten builds and four of the five partition sign-offs, and was not made 
 
 After release 1.5 the ADC capture was repaired in the RTL that every implementation shares, so
 that a block completed at the last ``adc_clk`` edge before the clock stops reaches the link while
-the clock stands; all ten configurations were laid out again and signed off (run 30, not
-released). Revision B became a layout of its own RTL by revision A's flow; its metal-only ECO of
-releases 1.2 to 1.5 runs at commit ddb704c.
+the clock stands, and all ten configurations were laid out again (run 30). Revision B became a
+layout of its own RTL by revision A's flow; its metal-only ECO of releases 1.2 to 1.5 runs at
+commit ddb704c. The grade's top gained a scan clock trim after its setup ECO, which keeps
+``scan_clk`` within 0.6 ns over all its registers. All ten configurations are signed off in run 31
+(``SIGNOFF PASS`` at each, all own checks passing); none of this is released.
 
 Releases 1.2 to 1.4
 -------------------

@@ -7,26 +7,26 @@ modes, with extracted parasitics at sign-off's RC corners, 5% derates and the sp
 uncertainty. "Flat" figures come from the project's own scripts, which time the top with each
 partition linked from its own netlist, on sign-off's extracted parasitics.
 
-Run 30: the ten configurations after the ADC capture repair
-------------------------------------------------------------
+Run 31: the ten configurations
+------------------------------
 
-All five implementations carry the repaired capture and were laid out again; one ``make
-signoff`` on commit e1057dd gave ``SIGNOFF PASS`` at all ten configurations, and 77 of the 79
-own checks passed (the two that failed are the grade's flat ``scan_clk``, 0.657 and 0.655 ns
-over 0.6). A cell gives the partition, then the top where they differ; "flat" figures are the
-project's scripts on sign-off's extraction.
+All five implementations carry the repaired ADC capture and were laid out again after release
+1.5 (run 30), the grade's top with a scan clock trim after its setup ECO (run 31). One ``make
+signoff`` on commit 223552f gave ``SIGNOFF PASS`` at all ten configurations, and all 79 own
+checks passed. A cell gives the partition, then the top where they differ; "flat" figures are
+the project's scripts on sign-off's extraction.
 
 ================================= ================== ================== ================== ================== ================== ==================
-Target                            Limit              A (run 30)         B (run 30)         g140 (run 30)      lp (run 30)        compact (run 30)
+Target                            Limit              A (run 31)         B (run 31)         g140 (run 31)      lp (run 31)        compact (run 31)
 ================================= ================== ================== ================== ================== ================== ==================
 Clock                             115 MHz (8.695 ns) 8.695 ns           8.695 ns           7.143 ns (140 MHz) 8.695 ns           8.695 ns
 Setup slack, quad / top           0 or better        +1.407 / +0.445 ns +1.361 / +0.353 ns +0.073 / +0.046 ns +1.236 / +0.720 ns +1.198 / +0.505 ns
-Hold slack, quad / top            0 or better        +0.128 / +0.122 ns +0.137 / +0.122 ns +0.134 / +0.175 ns +0.139 / +0.120 ns +0.136 / +0.122 ns
+Hold slack, quad / top            0 or better        +0.128 / +0.122 ns +0.137 / +0.122 ns +0.134 / +0.180 ns +0.139 / +0.120 ns +0.136 / +0.122 ns
 Flat setup / hold, func           0 or better        +0.311 / +0.128 ns +0.164 / +0.136 ns +0.063 / +0.133 ns +0.570 / +0.139 ns +0.655 / +0.139 ns
-Flat hold, shift, fast            0 or better        +0.057 ns          +0.055 ns          +0.134 ns          +0.028 ns          +0.099 ns
+Flat hold, shift, fast            0 or better        +0.057 ns          +0.055 ns          +0.115 ns          +0.028 ns          +0.099 ns
 Skew in each tree, flat           0.6 ns             0.417 ns           0.372 ns           0.582 ns           0.339 ns           0.341 ns
 core_clk tree means               0.8 ns             0.269 ns           0.270 ns           0.493 ns           0.262 ns           0.210 ns
-scan_clk, all registers           0.6 ns             0.530 ns           0.451 ns           0.655 ns (3)       0.457 ns           0.388 ns
+scan_clk, all registers           0.6 ns             0.530 ns           0.451 ns           0.582 ns           0.457 ns           0.388 ns
 Insertion, core / adc             5.1 / 4.6 ns       2.95 / 1.41 ns     2.88 / 1.25 ns     3.19 / 1.59 ns     2.86 / 1.50 ns     2.75 / 1.34 ns
 IR drop, quad / top               1.5% each          0.04% / 0.07%      0.05% / 0.06%      0.06% / 0.09%      0.03% / 0.06%      0.03% / 0.26%
 DRC, LVS, antennas                clean              clean              clean              clean              clean              clean
@@ -47,8 +47,10 @@ Coverage, lines and branches      90%                100%, 98.8%        100%, 98
 Last global route before the detailed route, overflowing gcell edges (partition / top):
 revision A 7 / 1, revision B 1 / 3, the grade 12 / 7, lp 22 / 40, compact 2 / 2; the detailed
 router cleared all of them. The held block of the ``disable`` run reached the link 64 to 69 core
-cycles after its clock stopped (the grade 63 to 68). The sections below give the figures of the
-layouts of releases 1.1 to 1.5, which run 30's replace.
+cycles after its clock stopped (the grade 63 to 68). The grade's ``scan_clk`` spread is its top's
+own ``core_clk`` tree (0.582 ns on sign-off's extraction, 0.591 ns on the flow's); after the
+trim every partition's window lies within that tree's. The sections below give the figures of
+the layouts of releases 1.1 to 1.5, which these replace.
 
 Sign-off
 --------

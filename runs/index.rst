@@ -65,10 +65,22 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 30  e1057dd pdc_top  lp sign-off PASS   +0.720    0        +0.120      40       0     7,616,741
 30  e1057dd pdc_quad compact sign-off   +1.198    0        +0.136      2        0     1,060,074
 30  e1057dd pdc_top  compact sign-off   +0.505    0        +0.122      2        0     6,078,206
+31  223552f pdc_quad A sign-off PASS    +1.407    0        +0.128      7        0     1,385,303
+31  223552f pdc_top  A sign-off PASS    +0.445    0        +0.122      1        0     7,616,741
+31  223552f pdc_quad B sign-off PASS    +1.361    0        +0.137      1        0     1,385,303
+31  223552f pdc_top  B sign-off PASS    +0.353    0        +0.122      3        0     7,616,741
+31  223552f pdc_quad g140 sign-off PASS +0.073    0        +0.134      12       0     1,385,303
+31  223552f pdc_top  g140 sign-off PASS +0.046    0        +0.180      7        0     7,616,741
+31  223552f pdc_quad lp sign-off PASS   +1.236    0        +0.139      22       0     1,385,303
+31  223552f pdc_top  lp sign-off PASS   +0.720    0        +0.120      40       0     7,616,741
+31  223552f pdc_quad compact sign-off   +1.198    0        +0.136      2        0     1,060,074
+31  223552f pdc_top  compact sign-off   +0.505    0        +0.122      2        0     6,078,206
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
-nets, in a session with every other net held, so it has no overflow figure of its own. Areas are the core area of the
+nets, in a session with every other net held, so it has no overflow figure of its own. Run 31 signed
+off nine of run 30's layouts again, and the grade's top with its scan clock trim, which routes ten
+nets again after the last global route; the overflow given is that route's, as in run 30. Areas are the core area of the
 placed design, macros included.
 
 Records
@@ -106,3 +118,4 @@ Records
    run28_compact_layout
    run29_release_1_5
    run30_capture_repair
+   run31_scan_trim

@@ -178,19 +178,19 @@ pdc_top_g140,bench_link_words_per_kcycle,1000
 pdc_top_g140,bench_power_from_ns,9473
 pdc_top_g140,bench_power_to_ns,52337
 pdc_top_g140,bench_slow_channel_link_wait_cycles,1799
-pdc_top_g140,cell_area_um2,392418
+pdc_top_g140,cell_area_um2,392379
 pdc_top_g140,core_area_um2,7.61674e+06
 pdc_top_g140,die_area_um2,7.7033e+06
 pdc_top_g140,excepted_endpoints,2876
 pdc_top_g140,exceptions,16
-pdc_top_g140,hold_slack_ns,0.174717
+pdc_top_g140,hold_slack_ns,0.179755
 pdc_top_g140,max_delays_ns,47.143
 pdc_top_g140,period_ns,7.143
 pdc_top_g140,power_mw,70.6396
-pdc_top_g140,setup_slack_ns,0.045789
+pdc_top_g140,setup_slack_ns,0.045788
 pdc_top_g140,synth_cells,10041
 pdc_top_g140,timed_endpoints,17052
-pdc_top_g140,wire_length_um,1.37647e+06
+pdc_top_g140,wire_length_um,1.37649e+06
 pdc_top_lp,bench_coded_samples_per_kcycle,3217
 pdc_top_lp,bench_coder_lanes,3
 pdc_top_lp,bench_credit_to_word_cycles,3
