@@ -114,8 +114,14 @@ CI and hand-off
 ---------------
 
 ``.ci/run`` on a clean clone of commit 223552f with an empty HOME, beside the sign-off run: 35
-checks passed, 0 failed, in 1,394 s. No idle CI run was made in this run; the trim's stage is
-not among CI's steps (CI takes the grade's top only to its synthesis and early sign-off).
+checks passed, 0 failed, in 1,394 s. On the idle machine, at commit 3fc7f8c (the code of
+223552f with the documents): 35 passed, 0 failed, in 1,237 s. The trim's stage is not among CI's
+steps (CI takes the grade's top only to its synthesis and early sign-off).
+
+Given the functional constraints in place of the shift-mode ones, once by hand, the plan session
+stopped with ``FAIL: no scan_clk in the shift-mode constraints`` (exit 1); its other guards (a
+register behind no entry or behind two, an entry with no register) were not tried on a bad
+input.
 
 ``make handoff GRADE=g140`` after the sign-off run: 27 and 26 view checks passed, and the
 constraint check failed both bent SDC copies, as it must. The hand-off of the other four
