@@ -111,7 +111,7 @@ $(eval $(call g140_stage_rules,pdc_top,final,finish.tcl,11_eco_scan_trim,FINISH_
 # partitions with their extracted parasitics, then the planned sizes on the routed database
 G140_TRIM_PLAN := $(G140)/pdc_top/11_eco_scan_trim.plan.tcl
 $(G140)/pdc_top/stamps/11_eco_scan_trim.sum: $(G140)/pdc_top/11_eco_setup.odb flow/g140/scan_trim_plan.tcl \
-        flow/g140/scan_trim.tcl flow/flat_timing.tcl $(G140)/pdc_quad/final.v $(G140)/pdc_quad/final_slow_1p08V_125C.spef \
+        flow/g140/scan_trim.tcl flow/flat_timing.tcl $(G140)/pdc_quad/final.odb \
         $(pdc_top_G140_FLOW) $(pdc_top_G140_VIEWS) FORCE
 	$(write_stamp)
 
