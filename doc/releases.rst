@@ -17,8 +17,9 @@ that a block completed at the last ``adc_clk`` edge before the clock stops reach
 the clock stands, and all ten configurations were laid out again (run 30). Revision B became a
 layout of its own RTL by revision A's flow; its metal-only ECO of releases 1.2 to 1.5 runs at
 commit ddb704c. The grade's top gained a scan clock trim after its setup ECO, which keeps
-``scan_clk`` within 0.6 ns over all its registers. All ten configurations are signed off in run 31
-(``SIGNOFF PASS`` at each, all own checks passing); none of this is released.
+``scan_clk`` within 0.6 ns over all its registers. All ten configurations are signed off by a ``make
+signoff`` from a clean checkout of commit a90ea57 (run 32: ``SIGNOFF PASS`` at each, with
+``lock`` and ``record`` passing, all 79 own checks passing); none of this is released.
 
 Releases 1.2 to 1.4
 -------------------

@@ -7,17 +7,18 @@ modes, with extracted parasitics at sign-off's RC corners, 5% derates and the sp
 uncertainty. "Flat" figures come from the project's own scripts, which time the top with each
 partition linked from its own netlist, on sign-off's extracted parasitics.
 
-Run 31: the ten configurations
-------------------------------
+Run 32: the ten configurations from a clean checkout
+----------------------------------------------------
 
 All five implementations carry the repaired ADC capture and were laid out again after release
-1.5 (run 30), the grade's top with a scan clock trim after its setup ECO (run 31). One ``make
-signoff`` on commit 223552f gave ``SIGNOFF PASS`` at all ten configurations, and all 79 own
-checks passed. A cell gives the partition, then the top where they differ; "flat" figures are
-the project's scripts on sign-off's extraction.
+1.5, the grade's top with a scan clock trim after its setup ECO. One ``make signoff`` from a clean
+clone of commit a90ea57, with an empty HOME and the locked limits beside it, built them and gave
+``SIGNOFF PASS`` at all ten configurations, with ``lock`` and ``record`` passing at each, and all
+79 own checks passed. A cell gives the partition, then the top where they differ; "flat" figures
+are the project's scripts on sign-off's extraction.
 
 ================================= ================== ================== ================== ================== ================== ==================
-Target                            Limit              A (run 31)         B (run 31)         g140 (run 31)      lp (run 31)        compact (run 31)
+Target                            Limit              A (run 32)         B (run 32)         g140 (run 32)      lp (run 32)        compact (run 32)
 ================================= ================== ================== ================== ================== ================== ==================
 Clock                             115 MHz (8.695 ns) 8.695 ns           8.695 ns           7.143 ns (140 MHz) 8.695 ns           8.695 ns
 Setup slack, quad / top           0 or better        +1.407 / +0.445 ns +1.361 / +0.353 ns +0.073 / +0.046 ns +1.236 / +0.720 ns +1.198 / +0.505 ns

@@ -75,13 +75,24 @@ Run Commit  Level    Stage reached      WNS (ns)  TNS (ns) Hold (ns)   Overflow 
 31  223552f pdc_top  lp sign-off PASS   +0.720    0        +0.120      40       0     7,616,741
 31  223552f pdc_quad compact sign-off   +1.198    0        +0.136      2        0     1,060,074
 31  223552f pdc_top  compact sign-off   +0.505    0        +0.122      2        0     6,078,206
+32  a90ea57 pdc_quad A clean, PASS    +1.407    0        +0.128      7        0     1,385,303
+32  a90ea57 pdc_top  A clean, PASS    +0.445    0        +0.122      1        0     7,616,741
+32  a90ea57 pdc_quad B clean, PASS    +1.361    0        +0.137      1        0     1,385,303
+32  a90ea57 pdc_top  B clean, PASS    +0.353    0        +0.122      3        0     7,616,741
+32  a90ea57 pdc_quad g140 clean, PASS +0.073    0        +0.134      12       0     1,385,303
+32  a90ea57 pdc_top  g140 clean, PASS +0.046    0        +0.180      7        0     7,616,741
+32  a90ea57 pdc_quad lp clean, PASS   +1.236    0        +0.139      22       0     1,385,303
+32  a90ea57 pdc_top  lp clean, PASS   +0.720    0        +0.120      40       0     7,616,741
+32  a90ea57 pdc_quad compact clean    +1.198    0        +0.136      2        0     1,060,074
+32  a90ea57 pdc_top  compact clean    +0.505    0        +0.122      2        0     6,078,206
 === ======= ======== ================== ========= ======== =========== ======== ===== ============
 
 The worst slack is given in parentheses where no endpoint fails. Run 22 routed only the ECO's
 nets, in a session with every other net held, so it has no overflow figure of its own. Run 31 signed
 off nine of run 30's layouts again, and the grade's top with its scan clock trim, which routes ten
-nets again after the last global route; the overflow given is that route's, as in run 30. Areas are the core area of the
-placed design, macros included.
+nets again after the last global route; the overflow given is that route's, as in run 30. Run 32
+built and signed off the same ten layouts from a clean checkout ("clean"). Areas are the core
+area of the placed design, macros included.
 
 Records
 -------
@@ -119,3 +130,4 @@ Records
    run29_release_1_5
    run30_capture_repair
    run31_scan_trim
+   run32_clean_checkout
